@@ -1,0 +1,356 @@
+SABINE-CDEC specification
+=========================
+
+SABINE-CDEC is the channel decoder slice of an automotive telematics
+baseband. It decodes LTE turbo blocks (K up to 6144, QPP interleaver) by
+radix-4 max-log-MAP over sliding windows, and 802.11 LDPC codewords (N = 648,
+1296 and 1944, rates 1/2 to 5/6) by layered max-log-MAP over single-parity-check
+trellises, which is min-sum. Four SISO units share eight extrinsic banks
+through a 27-lane shift network. The block runs at 800 MHz in ASAP7 and is
+closed flat as the level ``cdec``. Ports, formats and registers are in the
+SABINE-CDEC interface document; this document gives the arithmetic, the
+architecture and the physical plan.
+
+Numbers
+-------
+
+All values are two's complement. ``sat(x, n)`` clamps x to the symmetric range
+-(2^(n-1) - 1) to 2^(n-1) - 1. A positive LLR favours a 0 bit, and a hard
+decision is 1 exactly when its LLR is negative (zero decides 0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - bits
+     - range
+   * - channel LLR
+     - 6
+     - -32 to 31, as received
+   * - turbo bank value (systematic plus extrinsic, or extrinsic)
+     - 5
+     - sat 5: -15 to 15
+   * - turbo state metric
+     - 12
+     - modulo 4096
+   * - stored state metric (window stack, boundary values)
+     - 8
+     - sat 8 of the metric minus state 0's
+   * - LDPC a-posteriori LLR (APP)
+     - 7
+     - sat 7: -63 to 63
+   * - LDPC check message magnitude
+     - 5
+     - 0 to 31
+
+Turbo decoding
+--------------
+
+Trellis
+~~~~~~~
+
+Each constituent encoder is the LTE recursive code with feedback 1 + D^2 +
+D^3 and parity 1 + D + D^3. The state is s = 4 s1 + 2 s2 + s3, where s1 is the
+most recent register bit. For input u the register input is a = u xor s2 xor
+s3, the parity is p = a xor s1 xor s3, and the next state is (a, s1, s2). A
+termination step takes u = s2 xor s3, so that a = 0.
+
+The branch metric of one trellis step from state s with input u is
+``g(s, u) = [u = 0] Lu + [p = 0] Lp``, where Lu is the systematic input
+(systematic LLR plus a-priori) and Lp the parity LLR. A radix-4 step m covers
+bits 2m and 2m+1. Its metric from state s for inputs (u0, u1) is
+``G(s, u0, u1) = g(s, u0) + g(s', u1)`` through the intermediate state s'. The
+parity-only part, ``P(s, u0, u1)``, leaves out both ``[u = 0] Lu`` terms.
+
+Recursions
+~~~~~~~~~~
+
+State metrics are 12-bit and wrap. ``max(a, b)`` takes a when (a - b) mod 4096
+is below 2048, otherwise b. The forward recursion is
+
+``A(m+1, t) = max over (s, u0, u1) leading to t of A(m, s) + G(s, u0, u1)``
+
+and the backward recursion is
+
+``B(m, s) = max over (u0, u1) of B(m+1, next(s, u0, u1)) + G(s, u0, u1)``.
+
+The spread of the metrics of one step stays below 2048 for every input, so
+the wrapping compare gives the true maximum. No normalization sits in the
+loop. A stored metric is ``sat(M(s) - M(0), 8)`` for each state s.
+
+Extrinsic
+~~~~~~~~~
+
+For step m, with ``a(s)`` the stored forward metric of step m read back from
+the window stack, and B the live backward metric of step m+1:
+
+``S(u0, u1) = max over s of a(s) + P(s, u0, u1) + B(m+1, next(s, u0, u1))``
+
+``E0 = max(S(0,0) + Lu1, S(0,1)) - max(S(1,0) + Lu1, S(1,1))``
+
+``E1 = max(S(0,0) + Lu0, S(1,0)) - max(S(0,1) + Lu0, S(1,1))``
+
+E0 and E1 are the extrinsic values of bits 2m and 2m+1, as 12-bit signed
+differences.
+
+Sub-blocks and windows
+~~~~~~~~~~~~~~~~~~~~~~
+
+With U SISO units, unit u decodes bits u L to (u+1) L - 1 of the half-iteration's
+order, L = K/U, that is radix-4 steps 0 to L/2 - 1 of its sub-block. The steps
+form windows of 32; the last window of a sub-block may be shorter. A unit runs
+the forward recursion of window w+1 while it runs the backward recursion and
+the extrinsic of window w.
+
+Initial metrics, for each half-iteration separately (natural and
+interleaved have their own boundary store):
+
+- Forward, step 0 of unit 0: 0 for state 0 and -128 for the others.
+- Forward, step 0 of unit u > 0: on the first run of the half, 0 for every
+  state; later, the stored metric of unit u-1's forward recursion at the end
+  of its sub-block in the previous run of the same half.
+- The forward metric runs on unchanged from window to window inside a unit.
+- Backward, end of the last window of unit U-1: the termination metric
+  ``T(s)``, the sum of the three termination steps' branch metrics from s,
+  each ``[u = 0] Lx + [p = 0] Lz`` with the tail LLRs of that encoder. It is
+  not saturated.
+- Backward, end of any other window: on the first run of the half, 0 for
+  every state; later, the stored backward metric at the first step of the
+  window that follows (in the same unit, or step 0 of unit u+1) from the
+  previous run of the same half.
+
+Half-iterations
+~~~~~~~~~~~~~~~
+
+The QPP interleaver is ``pi(i) = (f1 i + f2 i^2) mod K``. The interleaved
+sequence's bit i is the natural sequence's bit pi(i). Each bank slot holds a
+5-bit value V(k) for natural position k.
+
+- Natural half: Lu(k) = x(k) + V(k), Lp(k) = z(k). In the first iteration
+  V is taken as 0. The unit writes ``V(k) = sat(x(k) + E(k), 5)``.
+- Interleaved half: for interleaved bit i, Lu = V(pi(i)), Lp = z'(i). The
+  unit writes ``V(pi(i)) = sat(E, 5)``.
+- The last half (interleaved, last iteration) writes the hard decision
+  ``V(pi(i)) + E < 0`` into bit 0 of the slot, the other bits 0. The
+  decode-failure flag is set when any such decision differs from
+  ``V(pi(i)) < 0``.
+
+An iteration is a natural half followed by an interleaved half. The
+descriptor's iteration count is always run in full.
+
+LDPC decoding
+-------------
+
+The twelve codes are those of IEEE Std 802.11-2012, Annex F, with Z = 27, 54
+and 81. Each base-matrix row is a layer; its entries are a column block c
+and a shift s. Row r of a layer (0 to Z-1) meets codeword bit c Z + ((r + s)
+mod Z) of each of its column blocks. Column blocks of a row are taken in
+ascending order.
+
+The APP LLRs start as the channel LLRs. Check messages start at zero, so the
+first iteration reads no old message. For each iteration, layer by layer in
+row order, and for every row of the layer:
+
+1. For each edge e: ``t(e) = sat(APP - old(e), 7)``.
+2. ``m1`` is the least ``min(|t(e)|, 31)``, ``x`` the first edge that has it,
+   and ``m2`` the least over the other edges. The sign product is the XOR of
+   the signs (t < 0) of all edges.
+3. For each edge: ``new(e)`` has magnitude m2 if e = x, else m1, and is
+   negative when the sign product XOR the sign of t(e) is 1.
+4. ``APP = sat(t(e) + new(e), 7)``, and the compressed message (m1, m2, x,
+   signs) is stored as the row's old message.
+
+The rows of one layer touch disjoint bits, so their order within the layer does
+not change the result. After the last iteration the hard decisions are the
+signs of the APP LLRs of bits 0 to N R - 1. The decode-failure flag is set when
+any APP write of the last iteration changes the sign of that bit.
+
+Architecture
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - job
+   * - SISO unit (4)
+     - ``cdec_siso``
+     - turbo: branch metrics, 8 forward and 8 backward radix-4 ACS lanes,
+       extrinsic, window input buffer and window stack; LDPC: 8 check lanes
+       (``cdec_check_lanes``), one row each
+   * - shift network
+     - ``cdec_shift_net``
+     - 27-lane cyclic rotation between the banks and the check lanes, both
+       directions
+   * - QPP route
+     - ``cdec_qpp_route``
+     - the even and odd 4-way permuters with rotation and reversal, both
+       directions, and slot selection in the banks
+   * - QPP address generators
+     - ``cdec_qpp``
+     - forward and backward stride-2 pairs shared by all units
+   * - turbo control
+     - ``cdec_turbo_ctrl``
+     - half-iterations, windows, channel-memory reads, boundary store,
+       termination metrics
+   * - layer sequencer
+     - ``cdec_layer_seq``
+     - the twelve base matrices as constant tables, edges and passes
+   * - LDPC control
+     - ``cdec_ldpc_ctrl``
+     - pass pipeline, check-message words, layer barrier
+   * - block control
+     - ``cdec_ctrl``
+     - descriptor check, load, decode and output sequencing, memory
+       ownership, counters
+   * - input buffer
+     - ``cdec_in_buf``
+     - descriptor register, LLR packing into memory words, tail LLRs
+   * - output buffer
+     - ``cdec_out_buf``
+     - hard-decision packing into beats, status word
+   * - register block
+     - ``cdec_regs``
+     - register port, four-phase crossing, decoder-side registers
+   * - wrappers
+     - ``cdec_sram_256x256``, ``cdec_rf_64x64``, ``cdec_clock_gate``,
+       ``cdec_sync``, ``cdec_reset_sync``
+     - macros with input and output registers, clock gates on ICG cells,
+       synchronizers
+
+Memories
+~~~~~~~~
+
+Every memory wrapper registers its inputs and its read data. A request
+presented in cycle t reads the array at the end of cycle t+1 and its data is
+at the wrapper output from cycle t+3 until the next read returns. A write
+presented in cycle t is visible to a read presented in cycle t+1. A read and
+a write of one address presented in the same cycle return the old word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - turbo use
+     - LDPC use
+   * - CH0, CH1 (256 x 256, single port)
+     - channel LLRs: one word holds 7 radix-4 steps of one unit, as 14 groups
+       (x, z, z') of 18 bits, step 0's bit 0 lowest. Unit u is in CH
+       floor(2u/U) at word (u mod (U/2)) 110 + g for its step group g.
+       Words 220 to 245 hold the boundary metrics, four 64-bit values a word.
+     - compressed check messages: each row 37 bits (m1 5, m2 5, x 5, signs
+       22), six rows a word
+   * - B0 to B7 (64 x 64, 1R1W, bit write mask)
+     - bank 2q + (k mod 2) holds positions k of sub-block q = floor(k/L):
+       slot j mod 12 of word floor(j/12), j = (k mod L)/2, each slot 5 bits
+       at bits 5 slot + 4 to 5 slot
+     - APP LLRs: group g (bits 9g to 9g+8) of column block c is in bank g
+       (g < 8) or bank 4 (g = 8), word 2c + floor(g/8), slot i at bits 7i + 6
+       to 7i; any 27 cyclically consecutive bits of a column block then lie
+       in distinct banks
+   * - S0 to S3 (64 x 64, 1R1W)
+     - window stack of each unit: 8 stored forward metrics a word, state 0 in
+       bits 7:0, two 32-word halves used in turn
+     - unused
+
+Turbo pipeline and schedule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All units run the same step in the same cycle. Because pi(u L + j) mod L =
+pi(j) mod L, the four accesses of a cycle use one word and slot in each of
+four banks, and the sub-block of unit u is (floor(pi(j)/L) + u f1) mod 4, a
+rotation that is reversed when f1 mod 4 = 3. One forward generator pair gives
+the read positions 2t and 2t+1, and one backward pair the write-back positions
+of the previous window, each stepping by two with pi(x+2) = pi(x) + h(x),
+h(x+2) = h(x) + 8 f2 and h(0) = 2 f1 + 4 f2, all mod K. The bank of parity
+alternates, so even positions are always in banks 0, 2, 4, 6 and odd ones in
+1, 3, 5, 7.
+
+A half-iteration takes one window of fill and then one window per window of
+the sub-block, plus the drain of the pipeline. At K = 6144 that is 25 x 32 +
+about 16 = 816 cycles, and six iterations take about 9,800 cycles.
+
+LDPC pipeline and schedule
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Lane l of unit u takes row 8u + l of a pass when that is below 27 (9 with two
+units). A layer of Z rows runs as Z/27 passes. A pass reads one column block a
+cycle, d_c cycles in all, through the rotation into the lanes; each lane forms
+t(e), keeps it in the window buffer and tracks m1, m2, x and the signs. After
+the last edge the lane writes back one edge a cycle, through the reverse
+rotation, with the bank write mask set to the pass's own slots, so that two
+passes that share a group word never overwrite each other. Passes of one layer
+follow each other without a gap. The next layer's first read waits until the
+layer's last write has been presented. The first write of a pass comes at most
+12 cycles after its last read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - bank read and output register
+     - 2
+   * - rotation, register at the unit edge
+     - 2
+   * - subtract old message
+     - 1
+   * - sign and minimum of the last edge, first new message
+     - 3
+   * - APP add
+     - 1
+   * - rotation back, register at the bank edge
+     - 2
+   * - write register
+     - 1
+   * - total
+     - 12
+
+An assertion in ``cdec_ldpc_ctrl`` checks this bound on every pass. A layer
+takes passes x d_c cycles of reads, then 12 cycles and d_c writes. At N = 1944
+rate 1/2 (12 layers, 86 edges, Z/27 = 3) an iteration is 3 x 86 + 12 x 12 + 86
+= 488 cycles, and eight iterations take 3,904 cycles.
+
+Throughput
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - block
+     - load
+     - decode
+     - output
+     - cycles a block
+     - target
+   * - turbo, K = 6144, 6 iterations
+     - 577 beats
+     - about 9,800
+     - 96 beats, hidden behind the next load
+     - about 10,400
+     - 11,000
+   * - LDPC, N = 1944, rate 1/2, 8 iterations
+     - 61 beats
+     - about 3,900
+     - 16 beats
+     - about 4,000
+     - 4,500
+
+With two units a pass holds nine rows, and the figures come to about 19,600
+and 8,100 cycles against targets scaled to 22,000 and 9,000.
+
+Clocks and resets
+-----------------
+
+``clk`` (1.25 ns) clocks everything but the register block's port side, which
+runs on ``reg_clk`` (10 ns, asynchronous). Decoder-side register accesses cross
+by a four-phase level handshake with held address and data, through two-flop
+synchronizers (``cdec_sync``). Each reset has its own synchronizer
+(``cdec_reset_sync``, asynchronous assertion, synchronous release); all other
+flops reset synchronously. Clock gates (``cdec_clock_gate``, ICG cells with
+``scan_en`` as the test enable) sit at each unit, each window buffer entry and
+each register bank with an enable, and each gate ORs its domain's
+synchronized reset into its enable, so that every flop sees clock edges during
+reset. The handshake outputs ``desc_ready``, ``llr_ready``, ``hd_valid`` and
+``reg_ack`` are ANDed with the raw reset input of their domain.
