@@ -40,8 +40,8 @@ decision is 1 exactly when its LLR is negative (zero decides 0).
      - 7
      - sat 7: -63 to 63
    * - LDPC check message magnitude
-     - 5
-     - 0 to 31
+     - 4
+     - 0 to 15
 
 Turbo decoding
 --------------
@@ -152,7 +152,7 @@ first iteration reads no old message. For each iteration, layer by layer in
 row order, and for every row of the layer:
 
 1. For each edge e: ``t(e) = sat(APP - old(e), 7)``.
-2. ``m1`` is the least ``min(|t(e)|, 31)``, ``x`` the first edge that has it,
+2. ``m1`` is the least ``min(|t(e)|, 15)``, ``x`` the first edge that has it,
    and ``m2`` the least over the other edges. The sign product is the XOR of
    the signs (t < 0) of all edges.
 3. For each edge: ``new(e)`` has magnitude m2 if e = x, else m1, and is
@@ -161,7 +161,10 @@ row order, and for every row of the layer:
    signs) is stored as the row's old message.
 
 The rows of one layer touch disjoint bits, so their order within the layer does
-not change the result. After the last iteration the hard decisions are the
+not change the result. Message magnitudes are held to 15 while APP values
+reach 63. With magnitudes up to 31, an APP that saturates loses its excess,
+a later smaller message then pulls it back, and rate-1/2 codewords that had
+converged diverged again after five iterations in the reference model. After the last iteration the hard decisions are the
 signs of the APP LLRs of bits 0 to N R - 1. The decode-failure flag is set when
 any APP write of the last iteration changes the sign of that bit.
 
@@ -239,12 +242,14 @@ a write of one address presented in the same cycle return the old word.
        (x, z, z') of 18 bits, step 0's bit 0 lowest. Unit u is in CH
        floor(2u/U) at word (u mod (U/2)) 110 + g for its step group g.
        Words 220 to 245 hold the boundary metrics, four 64-bit values a word.
-     - compressed check messages: each row 37 bits (m1 5, m2 5, x 5, signs
+     - compressed check messages: each row 35 bits (m1 4, m2 4, x 5, signs
        22), six rows a word
    * - B0 to B7 (64 x 64, 1R1W, bit write mask)
-     - bank 2q + (k mod 2) holds positions k of sub-block q = floor(k/L):
-       slot j mod 12 of word floor(j/12), j = (k mod L)/2, each slot 5 bits
-       at bits 5 slot + 4 to 5 slot
+     - bank 2q + (k mod 2) holds positions k of quarter q = floor(4k/K):
+       slot j mod 12 of word floor(j/12), j = (k mod K/4)/2, each slot 5 bits
+       at bits 5 slot + 4 to 5 slot. With four units a quarter is a
+       sub-block; with two, a sub-block spans two quarters, and the two
+       units, at one offset, still meet distinct banks
      - APP LLRs: group g (bits 9g to 9g+8) of column block c is in bank g
        (g < 8) or bank 4 (g = 8), word 2c + floor(g/8), slot i at bits 7i + 6
        to 7i; any 27 cyclically consecutive bits of a column block then lie

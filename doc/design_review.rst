@@ -1,0 +1,130 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by
+reviewers who had no part in it and who saw only the requirements and the
+plan. Each finding below was shown with a concrete failing case. The table
+keeps the case, its severity, the fix that the plan and the specification now
+carry, and the test or run that covers it. Bench runs are the ``+test=`` runs
+of ``tb/cdec_tb.sv``; unit benches are in ``tests/unit/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - Interleaved half at K = 6144: each unit needs two reads and two
+       write-backs a cycle, but one generator per unit stepping by one gives
+       only one of each.
+     - serious
+     - One forward and one backward stride-2 generator pair shared by all
+       units, since pi(uL + j) mod L = pi(j) mod L; the backward pair starts
+       from the forward state saved at each window end.
+     - ``tests/unit/cdec_qpp_route_tb.sv`` (every interleaved bank access for
+       K = 40, 512 and 6144); bench runs ``turbo_small`` and ``turbo_6144``
+   * - DR-2
+     - K = 6144 (f1 = 263): even and odd accesses need different sub-block
+       rotations in 575 of 768 steps, and f1 mod 4 = 3 needs a reversal, which
+       no cyclic shift gives.
+     - serious
+     - Two 4-way permuters (even, odd) with rotation and reversal in each
+       direction, in ``cdec_qpp_route``.
+     - ``tests/unit/cdec_qpp_route_tb.sv``, both directions
+   * - DR-3
+     - N = 1944 rate 1/2: a stall per group word costs about 7,200 cycles
+       against 4,500, and whole-word writes lose updates when two passes share
+       a group word.
+     - serious
+     - Writes through the bank write mask, one slot at a time; stalls only at
+       the layer barrier.
+     - bench run ``workload`` (``FIGURE ldpc_cycles``), bench run
+       ``ldpc_all`` (shifts not multiples of 9 in every code)
+   * - DR-4
+     - The 12-cycle write-back chain came to about 17 cycles once the bus
+       registers and a stack round trip were counted.
+     - serious
+     - The bus registers are the shift network's stages and the last
+       metrics stay in flops; the cycle table is in the specification.
+     - assertion in ``cdec_ldpc_ctrl`` on every pass, in every LDPC bench run
+   * - DR-5
+     - Turbo K = 6144 followed by LDPC: the LDPC load overwrites the banks
+       while the turbo hard decisions are still being sent; likewise turbo
+       then turbo with ``hd_ready`` held low.
+     - serious
+     - The banks stay with the output until the last beat is taken; only the
+       turbo channel-memory load overlaps the output.
+     - bench run ``mixed`` (both orders, and ``hd_ready`` low for 1,000
+       cycles)
+   * - DR-6
+     - A toggle handshake replays the last write after ``rst_n`` alone,
+       acknowledges an access that never ran, and invents one after
+       ``reg_rst_n`` alone.
+     - serious
+     - Four-phase level handshake acting on the rising edge of the
+       synchronized request; edge detector loaded at reset release; access
+       held pending while the decoder domain is in reset.
+     - bench runs ``reset_decoder`` and ``reset_register``
+   * - DR-7
+     - A register bank whose clock gate is closed never sees a synchronous
+       reset edge.
+     - serious
+     - ``cdec_clock_gate`` ORs the synchronized reset into its enable.
+     - bench runs ``reset_decoder`` and ``reset_register`` (every register
+       read in the first cycle after release)
+   * - DR-8
+     - ``rst_n`` falls just after an edge with valid and ready high: the
+       ready flop clears only at the next edge, where the demapper counts a
+       transfer that the block drops.
+     - serious
+     - The handshake outputs are ANDed with the raw reset input, with a
+       written timing exception.
+     - bench assertion that no handshake completes while its reset is low,
+       in every run
+   * - DR-9
+     - About 2 W/mm2 with one source point a bump gives over 3% static drop.
+     - serious
+     - Bumps modelled as 16 um pads, a bump pair over the bank cluster and
+       over each channel memory, dense M8 and M9; bump map in the integration
+       notes.
+     - open: sign-off ``ir`` check on the routed database
+   * - DR-10
+     - With two units both map to CH0: 440 words against 256.
+     - serious
+     - Unit u uses CH floor(2u/U).
+     - open: a bench build at two units (the bench does not override
+       parameters; the cases are regenerated with ``--units 2``)
+   * - DR-11
+     - CH0 must be R90 in the upper leg, which turns its M4 supply stripes
+       parallel to M5 straps; two facing columns of four banks do not fit the
+       leg.
+     - serious
+     - CH0's grid from M6 with stacked vias; banks in 2 x 2 facing pairs.
+     - open: via count on every macro supply pin after the grid stage
+   * - DR-12
+     - Three units overflow a bank (L = K/3) and still give 9 rows a pass.
+     - minor
+     - ``SISO_UNITS`` must be 2 or 4, checked at elaboration.
+     - elaboration of ``cdec`` with ``SISO_UNITS = 3`` fails
+   * - DR-13
+     - The memories had no early derate and nets none at all.
+     - minor
+     - The grade script sets 5% on cells and nets and 10% on the memories,
+       early and late, at every corner, plus the aging and fast-corner terms.
+     - ``signoff run --early`` in CI (sdc item at every corner)
+   * - DR-14
+     - Zero iterations, an invalid K or an even f1 decode garbage or hang.
+     - minor
+     - Such descriptors are rejected with the error flag and no decode.
+     - bench run ``malformed``
+   * - DR-15
+     - The storage alone is 15,000 flops, and 50 ps of macro clock skew at SS
+       is only 29 ps at FF.
+     - minor
+     - Outline re-derived at the first synthesis; skew sized at FF.
+     - cell count table in ``runs/``; FF macro hold after the clock tree is
+       open
