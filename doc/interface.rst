@@ -120,8 +120,9 @@ any two beats.
 
 A block is one descriptor followed by its LLR beats. ``llr_ready`` stays low
 until a descriptor has been taken, so an LLR beat that arrives first waits.
-``desc_ready`` rises again once the last LLR beat of the block has been
-taken, so the next descriptor may be taken while the block decodes.
+``desc_ready`` rises again after the last LLR beat of the block has been
+taken, never at that same edge, so the next descriptor may be taken while the
+block decodes. No output beat of a block transfers before its last LLR beat.
 
 Descriptor
 ~~~~~~~~~~
@@ -247,10 +248,10 @@ The access completes at the edge where ``reg_req`` and ``reg_ack`` are both
 high. The host may keep ``reg_req`` high after that edge to start the next
 access, since ``reg_ack`` is low in the following cycle.
 
-Registers at 0x0000 to 0x00FF are in the ``reg_clk`` domain and answer in
-two cycles. Registers at 0x0100 to 0x01FF are in the ``clk`` domain and are
-reached through a four-phase level handshake, so they answer in about ten
-``reg_clk`` cycles. Reads of unmapped addresses return zero, writes to them and
+Registers at 0x0000 to 0x00FF are in the ``reg_clk`` domain and answer
+within two cycles. Registers at 0x0100 to 0x01FF are in the ``clk`` domain
+and are reached through a four-phase level handshake, so they answer within
+16 ``reg_clk`` cycles while neither domain is in reset. Reads of unmapped addresses return zero, writes to them and
 to read-only registers are dropped, and every access is acknowledged. Counters
 are 32 bits and wrap.
 
@@ -286,7 +287,8 @@ are 32 bits and wrap.
      - ``clk``
      - RO
      - 0
-     - writes performed to addresses 0x0100 to 0x01FF
+     - writes performed to addresses 0x0100 to 0x01FF, dropped ones
+       included
    * - 0x0108
      - ``BLOCKS``
      - ``clk``
@@ -333,12 +335,15 @@ high, both synchronizers are bypassed.
 partly taken beats included, and every decoder-side register returns to its
 reset value. ``desc_ready``, ``llr_ready`` and ``hd_valid`` are forced low
 while ``rst_n`` is low, from the moment it falls, so no beat transfers at an
-edge where ``rst_n`` is low. They may rise from the second edge after
-``rst_n`` rises. The register domain keeps running. A decoder-side access that
-is in progress or starts while the decoder domain is in reset is held, with
-``reg_ack`` low, and completes once the decoder domain has left reset. It is
-performed exactly once, on the reset register values if it had not been
-performed before the reset.
+edge where ``rst_n`` is low. They stay low at the first two edges after
+``rst_n`` rises. The register domain keeps running. It sees the decoder reset
+through a synchronizer, so a decoder-side access that the decoder side had
+already performed when ``rst_n`` fell may still be acknowledged during the
+first reset cycles. Any other decoder-side access, in progress or started
+while the decoder domain is in reset, is held with ``reg_ack`` low and
+completes only after ``rst_n`` has risen. Every access is performed exactly
+once, on the reset register values if it had not been performed before the
+reset.
 
 ``reg_rst_n`` alone resets the register domain. ``SCRATCH`` returns to 0.
 ``reg_ack`` is forced low while ``reg_rst_n`` is low, so no access completes at
