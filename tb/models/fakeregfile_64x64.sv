@@ -1,0 +1,38 @@
+// Simulation model of the kit's 64 x 64 register file, one read and one write port.
+module fakeregfile_64x64 (
+  input  logic        rclk,
+  input  logic        ren_in,
+  input  logic [5:0]  raddr_in,
+  output logic [63:0] rdata_out,
+  input  logic        wclk,
+  input  logic        wen_in,
+  input  logic [5:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in
+);
+
+  logic [63:0] mem [64];
+
+  // WRITE PORT
+  // An unknown enable or address spoils the whole array, as on silicon.
+  always @(posedge wclk) begin
+    if ((^wen_in === 1'bx) || (wen_in && (^waddr_in === 1'bx))) begin
+      for (int i = 0; i < 64; i++) begin
+        mem[i] <= 'x;
+      end
+    end else if (wen_in) begin
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // READ PORT
+  // A read of the word being written returns the old word.
+  always @(posedge rclk) begin
+    if (ren_in === 1'b1 && (^raddr_in !== 1'bx)) begin
+      rdata_out <= mem[raddr_in];
+    end else begin
+      rdata_out <= 'x;
+    end
+  end
+
+endmodule
