@@ -167,8 +167,8 @@ of 8, 528 to 1024 in steps of 16, 1056 to 2048 in steps of 32, 2112 to 6144 in
 steps of 64), f1 is even or not below K, or f2 is odd or not below K, or, in
 LDPC mode, N is reserved. A rejected block is not decoded. Its LLR beats are
 still taken and dropped, so that the stream stays aligned: in turbo mode
-ceil((3K + 12)/32) beats for the K field as given, and none in LDPC mode or
-reserved mode. It then completes with one output beat of zero hard
+ceil((3K + 12)/32) beats for the K field as given, ceil(N/32) in LDPC mode
+with a valid N, and none for a reserved N or in reserved mode. It then completes with one output beat of zero hard
 decisions, ``hd_last`` set and the descriptor-error flag set.
 
 The block does not check that f1 and f2 form a permutation. A pair that does

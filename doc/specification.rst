@@ -241,7 +241,8 @@ a write of one address presented in the same cycle return the old word.
      - channel LLRs: one word holds 7 radix-4 steps of one unit, as 14 groups
        (x, z, z') of 18 bits, step 0's bit 0 lowest. Unit u is in CH
        floor(2u/U) at word (u mod (U/2)) 110 + g for its step group g.
-       Words 220 to 245 hold the boundary metrics, four 64-bit values a word.
+       Words 220 and up hold the boundary metrics, four 64-bit values a
+       word, written whole (see Boundary store).
      - compressed check messages: each row 35 bits (m1 4, m2 4, x 5, signs
        22), six rows a word
    * - B0 to B7 (64 x 64, 1R1W, bit write mask)
@@ -271,6 +272,21 @@ of the previous window, each stepping by two with pi(x+2) = pi(x) + h(x),
 h(x+2) = h(x) + 8 f2 and h(0) = 2 f1 + 4 f2, all mod K. The bank of parity
 alternates, so even positions are always in banks 0, 2, 4, 6 and odd ones in
 1, 3, 5, 7.
+
+Boundary store
+~~~~~~~~~~~~~~
+
+The stored backward metrics of the window starts and the forward metrics at
+the sub-block ends go into the channel memories as whole words, so no word is
+read, modified and written. Half h is 0 for natural and 1 for interleaved.
+Backward group b is in CH (b mod 2) at word 220 + 13h + floor(b/2). With four
+units, b is the window and slot u is unit u; with two, b = floor(w/2) and the
+slot is 2(w mod 2) + u. The forward metrics of half h are in CH0 word 232 +
+13h, slot u for unit u. At the start of each later run of a half, its forward
+word and backward group 0 are read back and held until needed.
+
+Schedule
+~~~~~~~~
 
 A half-iteration takes one window of fill and then one window per window of
 the sub-block, plus the drain of the pipeline. At K = 6144 that is 25 x 32 +
@@ -351,7 +367,14 @@ Clocks and resets
 ``clk`` (1.25 ns) clocks everything but the register block's port side, which
 runs on ``reg_clk`` (10 ns, asynchronous). Decoder-side register accesses cross
 by a four-phase level handshake with held address and data, through two-flop
-synchronizers (``cdec_sync``). Each reset has its own synchronizer
+synchronizers (``cdec_sync``). The decoder side acts on the level of the
+synchronized request, and its request synchronizer and acknowledge flop are
+not reset by the decoder reset. An access that the decoder side performed
+before a decoder reset is therefore acknowledged and not repeated, and one
+that it had not performed runs once after the reset. The register side
+answers only while the synchronized decoder reset is low. The held address,
+data and read word have no reset and no clock gate, since the handshake
+keeps them stable whenever they are sampled. Each reset has its own synchronizer
 (``cdec_reset_sync``, asynchronous assertion, synchronous release); all other
 flops reset synchronously. Clock gates (``cdec_clock_gate``, ICG cells with
 ``scan_en`` as the test enable) sit at each unit, each window buffer entry and

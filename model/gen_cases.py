@@ -161,6 +161,8 @@ def make_block(block, tag, units, rng):
     if block["expect"] == "reject":
         if block["mode"] == TURBO:
             llr = rng.integers(-32, 32, 3 * block["k"] + 12)
+        elif block["mode"] == LDPC and block["n_field"] != 3:
+            llr = rng.integers(-32, 32, ldpc.CODE_LENGTHS[block["n_field"]])
         else:
             llr = np.zeros(0, dtype=np.int64)
         status = status_word(block, tag, False, True)
@@ -245,7 +247,7 @@ edited by hand. The generator is changed and run again instead.
      - one 64-bit descriptor a block
    * - ``llr.hex``
      - the 192-bit LLR beats of all blocks in order, including the beats
-       that a rejected turbo block consumes
+       that a rejected block consumes
    * - ``hd.hex``
      - the expected 64-bit hard-decision beats of all blocks in order
    * - ``status.hex``
@@ -256,7 +258,7 @@ edited by hand. The generator is changed and run again instead.
        15:0
 
 Bits of the last LLR beat beyond a block's LLRs are random, and so are the
-LLRs of a rejected turbo block. Every block that is not rejected decodes to
+LLRs of a rejected block. Every block that is not rejected decodes to
 the transmitted bits, except the two failing blocks of ``low_snr``. The
 failure flag is conservative, so some blocks that decode correctly still set
 it. The failures column counts the blocks whose status has bit 14 set. The

@@ -83,7 +83,8 @@ module cdec_in_buf #(
     end
   end
 
-  // A rejected turbo block still sends ceil((3K + 12) / 32) beats for its K field.
+  // A rejected block still sends its beats: ceil((3K + 12) / 32) for the K
+  // field in turbo mode, ceil(N / 32) for a valid N in LDPC mode.
   assign turbo_llrs = {3'd0, block_size} + {2'd0, block_size, 1'b0} + 16'd43;
   assign turbo_beats = turbo_llrs[15:5];
 
@@ -91,7 +92,7 @@ module cdec_in_buf #(
     block_beats = '0;
     if (mode == 2'd0) begin
       block_beats = turbo_beats;
-    end else if (mode == 2'd1 && accepted) begin
+    end else if (mode == 2'd1 && code_size != 2'd3) begin
       case (code_size)
         2'd0: block_beats = 11'd21;
         2'd1: block_beats = 11'd41;
