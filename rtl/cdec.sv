@@ -1,6 +1,6 @@
 // SABINE-CDEC, the LDPC and turbo channel decoder slice.
 module cdec #(
-  parameter int SISO_UNITS = 4
+  parameter int SISO_UNITS = 2
 ) (
   input  logic         clk,
   input  logic         rst_n,

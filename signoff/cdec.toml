@@ -1,0 +1,30 @@
+include = "signoff/cdec.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/cdec/1_synth.v"
+odb = "build/cdec/6_final.odb"
+gds = "build/cdec/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/cdec.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/cdec.sdc"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; the RTL ties scan_out low"
