@@ -296,42 +296,61 @@ LDPC pipeline and schedule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Lane l of unit u takes row 8u + l of a pass when that is below 27 (9 with two
-units). A layer of Z rows runs as Z/27 passes. A pass reads one column block a
-cycle, d_c cycles in all, through the rotation into the lanes; each lane forms
-t(e), keeps it in the window buffer and tracks m1, m2, x and the signs. After
-the last edge the lane writes back one edge a cycle, through the reverse
-rotation, with the bank write mask set to the pass's own slots, so that two
-passes that share a group word never overwrite each other. Passes of one layer
-follow each other without a gap. The next layer's first read waits until the
-layer's last write has been presented. The first write of a pass comes at most
-12 cycles after its last read:
+units). A layer of Z rows runs as Z/27 passes (Z/9 with two units). A pass
+reads one column block a cycle, d_c cycles in all, through the rotation into
+the lanes. Each lane forms t(e), keeps it in a delay line of its own, and
+tracks m1, m2, x and the signs. After the last edge the lane writes back one
+edge a cycle, through the reverse rotation, with the bank write mask set to
+the pass's own slots, so that two passes that share a group word never
+overwrite each other. Passes of one layer follow each other without a gap.
+The next layer's first read waits until the layer's last write has been
+presented. The first write of a pass comes 10 cycles after its last read,
+within the 12 that the plan allows:
 
 .. list-table::
    :header-rows: 1
 
    * - step
      - cycles
-   * - bank read and output register
-     - 2
-   * - rotation, register at the unit edge
-     - 2
+   * - bank read, to the wrapper output
+     - 3
+   * - bank select
+     - 1
+   * - rotation into the lanes
+     - 1
    * - subtract old message
      - 1
-   * - sign and minimum of the last edge, first new message
-     - 3
+   * - minimum of the last edge
+     - 1
+   * - first new message
+     - 1
    * - APP add
      - 1
-   * - rotation back, register at the bank edge
-     - 2
-   * - write register
+   * - rotation back, to the bank-edge register
      - 1
    * - total
-     - 12
+     - 10
 
-An assertion in ``cdec_ldpc_ctrl`` checks this bound on every pass. A layer
-takes passes x d_c cycles of reads, then 12 cycles and d_c writes. At N = 1944
-rate 1/2 (12 layers, 86 edges, Z/27 = 3) an iteration is 3 x 86 + 12 x 12 + 86
-= 488 cycles, and eight iterations take 3,904 cycles.
+Assertions in ``cdec_ldpc_ctrl`` check on every pass that the first write
+comes at most 12 cycles after the last read, that no layer reads before the
+previous layer's last write, and that the check-message memories never see a
+read and a write in one cycle. A layer takes passes x d_c + d_c + 9 cycles.
+At N = 1944 rate 1/2 (12 layers, 86 edges) an iteration with four units
+(3 passes a layer) is 452 cycles, and eight iterations decode in 3,621
+cycles; with two units (9 passes a layer) they take 7,749.
+
+Check-message words
+~~~~~~~~~~~~~~~~~~~
+
+A row's compressed message is 35 bits: m1 in bits 3:0, m2 in 7:4, x in 12:8
+and the signs in 34:13, edge 0's sign in bit 13. Slot i of a word holds
+bits 35i + 34 to 35i, and bits 255 to 210 are zero. CH0 holds rows 0 to 15
+of a pass in three words and CH1 rows 16 to 26 in two (with two units, rows
+0 to 7 and row 8). Pass q of an iteration uses word 4q + w (2q + w with two
+units). Reads for the next pass are made in cycles 4 to 6 of a pass and
+writes in cycles 2 to 4 of the drain, which never meet since every row has
+at least 7 edges. The first iteration reads no message and the last writes
+none.
 
 Throughput
 ----------
@@ -353,13 +372,14 @@ Throughput
      - 11,000
    * - LDPC, N = 1944, rate 1/2, 8 iterations
      - 61 beats
-     - about 3,900
+     - 3,621
      - 16 beats
      - about 4,000
      - 4,500
 
 With two units a pass holds nine rows, and the figures come to about 19,600
-and 8,100 cycles against targets scaled to 22,000 and 9,000.
+and 7,900 cycles against targets scaled to 22,000 and 9,000. The design runs
+with two units (see the floorplan and size sections).
 
 Clocks and resets
 -----------------

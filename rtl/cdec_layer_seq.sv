@@ -1,5 +1,7 @@
 // Edges of the 802.11 LDPC codes in decoding order, for the reads and for the write-backs.
-module cdec_layer_seq #(
+module cdec_layer_seq
+  import cdec_ldpc_pkg::wrap_group;
+#(
   parameter int UNITS = 4
 ) (
   input  logic       clk,
@@ -38,7 +40,7 @@ module cdec_layer_seq #(
   output logic       write_last_iteration,
 
   output logic [4:0] last_edge,            // edges of the layer's rows less one
-  output logic [3:0] groups                // groups of nine rows in a column block, Z / 9
+  output logic [1:0] size                  // code_size, held from start
 );
 
   localparam logic [3:0] PASS_STEP = (UNITS == 4) ? 4'd3 : 4'd1;   // groups covered by one pass
@@ -223,11 +225,7 @@ module cdec_layer_seq #(
         2'd2:    last_layer <= 4'd5;
         default: last_layer <= 4'd3;
       endcase
-      case (code_size)
-        2'd0:    groups <= 4'd3;
-        2'd1:    groups <= 4'd6;
-        default: groups <= 4'd9;
-      endcase
+      size <= code_size;
       case (code_size)
         2'd0:    last_pass_group <= 4'd3 - PASS_STEP;
         2'd1:    last_pass_group <= 4'd6 - PASS_STEP;
@@ -297,14 +295,6 @@ module cdec_layer_seq #(
     return {group, slot};
   endfunction
 
-  function automatic logic [3:0] pass_group(input logic [3:0] shift_group, input logic [3:0] offset, input logic [3:0] count);
-    logic [4:0] sum;
-    sum = {1'b0, shift_group} + {1'b0, offset};
-    if (sum >= {1'b0, count}) begin
-      sum = sum - {1'b0, count};
-    end
-    return sum[3:0];
-  endfunction
 
   // LAYER ROW
   // The row of the layer being decoded is held until its last write-back has
@@ -423,7 +413,7 @@ module cdec_layer_seq #(
   assign read_first_iteration = (read_iteration == 4'd0);
   assign read_last_iteration = (read_iteration == last_iteration);
   assign read_split = split_shift(read_shift);
-  assign read_group = pass_group(read_split[7:4], read_pass_group, groups);
+  assign read_group = wrap_group({1'b0, read_split[7:4]} + {1'b0, read_pass_group}, size);
   assign read_slot = read_split[3:0];
 
   // WRITE CURSOR
@@ -478,7 +468,7 @@ module cdec_layer_seq #(
   assign write_iteration_end = write_layer_end && (write_layer == last_layer);
   assign write_last_iteration = (write_iteration == last_iteration);
   assign write_split = split_shift(write_shift);
-  assign write_group = pass_group(write_split[7:4], write_pass_group, groups);
+  assign write_group = wrap_group({1'b0, write_split[7:4]} + {1'b0, write_pass_group}, size);
   assign write_slot = write_split[3:0];
 
 endmodule

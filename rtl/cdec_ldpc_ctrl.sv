@@ -6,6 +6,7 @@ module cdec_ldpc_ctrl
   import cdec_ldpc_pkg::message_t;
   import cdec_ldpc_pkg::MESSAGE_W;
   import cdec_ldpc_pkg::MESSAGES_PER_WORD;
+  import cdec_ldpc_pkg::wrap_group;
 #(
   parameter int UNITS = 4
 ) (
@@ -68,7 +69,7 @@ module cdec_ldpc_ctrl
   logic       write_iteration_end;
   logic       write_last_iteration;
   logic [4:0] last_edge;
-  logic [3:0] groups;
+  logic [1:0] size;
 
   cdec_layer_seq #(.UNITS(UNITS)) u_layer_seq (
     .clk                  (clk),
@@ -103,7 +104,7 @@ module cdec_ldpc_ctrl
     .write_iteration_end  (write_iteration_end),
     .write_last_iteration (write_last_iteration),
     .last_edge            (last_edge),
-    .groups               (groups)
+    .size                 (size)
   );
 
   // LANE SIGNALS
@@ -119,18 +120,6 @@ module cdec_ldpc_ctrl
   logic [UNITS-1:0][LANES-1:0][6:0] unit_result;
   logic [UNITS-1:0][LANES-1:0]      unit_changed;
   message_t [UNITS-1:0][LANES-1:0]  unit_message;
-
-  // GROUP POSITIONS TO BANKS
-  // Group 8 of a column block shares bank 4 with group 4 at the odd word.
-  // Four cyclically consecutive groups never hold both.
-  function automatic logic [3:0] position_group(input logic [3:0] first_group, input logic [1:0] position, input logic [3:0] count);
-    logic [4:0] group;
-    group = {1'b0, first_group} + {3'b000, position};
-    if (group >= {1'b0, count}) begin
-      group = group - {1'b0, count};
-    end
-    return group[3:0];
-  endfunction
 
   // READ EDGE, LOOKUP STAGE
   logic                      read_lookup_valid;
@@ -165,6 +154,8 @@ module cdec_ldpc_ctrl
     end
   end
 
+  // Group 8 of a column block shares bank 4 with group 4 at the odd word.
+  // Four cyclically consecutive groups never hold both.
   logic [POSITIONS-1:0][2:0] read_lookup_bank;
   logic [7:0]                read_lookup_enable;
   logic [7:0]                read_lookup_odd;
@@ -174,7 +165,7 @@ module cdec_ldpc_ctrl
     read_lookup_odd = '0;
     for (int k = 0; k < POSITIONS; k++) begin
       logic [3:0] group;
-      group = position_group(read_lookup_group, 2'(k), groups);
+      group = wrap_group({1'b0, read_lookup_group} + 5'(k), size);
       read_lookup_bank[k] = (group == 4'd8) ? 3'd4 : group[2:0];
       for (int b = 0; b < 8; b++) begin
         if (read_lookup_bank[k] == 3'(b)) begin
@@ -449,7 +440,7 @@ module cdec_ldpc_ctrl
     write_lookup_odd = 1'b0;
     for (int k = 0; k < POSITIONS; k++) begin
       logic [3:0] group;
-      group = position_group(write_lookup_group, 2'(k), groups);
+      group = wrap_group({1'b0, write_lookup_group} + 5'(k), size);
       write_lookup_bank[k] = (group == 4'd8) ? 3'd4 : group[2:0];
       if (group == 4'd8) begin
         write_lookup_odd = 1'b1;

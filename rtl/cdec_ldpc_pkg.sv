@@ -57,4 +57,19 @@ package cdec_ldpc_pkg;
     return value[APP_W-1:0];
   endfunction
 
+  // GROUP INDEX MODULO Z / 9
+  // The code size selects the modulus, so each case folds to a constant compare.
+  function automatic logic [3:0] wrap_group(input logic [4:0] sum, input logic [1:0] size);
+    logic [4:0] count;
+    case (size)
+      2'd0:    count = 5'd3;
+      2'd1:    count = 5'd6;
+      default: count = 5'd9;
+    endcase
+    if (sum >= count) begin
+      return 4'(sum - count);
+    end
+    return sum[3:0];
+  endfunction
+
 endpackage
