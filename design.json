@@ -30,23 +30,45 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "reg_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "reg_rst_n", "active": "low", "sync": false}
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "cdec_tb",
-    "files": ["tb/cdec_port_checks.sv", "tb/cdec_tb.sv"],
+    "files": [
+      "tb/cdec_port_checks.sv",
+      "tb/cdec_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 10,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=turbo_small +seed=1",
       "+test=turbo_6144 +seed=2",
+      "+test=turbo_qpp +seed=11",
       "+test=ldpc_all +seed=3",
       "+test=mixed +seed=4",
       "+test=malformed +seed=5",
@@ -59,13 +81,27 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/gen_cases.py",
-  "macros": ["fakeram7_256x256", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram7_256x256",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/cdec.sdc"]},
-  "goal": {"figure": "bench_turbo_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": [
-    "IEEE Std 802.11-2012, Annex F",
-    "Scalable Reconfigurable Channel Decoder Architecture for Future Wireless Handsets",
-    "Unified LDPC and turbo decoding with a flexible SISO decoder"
-  ]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/cdec.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_turbo_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "IEEE Std 802.11-2012, Annex F",
+      "Scalable Reconfigurable Channel Decoder Architecture for Future Wireless Handsets",
+      "Unified LDPC and turbo decoding with a flexible SISO decoder"
+    ]
+  }
 }

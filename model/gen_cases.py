@@ -47,6 +47,7 @@ DESCRIPTIONS = {
     "workload": "LDPC N = 1944 rate 1/2 at 8 iterations twice, turbo K = 6144 at 6 iterations twice, "
                 "the LDPC pair again",
     "low_snr": "a turbo and an LDPC block that fail, each followed by a good block",
+    "turbo_qpp": "turbo K = 64 to 512 with QPP pairs other than the standard's, in both rotation directions",
 }
 
 
@@ -109,6 +110,16 @@ def case_list():
         ldpc_block(648, "1/2", 2),
         ldpc_block(648, "1/2", 3, 0.0, expect="failure"),
         turbo_block(40, 2, 4.0),
+    ]
+
+    # Any odd f1 and even f2 that form a permutation are legal. With these
+    # pairs, 2 f1 + 8 f2 reaches K after each term is reduced, which no table
+    # pair of the other cases does.
+    cases["turbo_qpp"] = [
+        turbo_block(64, 3, 4.0, f1=43, f2=62),
+        turbo_block(512, 2, 3.5, f1=31, f2=62),
+        turbo_block(200, 2, 4.0, f1=141, f2=190),
+        turbo_block(160, 4, 3.5, f1=123, f2=150),
     ]
     return cases
 

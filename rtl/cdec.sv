@@ -69,6 +69,9 @@ module cdec #(
   // PORT HANDSHAKES
   // The raw reset inputs close the handshakes from the moment they fall, ahead
   // of the synchronized resets, so that no transfer completes at a reset edge.
+  // The synchronized resets keep them closed until release, since a pulse
+  // that falls and rises between two edges would otherwise reopen a handshake
+  // whose flop has not yet been cleared.
   logic        desc_ready_q;
   logic        llr_ready_q;
   logic        hd_valid_q;
@@ -77,12 +80,12 @@ module cdec #(
   logic        reg_ack_q;
   logic [31:0] reg_rdata_q;
 
-  assign desc_ready = desc_ready_q & rst_n;
-  assign llr_ready = llr_ready_q & rst_n;
-  assign hd_valid = hd_valid_q & rst_n;
+  assign desc_ready = desc_ready_q & rst_n & ~rst;
+  assign llr_ready = llr_ready_q & rst_n & ~rst;
+  assign hd_valid = hd_valid_q & rst_n & ~rst;
   assign hd_last = hd_last_q & hd_valid;
   assign hd_status = hd_status_q & {16{hd_valid}};
-  assign reg_ack = reg_ack_q & reg_rst_n;
+  assign reg_ack = reg_ack_q & reg_rst_n & ~reg_rst;
   assign reg_rdata = reg_rdata_q & {32{reg_ack}};
 
   // BLOCK CONTROL

@@ -38,8 +38,10 @@ module cdec_port_checks (
   logic held_last = 1'b0;
   logic [15:0] held_status = '0;
 
+  // A pulse that ends before the next edge still counts as a reset.
   always @(negedge rst_n) begin
     reset_between_edges = 1'b1;
+    edges_since_release = 0;
     #0.001;
     if (enable && !rst_n && (desc_ready || llr_ready || hd_valid))
       report("desc_ready, llr_ready or hd_valid still high after rst_n fell");

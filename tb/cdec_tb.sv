@@ -1152,6 +1152,10 @@ module cdec_tb;
       llr_bubble_percent = 5;
     end else if (test_name == "low_snr") begin
       case_name = "low_snr";
+    end else if (test_name == "turbo_qpp") begin
+      case_name = "turbo_qpp";
+      llr_bubble_percent = 10;
+      hd_low_percent = 20;
     end else if (test_name == "workload") begin
       case_name = "workload";
     end else if (test_name == "registers") begin
