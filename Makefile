@@ -18,6 +18,7 @@ cases:
 
 # PHYSICAL FLOW
 -include flow/flow.mk
+include tests/unit/unit.mk
 
 # FULL SIGN-OFF FROM A CLEAN BUILD
 signoff: final
