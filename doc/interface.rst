@@ -346,8 +346,9 @@ once, on the reset register values if it had not been performed before the
 reset.
 
 ``reg_rst_n`` alone resets the register domain. ``SCRATCH`` returns to 0.
-``reg_ack`` is forced low while ``reg_rst_n`` is low, so no access completes at
-an edge where it is low. An access in progress is abandoned: a decoder-side
+``reg_ack`` is forced low while ``reg_rst_n`` is low and at the first two
+``reg_clk`` edges after it rises, so no access completes at an edge where it
+is low. An access in progress is abandoned: a decoder-side
 write is then performed once or not at all, depending on how far it had
 crossed, and is never repeated. The decoder domain and its registers keep
 running. An access may start at the second edge after ``reg_rst_n`` rises.

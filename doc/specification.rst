@@ -401,4 +401,6 @@ flops reset synchronously. Clock gates (``cdec_clock_gate``, ICG cells with
 each register bank with an enable, and each gate ORs its domain's
 synchronized reset into its enable, so that every flop sees clock edges during
 reset. The handshake outputs ``desc_ready``, ``llr_ready``, ``hd_valid`` and
-``reg_ack`` are ANDed with the raw reset input of their domain.
+``reg_ack`` are ANDed with the raw reset input of their domain, which closes
+them from the moment it falls, and with the synchronized reset, which keeps
+them closed until release even after a pulse shorter than a clock period.

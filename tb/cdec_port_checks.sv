@@ -82,14 +82,23 @@ module cdec_port_checks (
   logic access_active = 1'b0;
   logic ack_before = 1'b0;
   int decoder_reset_edges = 0;       // reg_clk edges in a row with rst_n low
+  int register_edges_since_release = 0;
 
+  // A pulse that ends before the next edge still abandons the access.
   always @(negedge reg_rst_n) begin
+    register_edges_since_release = 0;
+    access_active = 1'b0;
     #0.001;
     if (enable && !reg_rst_n && reg_ack)
       report("reg_ack still high after reg_rst_n fell");
   end
 
   always @(posedge reg_clk) begin
+    if (!reg_rst_n)
+      register_edges_since_release = 0;
+    else if (register_edges_since_release < 3)
+      register_edges_since_release++;
+
     if (enable) begin
       if (!reg_ack && reg_rdata != '0)
         report($sformatf("reg_rdata %h while reg_ack is low", reg_rdata));
@@ -97,6 +106,8 @@ module cdec_port_checks (
         report("reg_ack high for more than one cycle");
       if (reg_ack && !reg_rst_n)
         report("reg_ack high at an edge where reg_rst_n is low");
+      else if (reg_ack && register_edges_since_release <= 2)
+        report($sformatf("reg_ack high at edge %0d after reg_rst_n rose", register_edges_since_release));
       else if (reg_ack && !access_active)
         report("reg_ack without an access in progress");
 

@@ -386,6 +386,49 @@ module cdec_tb;
     decoder_reset_rise(low_edges, rise_offset);
   endtask
 
+  // PULSES
+  // These resets fall and rise between two edges of their clock, so no edge sees the input low.
+  localparam int DESC_HANDSHAKE = 0;
+  localparam int LLR_HANDSHAKE = 1;
+  localparam int HD_HANDSHAKE = 2;
+
+  // Returns at offset into the next cycle in which the handshake is open.
+  task automatic wait_handshake(input int handshake, input real offset);
+    logic open;
+    do begin
+      @(posedge clk);
+      #(offset * clk_period);
+      case (handshake)
+        DESC_HANDSHAKE: open = desc_ready && desc_valid;
+        LLR_HANDSHAKE: open = llr_ready && llr_valid;
+        default: open = hd_valid;
+      endcase
+    end while (!open);
+  endtask
+
+  task automatic decoder_pulse(input real width);
+    rst_n = 1'b0;
+    decoder_resets++;
+    note_disturbance();
+    log_reset();
+    #(width * clk_period);
+    rst_n = 1'b1;
+    decoder_release_time = $realtime;
+    note_disturbance();
+  endtask
+
+  // Offset and width in ns, from the last reg_clk edge.
+  task automatic register_pulse(input real offset, input real width);
+    #(offset);
+    reg_rst_n = 1'b0;
+    reg_req = 1'b0;
+    register_resets++;
+    note_disturbance();
+    #(width);
+    reg_rst_n = 1'b1;
+    note_disturbance();
+  endtask
+
   // The host drops its request with the reset, which abandons an access in progress.
   task automatic register_reset_fall(input real offset);
     @(posedge reg_clk);
@@ -500,14 +543,17 @@ module cdec_tb;
     return (block % 2 == 0) ? 0 : (hd_count(block) - 1) / 2;
   endfunction
 
-  task automatic drive_streams();
-    if (!rst_n) begin
-      if (!restart_pending)
-        rewind_streams();
-      restart_pending = 1'b1;
-    end else begin
-      restart_pending = 1'b0;
+  // A pulse that falls and rises between two edges drops the blocks in progress too.
+  always @(negedge rst_n)
+    restart_pending = 1'b1;
 
+  task automatic drive_streams();
+    if (restart_pending) begin
+      rewind_streams();
+      restart_pending = 1'b0;
+    end
+
+    if (rst_n) begin
       // descriptors
       if (!desc_valid || desc_taken) begin
         if (streams_on && desc_next < block_count && !chance(desc_random, desc_bubble_percent)) begin
@@ -857,6 +903,11 @@ module cdec_tb;
   task automatic run_reset_decoder();
     int in_flight_delays [12] = '{0, 1, 2, 3, 4, 6, 8, 11, 14, 18, 24, 32};
     real release_lead [6] = '{0.4, 1.3, 2.6, 4.9, 7.2, 9.6};
+    int pulse_handshakes [12] = '{DESC_HANDSHAKE, LLR_HANDSHAKE, LLR_HANDSHAKE, DESC_HANDSHAKE, LLR_HANDSHAKE, HD_HANDSHAKE,
+                                  HD_HANDSHAKE, HD_HANDSHAKE, HD_HANDSHAKE, HD_HANDSHAKE, LLR_HANDSHAKE, DESC_HANDSHAKE};
+    real pulse_falls [12] = '{0.05, 0.10, 0.45, 0.70, 0.90, 0.25, 0.60, 0.08, 0.35, 0.80, 0.22, 0.15};
+    real pulse_widths [12] = '{0.10, 0.30, 0.40, 0.25, 0.07, 0.50, 0.30, 0.85, 0.20, 0.15, 0.05, 0.70};
+    int pulse_access_delays [12] = '{-1, -1, 6, -1, 3, -1, 20, -1, 9, -1, 30, -1};  // clk cycles, -1 for none
     logic [31:0] value;
     logic done_before;
     int block;
@@ -952,8 +1003,38 @@ module cdec_tb;
       endcase
     end
 
-    // reset during stalled output
+    // pulses between two edges in traffic
     streams_on = 1'b1;
+    foreach (pulse_handshakes[i]) begin
+      logic with_access;
+      with_access = pulse_access_delays[i] >= 0;
+      value = 32'hB0B0_0000 | i;
+      hold_hd_low = pulse_handshakes[i] == HD_HANDSHAKE && i % 2 == 1;
+      if (with_access) begin
+        wait_handshake(pulse_handshakes[i], pulse_falls[i]);
+        @(posedge reg_clk);
+        #(REG_DRIVE);
+        register_start(1'b1, ADDRESS_DEC_SCRATCH, value);
+        wait_clk(pulse_access_delays[i]);
+      end
+      wait_handshake(pulse_handshakes[i], pulse_falls[i]);
+      done_before = !access_busy;
+      decoder_pulse(pulse_widths[i]);
+      if (with_access) begin
+        wait_access();
+        expect_write_once(value, done_before ? CLEARED : LANDED_OR_LOST,
+                          $sformatf("write met by a pulse %0d clk cycles in", pulse_access_delays[i]));
+      end else begin
+        access_check = 1'b1;
+        access_expected = '0;
+        access_label = "BLOCKS in the first cycle after a pulse";
+        register_start(1'b0, ADDRESS_BLOCKS, '0);
+        wait_access();
+      end
+    end
+    hold_hd_low = 1'b0;
+
+    // reset during stalled output
     while (blocks_done < 2 && out_block < block_count)
       @(posedge clk);
     hold_hd_low = 1'b1;
@@ -1022,6 +1103,9 @@ module cdec_tb;
   task automatic run_reset_register();
     real fall_offsets [4] = '{0.7, 3.3, 6.1, 9.2};
     int in_flight_delays [13] = '{0, 1, 2, 3, 4, 6, 8, 11, 14, 18, 23, 30, 38};
+    int pulse_delays [10] = '{-1, 1, -1, 1, -1, 2, 3, -1, 1, -1};      // reg_clk edges after the start, -1 for the acknowledge cycle
+    real pulse_offsets [10] = '{0.4, 1.5, 3.2, 5.0, 7.7, 9.3, 0.9, 6.4, 2.6, 9.6};
+    real pulse_widths [10] = '{0.5, 3.0, 1.1, 4.0, 0.8, 0.5, 8.6, 2.2, 0.3, 0.2};
     logic [31:0] data;
     logic [31:0] scratch;
     logic [31:0] value;
@@ -1056,8 +1140,52 @@ module cdec_tb;
       register_expect(ADDRESS_DEC_WRITES, writes, "DEC_WRITES after reg_rst_n");
     end
 
-    // writes abandoned at each crossing stage
+    // pulses between two edges during accesses
     streams_on = 1'b1;
+    foreach (pulse_offsets[i]) begin
+      logic [15:0] address;
+      logic performed_before;
+      address = i % 3 == 0 ? ADDRESS_DEC_SCRATCH : i % 3 == 1 ? ADDRESS_SCRATCH : ADDRESS_ID;
+      value = 32'hB1B1_0000 | i;
+      hold_hd_low = i % 4 == 1;         // back-pressure on some pulses
+      @(posedge reg_clk);
+      #(REG_DRIVE);
+      register_start(address != ADDRESS_ID, address, value);
+      if (pulse_delays[i] < 0)
+        wait (reg_ack);
+      else
+        repeat (pulse_delays[i]) @(posedge reg_clk);
+      register_pulse(pulse_offsets[i], pulse_widths[i]);
+
+      // A decoder-side write in its acknowledge cycle has been performed, so it must not be lost.
+      performed_before = pulse_delays[i] < 0;
+      hold_hd_low = 1'b0;
+
+      // first access after release
+      @(posedge reg_clk);
+      #(REG_DRIVE);
+      wait_access();
+      register_start(1'b0, ADDRESS_DEC_WRITES, '0);
+      wait_access();
+      data = access_data;
+      checks++;
+      if (address == ADDRESS_DEC_SCRATCH) begin
+        outcome_name = data == writes + 1 ? "performed" : data == writes ? "dropped" : "neither";
+        $display("%s: write met by a pulse %0s: %s", test_name,
+                 performed_before ? "in its acknowledge cycle" : $sformatf("%0d reg_clk cycles in", pulse_delays[i]), outcome_name);
+        if (!(data == writes + 1 || (data == writes && !performed_before)))
+          fail($sformatf("DEC_WRITES %0d after a write met by a pulse, was %0d", data, writes));
+        if (data == writes + 1)
+          scratch = value;
+        writes = data;
+      end else if (data != writes) begin
+        fail($sformatf("DEC_WRITES %0d after a pulse met an access to %h, was %0d", data, address, writes));
+      end
+      register_expect(ADDRESS_SCRATCH, '0, "SCRATCH after a pulse");
+      register_expect(ADDRESS_DEC_SCRATCH, scratch, "DEC_SCRATCH after a pulse");
+    end
+
+    // writes abandoned at each crossing stage
     foreach (in_flight_delays[i]) begin
       value = 32'hE000_0000 | i;
       @(posedge reg_clk);
