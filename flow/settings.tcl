@@ -1,0 +1,23 @@
+# FLOORPLAN
+set floorplan_utilization 0.52
+set floorplan_aspect 1.3
+set notch_width 0.40
+set notch_height 0.45
+set core_margin_sites 38
+set core_margin_rows 8
+set macro_halo 2.16
+set bank_channel 12.0
+set shift_net_width 24.0
+
+# PINS
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# ROUTING
+set signal_layers {M1 M7}
+set supply_layers {M8 M9}
+set router_layers {M2 M7}
+
+# PLACEMENT
+set place_density 0.65
+set unit_region_utilization 0.75
