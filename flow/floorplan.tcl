@@ -14,6 +14,13 @@ proc snap {value grid} {
   return [expr {round(floor($value / $grid + 1e-6) * $grid * 1000) / 1000.0}]
 }
 
+# TIE CELLS
+# Synthesis leaves one tie cell per module, some driving close to 200 pins; each load gets a tie of its own.
+# The synthesis buffers stay: without them placement spread the high-fanout nets, and repair then chained buffers
+# along them, which doubled the worst setup slack.
+repair_tie_fanout [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
+repair_tie_fanout [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
+
 # SIZE
 # The outline follows the synthesized scan netlist: cells and macros over the L at the target utilization, in a
 # bounding rectangle of the given aspect with the notch cut from its top-right corner.

@@ -1,6 +1,13 @@
 source flow/common.tcl
 read_kit slow
 read_db $build/4_pdn.odb
+read_constraints func
+set_flow_dont_use
+
+# PORT BUFFERS
+# Every switching port gets a buffer next to its pin. The test controls are left free, so that they get one too.
+unset_case_analysis [get_ports {scan_en test_mode}]
+buffer_ports
 
 # GLOBAL PLACEMENT
 # The unit regions of the floorplan hold each unit's cells; the rest of the logic places freely. Placement is by

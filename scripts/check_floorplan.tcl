@@ -247,6 +247,26 @@ dict for {path module} $::cdec_modules {
   }
 }
 
+# Placement buffers the scan enable's net, so an SE pin reaches scan_en through buffers.
+proc reaches_port {net port_net} {
+  for {set depth 0} {$depth < 1000} {incr depth} {
+    if {$net eq $port_net} {
+      return 1
+    }
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
 set scan_flops {}
 set plain {}
 set scan_enable [[$block findBTerm scan_en] getNet]
@@ -256,7 +276,7 @@ foreach inst [$block getInsts] {
   if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} continue
   if {[string match SDF* [$master getName]]} {
     lappend scan_flops $inst
-    if {[[$inst findITerm SE] getNet] ne $scan_enable} {
+    if {![reaches_port [[$inst findITerm SE] getNet] $scan_enable]} {
       incr unenabled
     }
   } elseif {![string match DFFASR* [$master getName]] && $inst ni $first_stages} {
