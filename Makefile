@@ -10,7 +10,7 @@ all: test
 test:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants
 
-ci: test place early check-floorplan
+ci: test place check-floorplan early
 
 # TEST CASES FROM THE REFERENCE MODEL
 cases:
