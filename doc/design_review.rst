@@ -96,8 +96,9 @@ of ``tb/cdec_tb.sv``; unit benches are in ``tests/unit/``.
      - With two units both map to CH0: 440 words against 256.
      - serious
      - Unit u uses CH floor(2u/U).
-     - open: a bench build at two units (the bench does not override
-       parameters; the cases are regenerated with ``--units 2``)
+     - every bench run, since the design runs at two units; K = 6144 in
+       ``turbo_6144`` and ``workload`` (19,679 cycles); the turbo unit
+       benches at two and four units
    * - DR-11
      - CH0 must be R90 in the upper leg, which turns its M4 supply stripes
        parallel to M5 straps; two facing columns of four banks do not fit the
@@ -115,7 +116,8 @@ of ``tb/cdec_tb.sv``; unit benches are in ``tests/unit/``.
      - minor
      - The grade script sets 5% on cells and nets and 10% on the memories,
        early and late, at every corner, plus the aging and fast-corner terms.
-     - ``signoff run --early`` in CI (sdc item at every corner)
+     - ``signoff run --early`` in CI: the sdc check passes at every corner in
+       both modes (``runs/2026-12-20-first-placement.rst``)
    * - DR-14
      - Zero iterations, an invalid K or an even f1 decode garbage or hang.
      - minor
@@ -126,5 +128,5 @@ of ``tb/cdec_tb.sv``; unit benches are in ``tests/unit/``.
        is only 29 ps at FF.
      - minor
      - Outline re-derived at the first synthesis; skew sized at FF.
-     - cell count table in ``runs/``; FF macro hold after the clock tree is
-       open
+     - cell count table in ``runs/2026-12-20-synthesis-count.rst``; FF
+       macro hold after the clock tree is open
