@@ -8,7 +8,7 @@ all: test
 
 # CHECKS RUN ON EVERY LANDING
 test:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants
 
 ci: test place check-floorplan early
 

@@ -79,7 +79,7 @@ sign-off and is used as installed.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command: `signoff run signoff/cdec.toml --only lock,design,bench,mutants`, which checks the lock, design.json, every bench run and the mutant bars (coverage too) |
+| `make test` | the test command: `signoff run signoff/cdec.toml --only lock,design,bench,coverage,mutants`, which checks the lock, design.json, every bench run, coverage and the mutant bars |
 | `make ci` | what CI runs (`.ci/run`): `make test`, then synthesis, scan, floorplan, grid and placement, the constraint checks, the floorplan and scan check and `signoff run --early` on the placed database |
 | `make place` | the flow through detailed placement, each stage saving its database under `build/cdec/` |
 | `make cases` | regenerates `tests/cases/` from the reference model (`--units 2` is what the design runs) |
