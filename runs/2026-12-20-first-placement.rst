@@ -1,15 +1,15 @@
 First placement at two units
 ============================
 
-The RTL at commit 1e19b97 with the flow of commit 8539df6 was taken through
+The RTL at commit 1e19b97 with the flow of commit 45b40c8 was taken through
 synthesis, scan flop swap, floorplan, power grid, global placement and
 detailed placement in ``build/lead/run1`` (``make -f flow/flow.mk place
 CDEC_BUILD=build/lead/run1``), four threads a stage. An earlier pass of the
-same run, with the flow of commit ca2fc99 (synthesis buffers kept, ports not
+same run, with the flow of commit ca2fc99 (tie cells shared, ports not
 buffered), gave WNS -8.5 ps; its worst path ran from the turbo controller's
 half flag through a chain of wire buffers across the lower leg to bank 7's
-read enable. Removing the 24,000 synthesis buffers and buffering the ports
-cleared it.
+read enable. With each tie load given its own tie cell and every port
+buffered, the worst path moved to the ACS loop.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +26,7 @@ cleared it.
    * - scan flop swap
      - 19
      - 834
-   * - floorplan, tie cells, buffer removal
+   * - floorplan, tie cells
      - 23
      - 624
    * - power grid

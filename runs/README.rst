@@ -40,7 +40,7 @@ macros, taps and fill.
      - not routed
      - 19,894
    * - first placement, two units (``build/lead/run1``)
-     - 1e19b97, flow 8539df6
+     - 1e19b97, flow 45b40c8
      - detailed placement
      - 148,271 placed
      - +17.8

@@ -16,7 +16,7 @@ and the full sign-off run are still open (see Status).
 
 ## Targets and measured results
 
-Figures come from commit 1e19b97 (RTL) with the flow of commit 8539df6,
+Figures come from commit 1e19b97 (RTL) with the flow of commit 45b40c8,
 placed in run `build/lead/run1` (record `runs/2026-12-20-first-placement.rst`),
 and from the sign-off bench at commit e93512a. Timing is at placement, with
 ideal clocks and estimated parasitics, so it is an estimate and not a
