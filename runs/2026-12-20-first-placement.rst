@@ -69,10 +69,21 @@ The check of the floorplan and scan targets (``scripts/check_floorplan.tcl``)
 passes on this database: die 290.1 x 223.0 um, notch 40% x 45% obstructed on
 every routing layer, CH0 R90, CH1 R0, banks MY and R0, pins on their edges,
 18,369 scan flops with SE on scan_en and no synchronizer first stage among
-them, signals on M1 to M7 and straps on M8 and M9. It was seen to fail on
-this database's earlier pass, where its SE trace stopped at the placement's
-buffer chains, and ``make check-floorplan-fails`` shows it failing on
+them, signals on M1 to M7 and straps on M8 and M9. Its first version
+reported 18,368 scan flops with SE off scan_en on this database, because its
+trace stopped at the first of the placement's buffers on that net; it now
+follows buffer chains. ``make check-floorplan-fails`` shows it failing on
 settings whose signal layers reach M8.
+
+After repair one data pin remains over the 160 ps transition limit:
+
+.. code-block:: none
+
+   max slew
+   Pin                                    Limit    Slew   Slack
+   g_unit[0].u_siso/_3791_/A             160.00  225.58  -65.58 (VIOLATED)
+
+It is left to the repair after the clock tree.
 
 The picture ``2026-12-20-placed.png`` (from ``flow/picture.tcl`` and
 ``flow/picture.py``) shows unit 0 in blue in the upper leg, unit 1 in green in
@@ -81,6 +92,13 @@ the input and output buffers in teal, with the macros in black and the notch
 in grey. The input buffer landed at the left of the lower leg, far from the
 LLR pins on the notch's horizontal edge; a region for it near the notch's
 inner corner is open.
+
+A clean clone of commit 16335a3 (the same RTL and flow) run through
+``.ci/run`` with an empty HOME gave the same database: 148,271 placed cells,
+WNS +17.84 ps, TNS 0, the floorplan check passing, and ``signoff run
+--early`` passing lock, placement, sdc, constrained and exceptions (77,075
+timed endpoints, 10 exceptions covering 1,090 endpoints). The whole CI run,
+bench and mutants included, took 35 minutes.
 
 Not run at this stage: scan stitching, clock tree, routing, hold, and every
 sign-off check after placement.

@@ -18,8 +18,10 @@ and the full sign-off run are still open (see Status).
 
 Figures come from commit 1e19b97 (RTL) with the flow of commit 45b40c8,
 placed in run `build/lead/run1` (record `runs/2026-12-20-first-placement.rst`),
-and from the sign-off bench at commit e93512a. Timing is at placement, with
-ideal clocks and estimated parasitics, so it is an estimate and not a
+and from the sign-off bench at commit e93512a. A clean clone of commit
+16335a3 run through `.ci/run` with an empty HOME reproduced them exactly
+(148,271 placed cells, WNS +17.84 ps) in 35 minutes. Timing is at placement,
+with ideal clocks and estimated parasitics, so it is an estimate and not a
 sign-off figure.
 
 | target | specification | measured | from |
@@ -35,7 +37,7 @@ sign-off figure.
 | static IR drop | within 2% per rail | not run | |
 | transition violations at 80/160 ps | zero | 1 data pin at 226 ps after placement repair; clock not built | run1, `place.log` |
 | non-leaf clock wire on M5 and M6 | all | not run (no clock tree) | |
-| port budgets, uncertainty, derates | as the specification | `signoff --early`: sdc, constrained, exceptions pass in both modes | run1 |
+| port budgets, uncertainty, derates | as the specification | `signoff run --early`: sdc, constrained, exceptions and taps pass in both modes | clean-clone CI run |
 | bench | every run passes | 11 of 11 runs pass | `signoff run --only lock,design,bench` |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | pass; 29 of 30 and 16 of 20 caught | `signoff run --only coverage,mutants` |
 
