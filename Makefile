@@ -2,7 +2,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/cdec.toml
 PYTHON ?= python3
 
-.PHONY: all test ci cases early check-floorplan signoff
+.PHONY: all test ci cases check-cells check-cells-fails signoff
 
 all: test
 
@@ -10,7 +10,7 @@ all: test
 test:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants
 
-ci: test place check-floorplan early
+ci: test place check-floorplan check-cells early
 
 # TEST CASES FROM THE REFERENCE MODEL
 cases:
@@ -19,6 +19,17 @@ cases:
 # PHYSICAL FLOW
 -include flow/flow.mk
 include tests/unit/unit.mk
+
+# PLACED CELLS AND SLVT SHARE
+CELLS_DB ?= build/cdec/6_place.odb
+
+check-cells: $(CELLS_DB)
+	env CHECK_DB=$(CELLS_DB) openroad -no_init -no_splash -exit scripts/check_cells.tcl
+
+# Without the pending file the cell count is a miss, so the check must fail.
+check-cells-fails: $(CELLS_DB)
+	if env CHECK_DB=$(CELLS_DB) CHECK_PENDING=/dev/null openroad -no_init -no_splash -exit scripts/check_cells.tcl; \
+	  then echo "check_cells passed a missed cell count"; exit 1; fi
 
 # FULL SIGN-OFF FROM A CLEAN BUILD
 signoff: final

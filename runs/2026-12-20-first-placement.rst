@@ -75,6 +75,12 @@ trace stopped at the first of the placement's buffers on that net; it now
 follows buffer chains. ``make check-floorplan-fails`` shows it failing on
 settings whose signal layers reach M8.
 
+``scripts/check_cells.tcl`` counts 148,271 placed cells, against about
+50,000 planned (a miss, listed in ``signoff/pending``), of which 42,814
+(28.9%) are SLVT, within the 35% limit. It fails on this database without the
+pending file (``make check-cells-fails``) and on a copy with every cell
+swapped to its SLVT twin (100% SLVT).
+
 After repair one data pin remains over the 160 ps transition limit:
 
 .. code-block:: none

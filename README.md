@@ -30,9 +30,9 @@ sign-off figure.
 | hold at SS and FF | met, 8 ps uncertainty | not run (no clock tree) | |
 | turbo, K = 6144, 6 iterations | 11,000 cycles with four units, scaled to 22,000 at two | 19,679 cycles at two units | bench `workload` |
 | LDPC, N = 1944, rate 1/2, 8 iterations | 4,500 cycles with four units, scaled to 9,000 at two | 7,954 cycles at two units | bench `workload` |
-| placed standard cells | about 50,000 | 148,271 (two SISO units) | run1 |
+| placed standard cells | about 50,000 | 148,271 (two SISO units), listed in `signoff/pending` | run1, `scripts/check_cells.tcl` |
 | starting utilization | 52% | 52.0% at the floorplan; 54.2% after placement | run1, `check_floorplan` |
-| SLVT share of cells | at most 35% | 28.9% (42,814 of 148,271) | run1 |
+| SLVT share of cells | at most 35% | 28.9% (42,814 of 148,271) | run1, `scripts/check_cells.tcl` |
 | hold buffers | under 10% of cell area | not run | |
 | static IR drop | within 2% per rail | not run | |
 | transition violations at 80/160 ps | zero | 1 data pin at 226 ps after placement repair; clock not built | run1, `place.log` |
@@ -82,7 +82,7 @@ sign-off and is used as installed.
 | command | what it does |
 |---|---|
 | `make test` | the test command: `signoff run signoff/cdec.toml --only lock,design,bench,coverage,mutants`, which checks the lock, design.json, every bench run, coverage and the mutant bars |
-| `make ci` | what CI runs (`.ci/run`): `make test`, then synthesis, scan, floorplan, grid and placement, the constraint checks, the floorplan and scan check and `signoff run --early` on the placed database |
+| `make ci` | what CI runs (`.ci/run`): `make test`, then synthesis, scan, floorplan, grid and placement, the constraint checks, the floorplan and scan check, the cell count and SLVT check and `signoff run --early` on the placed database |
 | `make place` | the flow through detailed placement, each stage saving its database under `build/cdec/` |
 | `make cases` | regenerates `tests/cases/` from the reference model (`--units 2` is what the design runs) |
 | `make signoff` | the full run to GDS and sign-off (open: stages after placement are not written yet) |
@@ -99,7 +99,7 @@ its inputs changes.
 | `model/` | the bit-exact reference model and the case generator |
 | `tests/cases/` | generated bench cases; `tests/unit/` unit benches |
 | `flow/` | constraints by mode, the grade script, synthesis settings and the Tcl stages |
-| `scripts/` | the floorplan and scan target check |
+| `scripts/` | the floorplan and scan target check, and the cell count and SLVT check |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | the run table, run records, layout pictures and report excerpts |
