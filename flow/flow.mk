@@ -87,11 +87,16 @@ global_place: $(CDEC_BUILD)/5_global_place.odb
 place: $(CDEC_BUILD)/6_place.odb constraints
 
 # CONSTRAINT CHECKS
-constraints: $(CDEC_BUILD)/6_place.odb
+$(CDEC_BUILD)/stamps/constraints: flow/constraints.tcl flow/cdec.sdc flow/grade.tcl $(STAGE_COMMON) $(CDEC_BUILD)/6_place.odb FORCE
+	$(content_stamp)
+$(CDEC_BUILD)/logs/constraints.done: $(CDEC_BUILD)/stamps/constraints
 	CDEC_MODE=func $(OPENROAD_RUN) flow/constraints.tcl > $(CDEC_BUILD)/logs/constraints_func.log 2>&1 || \
 	  (tail -30 $(CDEC_BUILD)/logs/constraints_func.log; exit 1)
 	CDEC_MODE=shift $(OPENROAD_RUN) flow/constraints.tcl > $(CDEC_BUILD)/logs/constraints_shift.log 2>&1 || \
 	  (tail -30 $(CDEC_BUILD)/logs/constraints_shift.log; exit 1)
+	touch $@
+
+constraints: $(CDEC_BUILD)/logs/constraints.done
 
 # FLOORPLAN AND SCAN TARGETS
 CHECK_DB ?= $(CDEC_BUILD)/6_place.odb
