@@ -104,10 +104,11 @@ source $platform_dir/openRoad/make_tracks.tcl
 # Macro corners go on a 0.432 um grid in x (sites and M5 tracks) and 2.16 um in y (rows and M4 tracks), so that
 # the pins of the unrotated macros sit on M4 tracks.
 proc place_macro_at {inst x y orientation} {
-  set x [snap $x 0.432]
-  if {$orientation ne "R90"} {
-    set y [snap $y 2.16]
+  if {$orientation ni {R0 MY}} {
+    error "floorplan: [$inst getName] must stand upright (R0 or MY), not $orientation"
   }
+  set x [snap $x 0.432]
+  set y [snap $y 2.16]
   $inst setOrient $orientation
   $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
   $inst setPlacementStatus FIRM
@@ -143,12 +144,18 @@ set bank_master [[dict get $banks 0] getMaster]
 set bank_width [um [$bank_master getWidth]]
 set bank_height [um [$bank_master getHeight]]
 
-# CH0 turns R90 into the top-right corner of the upper leg, pins down toward its units; CH1 stands in the
-# bottom-right corner of the lower leg, pins left toward the input buffer and its units.
-set ch0_x [expr {$notch_x - $ram_height}]
-set ch0_y [expr {$core_top - $ram_width}]
-place_macro_at [dict get $channel_memories 0] $ch0_x $ch0_y R90
+# Both channel memories stand upright, since the bit cells' fins must keep the die's direction. CH0 fills the
+# top of the upper leg beside the notch, pins left toward its unit, with a channel on its right that takes the
+# descriptor wires from the notch edge down to the input buffer. CH1 stands in the bottom-right corner of the
+# lower leg, pins left toward the input buffer and its unit.
+if {$core_top - $notch_y < $ram_height + $macro_halo} {
+  error "floorplan: the upper leg is [format %.1f [expr {$core_top - $notch_y}]] um tall, too short for CH0 upright"
+}
+set ch0_x [expr {$notch_x - $descriptor_channel - $ram_width}]
+set ch0_y [expr {$core_top - $ram_height}]
+place_macro_at [dict get $channel_memories 0] $ch0_x $ch0_y R0
 set ch0_x [um [[[dict get $channel_memories 0] getBBox] xMin]]
+set ch0_y [um [[[dict get $channel_memories 0] getBBox] yMin]]
 place_macro_at [dict get $channel_memories 1] [expr {$core_right - $ram_width}] $core_bottom R0
 set ch1_x [um [[[dict get $channel_memories 1] getBBox] xMin]]
 
@@ -177,12 +184,14 @@ set cluster_right [um [[[dict get $banks 5] getBBox] xMax]]
 # CH0, U2 and U3 between the banks and CH1. With two units each takes a leg.
 set upper_split [snap [expr {($core_left + $notch_x) / 2}] 0.432]
 set lower_split [snap [expr {($cluster_right + $ch1_x) / 2}] 0.432]
+set ch1_top [um [[[dict get $channel_memories 1] getBBox] yMax]]
+set input_buffer_bottom [expr {$ch1_top + $macro_halo}]
 set slots [list \
   [list [list $core_left $notch_y [expr {$upper_split - $macro_halo}] $core_top]] \
   [list [list $upper_split $notch_y $notch_x [expr {$ch0_y - $macro_halo}]] \
         [list $upper_split [expr {$ch0_y - $macro_halo}] [expr {$ch0_x - $macro_halo}] $core_top]] \
   [list [list [expr {$cluster_right + $macro_halo}] $core_bottom $lower_split $notch_y]] \
-  [list [list $lower_split $core_bottom [expr {$ch1_x - $macro_halo}] $notch_y]]]
+  [list [list $lower_split $core_bottom [expr {$ch1_x - $macro_halo}] $input_buffer_bottom]]]
 set unit_slots [dict get {2 {{0 1} {2 3}} 4 {0 1 2 3}} $units]
 
 for {set unit 0} {$unit < $units} {incr unit} {
@@ -229,6 +238,30 @@ for {set unit 0} {$unit < $units} {incr unit} {
   }
 }
 
+# INPUT BUFFER REGION
+# The input buffer takes the strip above CH1 under the LLR pins, at the notch's inner corner, between the LLR and
+# descriptor pins and both channel memories. Placed freely, it stretched along its buses from the pins to the banks
+# and missed timing by 316 ps on its own internal paths.
+set region [odb::dbRegion_create $block input_buffer]
+$region setRegionType INCLUSIVE
+set box [list $lower_split $input_buffer_bottom $core_right $notch_y]
+odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
+set group [odb::dbGroup_create $region input_buffer]
+set buffer_area 0.0
+foreach inst [$block getInsts] {
+  if {[string match u_in_buf/* [$inst getName]] && ![[$inst getMaster] isBlock]} {
+    $group addInst $inst
+    set buffer_area [expr {$buffer_area + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
+  }
+}
+lassign $box x1 y1 x2 y2
+set region_area [expr {($x2 - $x1) * ($y2 - $y1)}]
+puts [format "floorplan: region input_buffer holds %d cells, %.0f um2 in %.0f um2 (%.0f%%)" [llength [$group getInsts]] \
+  $buffer_area $region_area [expr {100 * $buffer_area / $region_area}]]
+if {$buffer_area > $unit_region_utilization * $region_area} {
+  error "floorplan: the input buffer fills its region beyond [expr {100 * $unit_region_utilization}]%"
+}
+
 # PINS
 # Each interface is spread evenly over its edge, on tracks, listed from the notch's inner corner outward.
 proc place_pin_row {names layer_name from to} {
@@ -273,7 +306,7 @@ set edge_clearance 1.0
 place_pin_row [concat llr_valid llr_ready [bus llr_data 191]] $pin_layer_vertical \
   [list [expr {$die_notch_x + $edge_clearance}] $die_notch_y] [list [expr {$die_right - $edge_clearance}] $die_notch_y]
 place_pin_row [concat desc_valid desc_ready [bus desc_data 63]] $pin_layer_horizontal \
-  [list $die_notch_x [expr {$die_notch_y + $edge_clearance}]] [list $die_notch_x [expr {$ch0_y - $macro_halo}]]
+  [list $die_notch_x [expr {$die_notch_y + $edge_clearance}]] [list $die_notch_x [expr {$die_notch_y + $descriptor_pin_span}]]
 place_pin_row [concat hd_valid hd_ready hd_last [bus hd_status 15] [bus hd_data 63]] $pin_layer_vertical \
   [list $cluster_left 0] [list $cluster_right 0]
 place_pin_row [concat reg_req reg_we reg_ack [bus reg_addr 15] [bus reg_wdata 31] [bus reg_rdata 31]] $pin_layer_horizontal \

@@ -28,18 +28,10 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# UPRIGHT MACROS
-# Their M4 supply stripes run across, under the M5 straps.
-define_pdn_grid -name upright_macros -voltage_domains CORE -macro -default -orient {R0 R180 MX MY} -halo {2.16 2.16 2.16 2.16}
-add_pdn_connect -grid upright_macros -layers {M4 M5}
-
-# TURNED MACRO
-# R90 turns the M4 stripes parallel to the M5 straps, so CH0 is fed from M6 by stacked vias, and its grid takes
-# the place of the M5 straps over it.
-define_pdn_grid -name turned_macros -voltage_domains CORE -macro -default -orient {R90 R270 MXR90 MYR90} -halo {2.16 2.16 2.16 2.16}
-add_pdn_stripe -grid turned_macros -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_connect -grid turned_macros -layers {M4 M6}
-add_pdn_connect -grid turned_macros -layers {M6 M7} -cut_pitch {0.08 0.08}
+# MACROS
+# Every macro stands upright, so its M4 supply stripes run across, under the M5 straps.
+define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo {2.16 2.16 2.16 2.16}
+add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
 

@@ -8,6 +8,8 @@ set core_margin_rows 8
 set macro_halo 2.16
 set bank_channel 12.0
 set shift_net_width 24.0
+set descriptor_channel 8.64
+set descriptor_pin_span 40.0
 
 # PINS
 set pin_layer_horizontal M4
@@ -21,3 +23,7 @@ set router_layers {M2 M7}
 # PLACEMENT
 set place_density 0.65
 set unit_region_utilization 0.75
+
+# CLOCK TREE
+set macro_clock_levels 2
+set hold_margin 10

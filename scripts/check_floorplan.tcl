@@ -113,7 +113,7 @@ proc macro_by_name {pattern} {
 
 set ch0 [macro_by_name {^u_ch0/u_mem$}]
 set ch1 [macro_by_name {^u_ch1/u_mem$}]
-judge [expr {$ch0 ne "" && [$ch0 getOrient] eq "R90"}] orientation "CH0 [expr {$ch0 eq "" ? "missing" : [$ch0 getOrient]}] (R90)"
+judge [expr {$ch0 ne "" && [$ch0 getOrient] eq "R0"}] orientation "CH0 [expr {$ch0 eq "" ? "missing" : [$ch0 getOrient]}] (R0)"
 judge [expr {$ch1 ne "" && [$ch1 getOrient] eq "R0"}] orientation "CH1 [expr {$ch1 eq "" ? "missing" : [$ch1 getOrient]}] (R0)"
 set bank_orientations {}
 set stack_count 0
@@ -132,6 +132,15 @@ dict for {index orientation} $bank_orientations {
   }
 }
 judge $upright orientation "banks [dict values $bank_orientations] (R0 or MY)"
+
+# No macro may turn: the bit cells' fins must run in the direction of the cells' fins.
+set turned {}
+foreach inst $macros {
+  if {[$inst getOrient] ni {R0 MY MX R180}} {
+    lappend turned "[$inst getName] [$inst getOrient]"
+  }
+}
+judge [expr {[llength $turned] == 0}] orientation "turned macros: [expr {[llength $turned] ? $turned : {none}}]"
 judge [expr {$stack_count == 2 || $stack_count == 4}] macros "$stack_count window stacks"
 
 foreach inst $macros {
@@ -172,10 +181,9 @@ proc pin_box {name} {
   return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
 }
 
-set ch0_bottom [expr {$ch0 eq "" ? $height : [um [[$ch0 getBBox] yMin]]}]
 set sides [list \
   {^llr_} "notch, horizontal inner edge" [list $notch_left $notch_bottom $width $notch_bottom] \
-  {^desc_} "notch, vertical inner edge below CH0" [list $notch_left $notch_bottom $notch_left $ch0_bottom] \
+  {^desc_} "notch, vertical inner edge" [list $notch_left $notch_bottom $notch_left $height] \
   {^hd_} "bottom edge" [list 0 0 $width 0] \
   {^(reg_|clk$|rst_n$|scan_|test_mode$)} "left edge" [list 0 0 0 $height]]
 set placed_pins {}
