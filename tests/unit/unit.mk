@@ -9,9 +9,10 @@ LDPC_FILES = rtl/cdec_pkg.sv rtl/cdec_ldpc_pkg.sv rtl/cdec_check_lane.sv rtl/cde
   rtl/cdec_layer_seq.sv rtl/cdec_ldpc_ctrl.sv rtl/cdec_rf_64x64.sv rtl/cdec_sram_256x256.sv \
   tb/models/fakeram7_256x256.sv tb/models/fakeregfile_64x64.sv
 
-.PHONY: unit unit-siso unit-qpp-route unit-turbo-ctrl unit-check-lanes unit-ldpc-ctrl unit-memories unit-regs
+.PHONY: unit unit-siso unit-qpp-route unit-turbo-ctrl unit-check-lanes unit-ldpc-ctrl unit-memories unit-regs \
+  unit-in-buf
 
-unit: unit-siso unit-qpp-route unit-turbo-ctrl unit-check-lanes unit-ldpc-ctrl unit-memories unit-regs
+unit: unit-siso unit-qpp-route unit-turbo-ctrl unit-check-lanes unit-ldpc-ctrl unit-memories unit-regs unit-in-buf
 
 unit-siso:
 	mkdir -p $(UNIT_BUILD)
@@ -66,3 +67,11 @@ unit-regs:
 	iverilog -g2012 -o $(UNIT_BUILD)/regs.vvp rtl/cdec_pkg.sv rtl/cdec_regs.sv rtl/cdec_sync.sv rtl/cdec_reset_sync.sv \
 	  rtl/cdec_clock_gate.sv $(ICG_MODEL) tests/unit/cdec_regs_tb.sv
 	vvp -n $(UNIT_BUILD)/regs.vvp
+
+unit-in-buf:
+	mkdir -p $(UNIT_BUILD)
+	for units in 2 4; do \
+	  $(VERILATOR_UNIT) -GUNITS=$$units --top-module cdec_in_buf_tb -Mdir $(UNIT_BUILD)/in_buf$$units \
+	    rtl/cdec_pkg.sv rtl/cdec_in_buf.sv tests/unit/cdec_in_buf_tb.sv && \
+	  $(UNIT_BUILD)/in_buf$$units/Vcdec_in_buf_tb || exit 1; \
+	done
