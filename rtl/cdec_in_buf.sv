@@ -34,6 +34,7 @@ module cdec_in_buf #(
   logic [1:0]  code_size;
   logic [8:0]  f1;
   logic [9:0]  f2;
+  logic [9:0]  beats;              // LLR beats that follow the descriptor
 
   assign mode = descriptor[1:0];
   assign iterations = descriptor[5:2];
@@ -48,7 +49,8 @@ module cdec_in_buf #(
   logic accepted;
   logic [15:0] turbo_llrs;
   logic [10:0] turbo_beats;
-  logic [10:0] block_beats;
+  logic [10:0] code_beats;         // beats that a valid code needs
+  logic        beats_match;
 
   always_comb begin
     size_valid = 1'b0;
@@ -72,32 +74,30 @@ module cdec_in_buf #(
                      & ~f2[0]
                      & ({3'd0, f2} < block_size);
 
+  assign turbo_llrs = {3'd0, block_size} + {2'd0, block_size, 1'b0} + 16'd43;
+  assign turbo_beats = turbo_llrs[15:5];
+
+  always_comb begin
+    case (code_size)
+      2'd0: code_beats = 11'd21;
+      2'd1: code_beats = 11'd41;
+      default: code_beats = 11'd61;
+    endcase
+    if (mode == 2'd0) begin
+      code_beats = turbo_beats;
+    end
+  end
+
+  assign beats_match = ({1'b0, beats} == code_beats);
+
   always_comb begin
     case (mode)
       2'd0: accepted = turbo_valid;
       2'd1: accepted = (code_size != 2'd3);
       default: accepted = 1'b0;
     endcase
-    if (iterations == 4'd0) begin
+    if (iterations == 4'd0 || !beats_match) begin
       accepted = 1'b0;
-    end
-  end
-
-  // A rejected block still sends its beats: ceil((3K + 12) / 32) for the K
-  // field in turbo mode, ceil(N / 32) for a valid N in LDPC mode.
-  assign turbo_llrs = {3'd0, block_size} + {2'd0, block_size, 1'b0} + 16'd43;
-  assign turbo_beats = turbo_llrs[15:5];
-
-  always_comb begin
-    block_beats = '0;
-    if (mode == 2'd0) begin
-      block_beats = turbo_beats;
-    end else if (mode == 2'd1 && code_size != 2'd3) begin
-      case (code_size)
-        2'd0: block_beats = 11'd21;
-        2'd1: block_beats = 11'd41;
-        default: block_beats = 11'd61;
-      endcase
     end
   end
 
@@ -175,10 +175,12 @@ module cdec_in_buf #(
     endcase
   end
 
+  // Every block takes the beats its descriptor gives, and a rejected one
+  // drops them, so that the stream stays aligned whatever the fault.
   always_comb begin
     beats_left_next = beats_left;
     if (state == CHECK) begin
-      beats_left_next = block_beats;
+      beats_left_next = {1'b0, beats};
     end else if (llr_take) begin
       beats_left_next = beats_left - 11'd1;
     end
@@ -205,6 +207,7 @@ module cdec_in_buf #(
   always_ff @(posedge clk) begin
     if (desc_take) begin
       descriptor <= desc_data[45:0];
+      beats <= desc_data[55:46];
     end
   end
 

@@ -259,6 +259,29 @@ module cdec_in_buf_tb #(
     add_block(ldpc_descriptor(3, 1, 2, 41), 1'b1);
     add_block(ldpc_descriptor(0, 0, 2, 21), 1'b0);
 
+    // bits 63:56 are ignored
+    add_block(turbo_descriptor(40, 3, 10, 2, 5) | 64'hA500_0000_0000_0000, 1'b0);
+
+    // rejected blocks drop exactly their own beats, none included
+    add_block(turbo_descriptor(40, 3, 10, 2, 5) | 64'd2, 1'b1);
+    add_block(ldpc_descriptor(0, 0, 2, 0) | 64'd3, 1'b1);
+    add_block(ldpc_descriptor(3, 0, 2, 0), 1'b1);
+    add_block(turbo_descriptor(40, 3, 10, 0, 5), 1'b1);
+    add_block(turbo_descriptor(6208, 263, 480, 2, 2), 1'b1);
+    add_block(turbo_descriptor(40, 4, 10, 2, 5), 1'b1);
+    add_block(turbo_descriptor(6144, 263, 480, 2, 577), 1'b0);
+
+    // a beat count other than the code's
+    add_block(turbo_descriptor(40, 3, 10, 2, 4), 1'b1);
+    add_block(turbo_descriptor(512, 31, 64, 2, 50), 1'b1);
+    add_block(turbo_descriptor(6144, 263, 480, 2, 0), 1'b1);
+    add_block(ldpc_descriptor(2, 0, 2, 60), 1'b1);
+    add_block(ldpc_descriptor(2, 3, 2, 61), 1'b0);
+    add_block(ldpc_descriptor(0, 0, 2, 1023), 1'b1);
+    add_block(turbo_descriptor(512, 31, 64, 2, 49), 1'b0);
+    add_block(ldpc_descriptor(1, 2, 2, 22), 1'b1);
+    add_block(ldpc_descriptor(1, 2, 2, 41), 1'b0);
+
     repeat (4) @(posedge clk);
     rst <= 1'b0;
     for (int cycle = 0; cycle < 20000 && (outcomes < block_count || llr_next < beat_count); cycle++)
