@@ -6,12 +6,13 @@ import time
 import numpy as np
 
 import channel
+import descriptor
 import ldpc
 import turbo
 
-TURBO = 0
-LDPC = 1
-LLRS_PER_BEAT = 32
+TURBO = descriptor.TURBO
+LDPC = descriptor.LDPC
+LLRS_PER_BEAT = descriptor.LLRS_PER_BEAT
 BITS_PER_OUTPUT_BEAT = 64
 N_CODES = {648: 0, 1296: 1, 1944: 2}
 RATE_CODES = {"1/2": 0, "2/3": 1, "3/4": 2, "5/6": 3}
@@ -33,9 +34,14 @@ def ldpc_block(n, rate, iterations, ebn0=5.0, expect="correct", n_field=None, re
                 n_field=N_CODES.get(n) if n_field is None else n_field, reserved=reserved)
 
 
-def rejected(mode, iterations=2, k=0, f1=0, f2=0, n_field=0, rate=0):
-    return dict(mode=mode, k=k, f1=f1, f2=f2, iterations=iterations, n_field=n_field,
-                rate_field=rate, expect="reject", reserved=0)
+# A rejected block carries the beats of its code unless it is given others.
+def rejected(mode, iterations=2, k=0, f1=0, f2=0, n_field=0, rate=0, beats=None):
+    block = dict(mode=mode, k=k, f1=f1, f2=f2, iterations=iterations, n_field=n_field,
+                 rate_field=rate, expect="reject", reserved=0)
+    if beats is None:
+        beats = descriptor.code_beats(dict(mode=mode, k=k, n_field=n_field))
+    block["beats"] = beats
+    return block
 
 
 DESCRIPTIONS = {
@@ -43,7 +49,7 @@ DESCRIPTIONS = {
     "turbo_6144": "turbo K = 6144, 6 iterations",
     "ldpc_all": "LDPC, every code length and rate, 2 to 8 iterations",
     "mixed": "turbo and LDPC back to back in both orders",
-    "malformed": "one rejected descriptor for each rule, each followed by a good block",
+    "malformed": "one rejected descriptor for each rule, a wrong beat count included, each followed by a good block",
     "workload": "LDPC N = 1944 rate 1/2 at 8 iterations twice, turbo K = 6144 at 6 iterations twice, "
                 "the LDPC pair again",
     "low_snr": "a turbo and an LDPC block that fail, each followed by a good block",
@@ -78,8 +84,8 @@ def case_list():
     ]
     good = [turbo_block(40, 2, 4.0), ldpc_block(648, "1/2", 2)]
     bad = [
-        rejected(2, k=40, f1=3, f2=10),
-        rejected(3),
+        rejected(2, k=40, f1=3, f2=10, beats=5),
+        rejected(3, beats=0),
         rejected(TURBO, iterations=0, k=40, f1=3, f2=10),
         rejected(LDPC, iterations=0, n_field=0),
         rejected(TURBO, k=32, f1=3, f2=10),
@@ -90,9 +96,13 @@ def case_list():
         rejected(TURBO, k=40, f1=41, f2=10),
         rejected(TURBO, k=40, f1=3, f2=11),
         rejected(TURBO, k=40, f1=3, f2=40),
-        rejected(LDPC, n_field=3, rate=1),
+        rejected(LDPC, n_field=3, rate=1, beats=41),
+        rejected(TURBO, k=40, f1=3, f2=10, beats=4),
+        rejected(TURBO, k=512, f1=31, f2=64, beats=50),
+        rejected(LDPC, n_field=2, beats=60),
+        rejected(LDPC, n_field=0, beats=0),
     ]
-    sequence = [turbo_block(40, 2, 4.0, reserved=0x2AAAA)]
+    sequence = [turbo_block(40, 2, 4.0, reserved=0xA5)]
     for number, block in enumerate(bad):
         sequence.append(block)
         sequence.append(dict(good[number % 2]))
@@ -125,14 +135,16 @@ def case_list():
 
 
 # FIELDS AND BEATS
-def descriptor(block, tag):
-    word = block["mode"] | block["iterations"] << 2 | tag << 6 | block["reserved"] << 46
+def descriptor_word(block, tag):
+    fields = dict(mode=block["mode"], iterations=block["iterations"], tag=tag, reserved=block["reserved"])
     if block["mode"] == LDPC:
-        rate = block.get("rate_field", RATE_CODES.get(block.get("rate"), 0))
-        word |= block["n_field"] << 14 | rate << 16
+        fields.update(n_field=block["n_field"], rate=block.get("rate_field", RATE_CODES.get(block.get("rate"), 0)))
     elif block["mode"] == TURBO or block.get("k"):
-        word |= block["k"] << 14 | block["f1"] << 27 | block["f2"] << 36
-    return word
+        fields.update(k=block["k"], f1=block["f1"], f2=block["f2"])
+    beats = block.get("beats")
+    if beats is None:
+        beats = descriptor.code_beats(descriptor.unpack(descriptor.pack(**fields)))
+    return descriptor.pack(beats=beats, **fields)
 
 
 def llr_beats(llr, rng):
@@ -170,14 +182,9 @@ def status_word(block, tag, failure, error):
 # ONE BLOCK
 def make_block(block, tag, units, rng):
     if block["expect"] == "reject":
-        if block["mode"] == TURBO:
-            llr = rng.integers(-32, 32, 3 * block["k"] + 12)
-        elif block["mode"] == LDPC and block["n_field"] != 3:
-            llr = rng.integers(-32, 32, ldpc.CODE_LENGTHS[block["n_field"]])
-        else:
-            llr = np.zeros(0, dtype=np.int64)
+        llr = rng.integers(-32, 32, block["beats"] * LLRS_PER_BEAT)
         status = status_word(block, tag, False, True)
-        return descriptor(block, tag), llr_beats(llr, rng), [0], status
+        return descriptor_word(block, tag), llr_beats(llr, rng), [0], status
 
     if block["mode"] == TURBO:
         k = block["k"]
@@ -200,7 +207,7 @@ def make_block(block, tag, units, rng):
     block["errors"] = errors
     block["failure"] = result.failure
     status = status_word(block, tag, result.failure, False)
-    return descriptor(block, tag), llr_beats(llr, rng), output_beats(result.hard), status
+    return descriptor_word(block, tag), llr_beats(llr, rng), output_beats(result.hard), status
 
 
 # FILES
@@ -227,6 +234,15 @@ def write_case(folder, blocks, units, seed):
         hd += outputs
         statuses.append(status)
         counts.append(len(beats) << 16 | len(outputs))
+
+    # The stream, split by the descriptor rule, must give each block its own beats.
+    first = 0
+    for (start, count, accepted), block, status, sent in zip(descriptor.split(descriptors), blocks, statuses,
+                                                             counts[1:]):
+        assert (start, count) == (first, sent >> 16), (folder, block)
+        assert accepted == (block["expect"] != "reject") == (status >> 15 == 0), (folder, block)
+        first += count
+    assert first == len(llr), folder
 
     os.makedirs(folder, exist_ok=True)
     write_hex(os.path.join(folder, "desc.hex"), descriptors, 16)
@@ -291,12 +307,13 @@ bits set.
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--units", type=int, default=4, choices=(2, 4))
+    parser.add_argument("--units", type=int, default=2, choices=(2, 4))
     parser.add_argument("--output", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
     parser.add_argument("--case", action="append")
     arguments = parser.parse_args()
 
-    command = "python3 model/gen_cases.py" + ("" if arguments.units == 4 else " --units %d" % arguments.units)
+    descriptor.self_check()
+    command = "python3 model/gen_cases.py" + ("" if arguments.units == 2 else " --units %d" % arguments.units)
     rows = []
     for seed, (name, blocks) in enumerate(case_list().items(), start=1):
         if arguments.case and name not in arguments.case:
