@@ -130,3 +130,16 @@ of ``tb/cdec_tb.sv``; unit benches are in ``tests/unit/``.
      - Outline re-derived at the first synthesis; skew sized at FF.
      - cell count table in ``runs/2026-12-20-synthesis-count.rst``; FF
        macro hold after the clock tree is open
+   * - R2-4
+     - Beats of a rejected block. A descriptor with a reserved N is followed
+       by 41 LLR beats. The LLR port has no last-beat marker and the
+       descriptor had no beat count, so the block dropped none of them, and
+       this block and every later one loaded misaligned LLRs with no
+       descriptor error.
+     - serious
+     - Descriptor bits 55:46 carry the block's beat count. Every block takes
+       exactly that many beats and a rejected one drops them. A count other
+       than the code's is itself a rejection.
+     - ``tests/unit/cdec_in_buf_tb.sv`` (failed before the fix), bench run
+       ``malformed`` (reserved N with 41 beats, counts one short, one over
+       and zero) and the self-check of ``model/descriptor.py``

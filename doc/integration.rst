@@ -40,6 +40,16 @@ free edge. Port registers sit next to their pins. The block's routing uses M1
 to M7; M8 and M9 carry the block's power straps and must not be crossed by
 top-level signals over the block.
 
+Demapper
+--------
+
+The demapper must put the number of LLR beats of each block in the
+descriptor's beat count and then send exactly that many beats. This holds for a
+descriptor that the block will reject as well, because the LLR port has no
+last-beat marker and the count is what keeps the following blocks aligned.
+The counts and the rejection rule are in the SABINE-CDEC interface
+(Descriptor, LLR beats).
+
 Power
 -----
 

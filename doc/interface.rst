@@ -118,8 +118,9 @@ depends on ready, and once valid is high the beat is held until it transfers.
 Ready may fall and rise in any cycle. Bubbles (valid low) are allowed between
 any two beats.
 
-A block is one descriptor followed by its LLR beats. ``llr_ready`` stays low
-until a descriptor has been taken, so an LLR beat that arrives first waits.
+A block is one descriptor followed by its LLR beats, as many as the
+descriptor's beat count gives. ``llr_ready`` stays low until a descriptor has
+been taken, so an LLR beat that arrives first waits.
 ``desc_ready`` rises again after the last LLR beat of the block has been
 taken, never at that same edge, so the next descriptor may be taken while the
 block decodes. No output beat of a block transfers before its last LLR beat.
@@ -157,18 +158,27 @@ Descriptor
    * - 45:36
      - f2, turbo
      - QPP coefficient, even, below K
-   * - 63:46
+   * - 55:46
+     - beats
+     - number of LLR beats that follow, 0 to 1023
+   * - 63:56
      - reserved
      - ignored
 
-A descriptor is rejected when its mode is reserved, its iteration count is
-zero, or, in turbo mode, K is not one of the 188 LTE sizes (40 to 512 in steps
-of 8, 528 to 1024 in steps of 16, 1056 to 2048 in steps of 32, 2112 to 6144 in
-steps of 64), f1 is even or not below K, or f2 is odd or not below K, or, in
-LDPC mode, N is reserved. A rejected block is not decoded. Its LLR beats are
-still taken and dropped, so that the stream stays aligned: in turbo mode
-ceil((3K + 12)/32) beats for the K field as given, ceil(N/32) in LDPC mode
-with a valid N, and none for a reserved N or in reserved mode. It then completes with one output beat of zero hard
+A descriptor is rejected when any of these holds:
+
+- its mode is reserved, or its iteration count is zero
+- its beat count differs from the count that its code needs (see LLR beats)
+- in turbo mode, K is not one of the 188 LTE sizes (40 to 512 in steps of 8,
+  528 to 1024 in steps of 16, 1056 to 2048 in steps of 32, 2112 to 6144 in
+  steps of 64), f1 is even or not below K, or f2 is odd or not below K
+- in LDPC mode, N is reserved
+
+After every descriptor the block takes exactly the number of LLR beats that
+its beat count gives, whether the descriptor is accepted or not. The LLR port
+has no last-beat marker, so this count is what keeps the stream aligned after
+a bad descriptor. A rejected block is not decoded. Its beats, if any, are taken
+and dropped, and it then completes with one output beat of zero hard
 decisions, ``hd_last`` set and the descriptor-error flag set.
 
 The block does not check that f1 and f2 form a permutation. A pair that does
@@ -192,11 +202,11 @@ favours a 0 bit.
      - x(k), z(k), z'(k) for k = 0 to K-1, then x(K), z(K), x(K+1), z(K+1),
        x(K+2), z(K+2), then x'(K), z'(K), x'(K+1), z'(K+1), x'(K+2), z'(K+2)
      - 3K + 12
-     - 577 at K = 6144
+     - ceil((3K + 12)/32), 577 at K = 6144
    * - LDPC
      - codeword bits 0 to N-1
      - N
-     - 61 at N = 1944
+     - ceil(N/32), that is 21, 41 and 61
 
 Here x is the systematic bit, z the first encoder's parity, z' the second
 encoder's parity, and x' the second encoder's systematic tail. The tail follows

@@ -205,11 +205,11 @@ Architecture
      - pass pipeline, check-message words, layer barrier
    * - block control
      - ``cdec_ctrl``
-     - descriptor check, load, decode and output sequencing, memory
-       ownership, counters
+     - load, decode and output sequencing, memory ownership, counters
    * - input buffer
      - ``cdec_in_buf``
-     - descriptor register, LLR packing into memory words, tail LLRs
+     - descriptor register and check, beat count, LLR packing into memory
+       words, tail LLRs
    * - output buffer
      - ``cdec_out_buf``
      - hard-decision packing into beats, status word
@@ -259,6 +259,20 @@ a write of one address presented in the same cycle return the old word.
      - window stack of each unit: 8 stored forward metrics a word, state 0 in
        bits 7:0, two 32-word halves used in turn
      - unused
+
+Input buffer
+~~~~~~~~~~~~
+
+The input buffer registers a descriptor when it is taken and checks it in
+the next cycle. The check loads a beat counter from the descriptor's beat
+count, for an accepted and a rejected block alike, and ``llr_ready`` is high
+only while the counter is not zero. An accepted block asks the block control
+for its memories and writes its beats as they arrive. A rejected block takes
+its beats at the same rate and drops them, then hands its error outcome to
+the block control. A fault in one descriptor therefore never shifts the LLRs
+of the blocks that follow it. Accepting a block needs its beat count to equal
+its code's, so a count that is wrong for a good code is caught as a
+descriptor error rather than ending the load early or late.
 
 Turbo pipeline and schedule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

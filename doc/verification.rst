@@ -36,7 +36,9 @@ case files, and runs protocol checks on every handshake
      - both modes back to back in both orders, bubbles, back-pressure, and
        ``hd_ready`` low for 1,000 cycles
    * - ``malformed``
-     - one descriptor for each rejection rule, each followed by a good block
+     - one descriptor for each rejection rule, each followed by a good block,
+       among them a reserved N with 41 beats and beat counts that are short,
+       over or zero
    * - ``low_snr``
      - blocks that end with the decode-failure flag set
    * - ``workload``
@@ -63,10 +65,12 @@ a direct computation: the SISO unit against the model's sub-block half
 (every extrinsic and boundary value), the QPP route for every interleaved
 bank access of K = 40, 512 and 6144 in both directions, the turbo
 controller's banks after every half-iteration, the check lanes and the LDPC
-controller bit-exactly for every code, and the register block's crossing
-under each reset alone. ``make unit`` builds and runs them all under
-Verilator or Icarus, at two and at four units where the unit count matters,
-in about three minutes. They are not part of the sign-off bench.
+controller bit-exactly for every code, the register block's crossing
+under each reset alone, and the input buffer's descriptor check and memory
+writes for a stream of good and rejected blocks (every LLR of each good block
+at its memory location, and the beats each block takes). ``make unit`` builds
+and runs them all under Verilator or Icarus, at two and at four units where
+the unit count matters, in about three minutes. They are not part of the sign-off bench.
 
 Assertions
 ----------
