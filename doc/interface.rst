@@ -327,31 +327,62 @@ Where requests meet
 Resets
 ------
 
-Each reset is asserted asynchronously and released synchronously in its own
-domain, two edges of its clock after the input rises. While ``test_mode`` is
-high, both synchronizers are bypassed.
+Each reset input is active low and is sampled by its own clock at both
+assertion and release, so every handshake output changes only at an edge of
+its own clock. A reset must stay low for at least two cycles of its clock:
+2.5 ns for ``rst_n`` and 20 ns for ``reg_rst_n``. A shorter pulse may be
+missed, and if it is seen it acts as a full reset of its domain. While
+``test_mode`` is high, both synchronizers are bypassed.
+
+Edges are counted on the domain's own clock from the first edge at which the
+reset input is at its new level. Where the input changes within one
+flip-flop setup or hold time of an edge, every event below may come one edge
+later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - transfers still complete
+     - handshakes closed
+     - first edge at which a transfer can complete
+   * - ``rst_n``
+     - at edges 1 and 2 after it falls
+     - from edge 2 after it falls to edge 3 after it rises
+     - edge 4 after it rises
+   * - ``reg_rst_n``
+     - at edges 1 and 2 after it falls
+     - from edge 2 after it falls to edge 3 after it rises
+     - edge 4 after it rises
+
+A closed handshake has ``desc_ready``, ``llr_ready`` and ``hd_valid`` low
+(``reg_ack`` low in the register domain), and the block ignores
+``desc_valid``, ``llr_valid`` and ``hd_ready`` (``reg_req``), so no port
+accepts a transfer while the logic behind it is in reset.
 
 ``rst_n`` alone resets the decoder domain. Any block in progress is dropped,
 partly taken beats included, and every decoder-side register returns to its
-reset value. ``desc_ready``, ``llr_ready`` and ``hd_valid`` are forced low
-while ``rst_n`` is low, from the moment it falls, so no beat transfers at an
-edge where ``rst_n`` is low. They stay low at the first two edges after
-``rst_n`` rises. The register domain keeps running. It sees the decoder reset
-through a synchronizer, so a decoder-side access that the decoder side had
-already performed when ``rst_n`` fell may still be acknowledged during the
-first reset cycles. Any other decoder-side access, in progress or started
-while the decoder domain is in reset, is held with ``reg_ack`` low and
-completes only after ``rst_n`` has risen. Every access is performed exactly
-once, on the reset register values if it had not been performed before the
-reset.
+reset value. Beats that transfer at edges 1 and 2 after the fall belong to
+the blocks in progress and are dropped with them. An output beat that
+transfers there has been delivered. The demapper starts again with the
+oldest block whose last output beat has not been delivered. The register
+domain keeps running. A decoder-side access that the decoder side had
+already performed when its logic reset asserted is acknowledged, possibly
+while ``rst_n`` is still low, and is not repeated. Any other decoder-side
+access, in progress or started while the decoder domain is in reset, is
+held with ``reg_ack`` low and is performed once after ``rst_n`` has risen,
+on the reset register values. No decoder reset, in any phase of an access,
+leaves ``reg_ack`` low for ever: the access completes within 16 ``reg_clk``
+cycles after the decoder domain has left reset.
 
-``reg_rst_n`` alone resets the register domain. ``SCRATCH`` returns to 0.
-``reg_ack`` is forced low while ``reg_rst_n`` is low and at the first two
-``reg_clk`` edges after it rises, so no access completes at an edge where it
-is low. An access in progress is abandoned: a decoder-side
-write is then performed once or not at all, depending on how far it had
-crossed, and is never repeated. The decoder domain and its registers keep
-running. An access may start at the second edge after ``reg_rst_n`` rises.
+``reg_rst_n`` alone resets the register domain. ``SCRATCH`` returns to 0. An
+access that completes at edge 1 or 2 after the fall has been performed, and
+the reset then returns ``SCRATCH`` to 0 if the access wrote it. Any other
+access in progress is abandoned: a decoder-side write is then performed once
+or not at all, depending on how far it had crossed, and is never repeated.
+The decoder domain and its registers keep running. A request that is high
+while the register domain is in reset is taken at edge 4 after
+``reg_rst_n`` rises.
 
 Scan
 ----

@@ -385,22 +385,116 @@ Clocks and resets
 -----------------
 
 ``clk`` (1.25 ns) clocks everything but the register block's port side, which
-runs on ``reg_clk`` (10 ns, asynchronous). Decoder-side register accesses cross
-by a four-phase level handshake with held address and data, through two-flop
-synchronizers (``cdec_sync``). The decoder side acts on the level of the
-synchronized request, and its request synchronizer and acknowledge flop are
-not reset by the decoder reset. An access that the decoder side performed
-before a decoder reset is therefore acknowledged and not repeated, and one
-that it had not performed runs once after the reset. The register side
-answers only while the synchronized decoder reset is low. The held address,
-data and read word have no reset and no clock gate, since the handshake
-keeps them stable whenever they are sampled. Each reset has its own synchronizer
-(``cdec_reset_sync``, asynchronous assertion, synchronous release); all other
-flops reset synchronously. Clock gates (``cdec_clock_gate``, ICG cells with
-``scan_en`` as the test enable) sit at each unit, each window buffer entry and
-each register bank with an enable, and each gate ORs its domain's
-synchronized reset into its enable, so that every flop sees clock edges during
-reset. The handshake outputs ``desc_ready``, ``llr_ready``, ``hd_valid`` and
-``reg_ack`` are ANDed with the raw reset input of their domain, which closes
-them from the moment it falls, and with the synchronized reset, which keeps
-them closed until release even after a pulse shorter than a clock period.
+runs on ``reg_clk`` (10 ns, asynchronous). Clock gates (``cdec_clock_gate``,
+ICG cells with ``scan_en`` as the test enable) sit at each unit, each window
+buffer entry and each register bank with an enable. Each gate ORs its
+domain's logic reset into its enable, so that every flop sees clock edges
+during reset.
+
+Reset synchronizers
+~~~~~~~~~~~~~~~~~~~
+
+We synchronize both the assertion and the release of each reset in its own
+domain (``cdec_reset_sync``). A port output then changes only at an edge of
+its own clock, also when one domain is reset alone, and a neighbour never
+sees a handshake fall inside its sampling window. The synchronizer is three
+plain flops with no asynchronous input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - flop
+     - input
+     - drives
+   * - ``first_stage``
+     - the inverted reset input
+     - the second stage only, and stays off the scan chains
+   * - second stage (port close)
+     - first stage
+     - closes the domain's handshakes
+   * - logic reset
+     - second stage
+     - synchronous reset of every other flop in the domain, and the clock
+       gates
+
+A handshake is closed while the port close or the logic reset is high. Both
+are flops of the port's own domain, so closing and opening happen only at
+its clock edges. Closing forces the handshake outputs (``desc_ready``,
+``llr_ready`` and ``hd_valid``, or ``reg_ack``) low and masks the handshake
+inputs (``desc_valid``, ``llr_valid`` and ``hd_ready``, or ``reg_req``) before
+they reach the logic, so that the logic and the neighbour always count the
+same transfers. The ports close one edge before the logic reset is asserted
+and open only at the edge where it is released, so no port accepts a transfer
+while the logic behind it is in reset.
+
+Counting the edges of the domain's clock from the first one that samples the
+reset input at its new level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset input
+     - edge 1
+     - edge 2
+     - edge 3
+     - edge 4
+   * - falls
+     - transfers as usual
+     - transfers as usual, then the ports close
+     - logic reset asserted
+     - every flop holds its reset value
+   * - rises
+     - ports closed
+     - ports closed
+     - ports closed, logic reset released
+     - first possible transfer
+
+An input that changes inside the first stage's sampling window may be taken
+one edge later, which shifts the whole row by one edge.
+
+Each reset must stay low for at least two cycles of its own clock, 2.5 ns
+for ``rst_n`` and 20 ns for ``reg_rst_n``. A shorter pulse may be missed.
+A pulse that the first stage does see always resets the whole domain,
+because the logic reset then stays high for at least one cycle and opens
+every clock gate.
+
+Beats that transfer at the first two edges after a reset falls (three when
+the fall is taken late) are taken by the logic in the normal way and belong
+to the blocks in progress, which the reset then drops. An output beat that
+transfers there has been delivered. A register access that completes there
+has been performed, and the reset then returns what it wrote to the reset
+value.
+
+While ``test_mode`` is high, the reset input drives the port close and the
+logic reset directly and the three flops are bypassed. Every flop of the
+synchronizer except ``first_stage`` is then on a scan chain.
+
+Register crossing
+~~~~~~~~~~~~~~~~~
+
+Decoder-side register accesses cross by a four-phase level handshake with
+held address and data, through two-flop synchronizers (``cdec_sync``). The
+register side raises its request once the synchronized acknowledge is low,
+and lowers it when the acknowledge is seen high while its synchronized copy of
+the decoder logic reset is low. The decoder side performs an access at an
+edge where the synchronized request is high, its acknowledge is low and its
+logic is out of reset, and it raises the acknowledge at that edge. The
+acknowledge falls when the synchronized request falls.
+
+The decoder side acts on the level of the synchronized request, not on an
+edge of it, and neither its request synchronizer nor its acknowledge flop is
+reset by the decoder reset. For a decoder reset in any phase of an access:
+
+- an access performed before the logic reset is acknowledged and not
+  repeated, and the reset then returns its register to the reset value;
+- an access whose request is high but not yet performed is performed once,
+  at the first edge after the logic reset falls;
+- a request is never left high without an acknowledge to follow, so the
+  register port cannot hang.
+
+A decoder reset of a few ``clk`` cycles can fall between two ``reg_clk``
+edges and be missed by the register side. That only lets the register side
+answer earlier, since the outcome above is settled on the decoder side.
+
+The held address, data and read word have no reset and no clock gate, since
+the handshake keeps them stable whenever they are sampled.
