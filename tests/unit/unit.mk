@@ -5,13 +5,14 @@ ICG_MODEL = tests/unit/ICGx1_ASAP7_75t_R.sv
 SISO_FILES = rtl/cdec_pkg.sv rtl/cdec_ldpc_pkg.sv rtl/cdec_trellis_pkg.sv rtl/cdec_clock_gate.sv rtl/cdec_rf_64x64.sv \
   rtl/cdec_branch_metrics.sv rtl/cdec_acs_lanes.sv rtl/cdec_extrinsic.sv rtl/cdec_window_buffer.sv \
   rtl/cdec_check_lane.sv rtl/cdec_check_lanes.sv rtl/cdec_siso.sv tb/models/fakeregfile_64x64.sv $(ICG_MODEL)
+TOP_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 LDPC_FILES = rtl/cdec_pkg.sv rtl/cdec_ldpc_pkg.sv rtl/cdec_check_lane.sv rtl/cdec_check_lanes.sv rtl/cdec_shift_net.sv \
   rtl/cdec_layer_seq.sv rtl/cdec_ldpc_ctrl.sv rtl/cdec_rf_64x64.sv rtl/cdec_sram_256x256.sv \
   tb/models/fakeram7_256x256.sv tb/models/fakeregfile_64x64.sv
 
-.PHONY: unit unit-siso unit-qpp-route unit-turbo-ctrl unit-check-lanes unit-ldpc-ctrl unit-memories unit-regs
+.PHONY: unit unit-siso unit-qpp-route unit-turbo-ctrl unit-check-lanes unit-ldpc-ctrl unit-memories unit-regs unit-reset
 
-unit: unit-siso unit-qpp-route unit-turbo-ctrl unit-check-lanes unit-ldpc-ctrl unit-memories unit-regs
+unit: unit-siso unit-qpp-route unit-turbo-ctrl unit-check-lanes unit-ldpc-ctrl unit-memories unit-regs unit-reset
 
 unit-siso:
 	mkdir -p $(UNIT_BUILD)
@@ -66,3 +67,9 @@ unit-regs:
 	iverilog -g2012 -o $(UNIT_BUILD)/regs.vvp rtl/cdec_pkg.sv rtl/cdec_regs.sv rtl/cdec_sync.sv rtl/cdec_reset_sync.sv \
 	  rtl/cdec_clock_gate.sv $(ICG_MODEL) tests/unit/cdec_regs_tb.sv
 	vvp -n $(UNIT_BUILD)/regs.vvp
+
+unit-reset:
+	mkdir -p $(UNIT_BUILD)
+	$(VERILATOR_UNIT) -Wno-TIMESCALEMOD -Wno-ZERODLY --top-module cdec_reset_tb -Mdir $(UNIT_BUILD)/reset $(TOP_FILES) \
+	  tb/models/fakeram7_256x256.sv tb/models/fakeregfile_64x64.sv $(ICG_MODEL) tests/unit/cdec_reset_tb.sv
+	$(UNIT_BUILD)/reset/Vcdec_reset_tb
