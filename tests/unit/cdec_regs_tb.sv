@@ -204,6 +204,106 @@ module cdec_regs_tb;
     end
   endtask
 
+  // DECODER RESET IN EACH PHASE OF A CROSSING ACCESS
+  // Phase 0: request raised, not yet synchronized. Phase 1: performed, acknowledge
+  // not yet seen by the register side. Phase 2: acknowledge seen.
+  localparam int ANSWER_LIMIT = 18;      // reg_clk edges from the end of a decoder reset to reg_ack
+  int phase_outcomes [3][2];             // performed before the reset, after it
+  int slowest_answer = 0;
+  realtime last_ack_time = 0.0;
+  int performs = 0;
+
+  always @(posedge reg_clk) begin
+    if (reg_ack) begin
+      last_ack_time = $realtime;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (dut.perform) begin
+      performs++;
+    end
+  end
+
+  task automatic decoder_reset_in_phase(input int phase, input logic write_access, input int delay_ps,
+                                        input int width_ps);
+    logic [31:0] marker;
+    logic [31:0] value;
+    logic [31:0] read_data;
+    logic [31:0] writes;
+    logic [31:0] scratch;
+    logic        earlier;
+    int          completed;
+    int          answer;
+    realtime     release_time;
+    string       what;
+
+    what = $sformatf("%s, phase %0d, %0d ps after it, %0d ps pulse", write_access ? "write" : "read", phase,
+                     delay_ps, width_ps);
+    marker = 32'h5A00_0000 + 32'(phase * 100000 + delay_ps);
+    value = 32'hC300_0000 + 32'(phase * 100000 + delay_ps);
+
+    // clear the decoder side, then leave one write behind so that a missed reset shows
+    rst_n = 1'b0;
+    #7;
+    rst_n = 1'b1;
+    repeat (4) @(posedge reg_clk);
+    #2;
+    write(DEC_SCRATCH, marker);
+
+    performs = 0;
+    fork
+      access(write_access, DEC_SCRATCH, value, read_data, completed);
+      begin
+        case (phase)
+          0: @(posedge dut.cross_request);
+          1: @(posedge dut.cross_ack);
+          default: @(posedge dut.ack_seen);
+        endcase
+        #(delay_ps * 1ps);
+        rst_n = 1'b0;
+        #(width_ps * 1ps);
+        rst_n = 1'b1;
+        release_time = $realtime;
+      end
+    join
+
+    if (completed == 0) begin
+      $display("ERROR %0t: %s: never acknowledged", $time, what);
+      errors++;
+    end
+    if (performs != 1) begin
+      $display("ERROR %0t: %s: performed %0d times", $time, what, performs);
+      errors++;
+    end
+    answer = last_ack_time > release_time ? int'((last_ack_time - release_time) / 10.01 + 0.5) : 0;
+    if (answer > slowest_answer) begin
+      slowest_answer = answer;
+    end
+    if (answer > ANSWER_LIMIT) begin
+      $display("ERROR %0t: %s: acknowledged %0d reg_clk cycles after the reset", $time, what, answer);
+      errors++;
+    end
+
+    read(DEC_WRITES, writes);
+    read(DEC_SCRATCH, scratch);
+    if (write_access) begin
+      earlier = (writes == 0 && scratch == 0);
+      if (!earlier && !(writes == 1 && scratch == value)) begin
+        $display("ERROR %0t: %s: DEC_WRITES %0d, DEC_SCRATCH %h", $time, what, writes, scratch);
+        errors++;
+      end
+    end else begin
+      earlier = (read_data == marker);
+      if (!(writes == 0 && scratch == 0 && (earlier || read_data == 0))) begin
+        $display("ERROR %0t: %s: read %h, then DEC_WRITES %0d, DEC_SCRATCH %h", $time, what, read_data, writes,
+                 scratch);
+        errors++;
+      end
+    end
+    phase_outcomes[phase][earlier ? 0 : 1]++;
+  endtask
+
   initial begin
     logic [31:0] value;
 
@@ -279,6 +379,23 @@ module cdec_regs_tb;
     block(16'h4001);
     read_check(BLOCKS, 32'd1, "BLOCKS counted in the first cycle after decoder reset");
 
+    // Decoder reset of 4 ns and of two clk cycles in each phase of a read and a write
+    for (int phase = 0; phase < 3; phase++) begin
+      for (int delay = 0; delay < (phase == 1 ? 24000 : 6000); delay += (phase == 1 ? 1700 : 450)) begin
+        decoder_reset_in_phase(phase, 1'b1, delay, 4000);
+        decoder_reset_in_phase(phase, 1'b0, delay, 4000);
+        decoder_reset_in_phase(phase, 1'b1, delay, 2500);
+        decoder_reset_in_phase(phase, 1'b0, delay, 2500);
+      end
+    end
+    $display("decoder reset in phase 0, 1, 2: performed before %0d %0d %0d, after %0d %0d %0d; slowest answer %0d cycles",
+             phase_outcomes[0][0], phase_outcomes[1][0], phase_outcomes[2][0],
+             phase_outcomes[0][1], phase_outcomes[1][1], phase_outcomes[2][1], slowest_answer);
+    if (phase_outcomes[0][1] == 0 || phase_outcomes[1][0] == 0 || phase_outcomes[2][0] == 0) begin
+      $display("ERROR: the phase sweep missed an outcome");
+      errors++;
+    end
+
     // Register reset at every point of a crossing write
     for (int delay = 0; delay < 60000; delay += 1111) begin
       register_reset_during_write(delay, 32'hB000_0000 + delay);
@@ -304,15 +421,14 @@ module cdec_regs_tb;
     if (errors == 0) begin
       $display("PASS cdec_regs");
     end else begin
-      $display("FAIL cdec_regs (%0d errors)", errors);
+      $fatal(1, "FAIL cdec_regs (%0d errors)", errors);
     end
     $finish;
   end
 
   initial begin
     #2ms;
-    $display("FAIL cdec_regs (watchdog)");
-    $finish;
+    $fatal(1, "FAIL cdec_regs (watchdog)");
   end
 
 endmodule
