@@ -77,21 +77,17 @@ if {$sdc_mode eq "func"} {
   set_output_delay {*}$reg_outside -min 0 $reg_outputs
 
   # RESETS
-  # rst_n asserts asynchronously to clk, so it carries no arrival of its own. It reaches the asynchronous inputs
-  # of its reset synchronizer and, through one AND gate each, the decoder-side handshake outputs, which fall with
-  # it so that no transfer completes at the clock edge where it asserts. Every path from rst_n is bounded to one
-  # clk period with no hold check, which leaves the gate half a period after the 625 ps output budget.
+  # rst_n is asynchronous to clk. With test_mode low it reaches only the first stage of its reset synchronizer,
+  # which is there to resolve a fall or rise inside its sampling window, so it is bounded like the clock-domain
+  # crossings, to one clk period with no hold check.
   set_input_delay {*}$clk_outside 0 [get_ports rst_n]
   set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
   set_false_path -hold -from [get_ports rst_n]
 
-  # reg_rst_n gates reg_ack and reg_rdata in the same way, but those paths fit the 10 ns reg_clk period after the
-  # port budgets, so they keep their reg_clk timing, hold included. Only its paths to the asynchronous inputs of its
-  # reset synchronizer are bounded to one clk period with no hold check.
-  set_input_delay {*}$reg_outside -max 625 [get_ports reg_rst_n]
-  set_input_delay {*}$reg_outside -min 0 [get_ports reg_rst_n]
-  set_max_delay 1250 -ignore_clock_latency -from [get_ports reg_rst_n] -to [all_registers -async_pins -clock reg_clk]
-  set_false_path -hold -from [get_ports reg_rst_n] -to [all_registers -async_pins -clock reg_clk]
+  # reg_rst_n is asynchronous to reg_clk in the same way and reaches only the first stage of its own synchronizer.
+  set_input_delay {*}$reg_outside 0 [get_ports reg_rst_n]
+  set_max_delay 1250 -ignore_clock_latency -from [get_ports reg_rst_n]
+  set_false_path -hold -from [get_ports reg_rst_n]
 
 } else {
 

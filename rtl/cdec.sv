@@ -51,27 +51,36 @@ module cdec #(
   // RESETS
   logic rst;
   logic reg_rst;
+  logic port_close;
+  logic reg_port_close;
 
   cdec_reset_sync u_reset_sync (
-    .clk       (clk),
-    .rst_n_in  (rst_n),
-    .test_mode (test_mode),
-    .rst       (rst)
+    .clk        (clk),
+    .rst_n_in   (rst_n),
+    .test_mode  (test_mode),
+    .port_close (port_close),
+    .rst        (rst)
   );
 
   cdec_reset_sync u_reg_reset_sync (
-    .clk       (reg_clk),
-    .rst_n_in  (reg_rst_n),
-    .test_mode (test_mode),
-    .rst       (reg_rst)
+    .clk        (reg_clk),
+    .rst_n_in   (reg_rst_n),
+    .test_mode  (test_mode),
+    .port_close (reg_port_close),
+    .rst        (reg_rst)
   );
 
   // PORT HANDSHAKES
-  // The raw reset inputs close the handshakes from the moment they fall, ahead
-  // of the synchronized resets, so that no transfer completes at a reset edge.
-  // The synchronized resets keep them closed until release, since a pulse
-  // that falls and rises between two edges would otherwise reopen a handshake
-  // whose flop has not yet been cleared.
+  // A handshake closes one edge before its logic is reset and opens at the edge
+  // that releases it. Both gating terms are flops of the port's own clock, so
+  // the ports change only at its edges, and the inputs are masked with them so
+  // that the logic counts exactly the transfers that the neighbour sees.
+  logic        decoder_closed;
+  logic        register_closed;
+  logic        desc_valid_open;
+  logic        llr_valid_open;
+  logic        hd_ready_open;
+  logic        reg_req_open;
   logic        desc_ready_q;
   logic        llr_ready_q;
   logic        hd_valid_q;
@@ -80,13 +89,21 @@ module cdec #(
   logic        reg_ack_q;
   logic [31:0] reg_rdata_q;
 
-  assign desc_ready = desc_ready_q & rst_n & ~rst;
-  assign llr_ready = llr_ready_q & rst_n & ~rst;
-  assign hd_valid = hd_valid_q & rst_n & ~rst;
+  assign decoder_closed = port_close | rst;
+  assign register_closed = reg_port_close | reg_rst;
+
+  assign desc_ready = desc_ready_q & ~decoder_closed;
+  assign llr_ready = llr_ready_q & ~decoder_closed;
+  assign hd_valid = hd_valid_q & ~decoder_closed;
   assign hd_last = hd_last_q & hd_valid;
   assign hd_status = hd_status_q & {16{hd_valid}};
-  assign reg_ack = reg_ack_q & reg_rst_n & ~reg_rst;
+  assign reg_ack = reg_ack_q & ~register_closed;
   assign reg_rdata = reg_rdata_q & {32{reg_ack}};
+
+  assign desc_valid_open = desc_valid & ~decoder_closed;
+  assign llr_valid_open = llr_valid & ~decoder_closed;
+  assign hd_ready_open = hd_ready & ~decoder_closed;
+  assign reg_req_open = reg_req & ~register_closed;
 
   // BLOCK CONTROL
   logic        load_request;
@@ -154,10 +171,10 @@ module cdec #(
   ) u_in_buf (
     .clk          (clk),
     .rst          (rst),
-    .desc_valid   (desc_valid),
+    .desc_valid   (desc_valid_open),
     .desc_data    (desc_data),
     .desc_ready   (desc_ready_q),
-    .llr_valid    (llr_valid),
+    .llr_valid    (llr_valid_open),
     .llr_data     (llr_data),
     .llr_ready    (llr_ready_q),
     .load_request (load_request),
@@ -186,7 +203,7 @@ module cdec #(
     .hd_data        (hd_data),
     .hd_last        (hd_last_q),
     .hd_status      (hd_status_q),
-    .hd_ready       (hd_ready),
+    .hd_ready       (hd_ready_open),
     .block_done     (block_done),
     .block_status   (block_status)
   );
@@ -195,7 +212,7 @@ module cdec #(
   cdec_regs u_regs (
     .reg_clk      (reg_clk),
     .reg_rst      (reg_rst),
-    .reg_req      (reg_req),
+    .reg_req      (reg_req_open),
     .reg_we       (reg_we),
     .reg_addr     (reg_addr),
     .reg_wdata    (reg_wdata),

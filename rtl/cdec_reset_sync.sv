@@ -1,27 +1,30 @@
-// Reset synchronizer with asynchronous assertion and synchronous release.
+// Reset synchronizer with synchronous assertion and release.
 module cdec_reset_sync (
   input  logic clk,
   input  logic rst_n_in,
   input  logic test_mode,
-  output logic rst
+  output logic port_close,   // closes the domain's handshakes
+  output logic rst           // resets the logic, one cycle after port_close
 );
 
-  // These two flops are the only ones with an asynchronous input. No kit scan
-  // flop has one, so they stay plain flops and off the scan chains.
-  logic first_stage;
-  logic second_stage;
+  logic reset_seen;
+  logic logic_reset;
 
-  always_ff @(posedge clk or negedge rst_n_in) begin
-    if (!rst_n_in) begin
-      first_stage <= 1'b1;
-      second_stage <= 1'b1;
-    end else begin
-      first_stage <= 1'b0;
-      second_stage <= first_stage;
-    end
+  // Only the first stage of this synchronizer sees the raw input, so it is the
+  // one flop kept off the scan chains.
+  cdec_sync u_sync (
+    .clk      (clk),
+    .rst      (1'b0),
+    .async_in (~rst_n_in),
+    .sync_out (reset_seen)
+  );
+
+  always_ff @(posedge clk) begin
+    logic_reset <= reset_seen;
   end
 
   // Scan bypass
-  assign rst = test_mode ? ~rst_n_in : second_stage;
+  assign port_close = test_mode ? ~rst_n_in : reset_seen;
+  assign rst = test_mode ? ~rst_n_in : logic_reset;
 
 endmodule

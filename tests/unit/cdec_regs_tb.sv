@@ -30,16 +30,22 @@ module cdec_regs_tb;
   // DEVICE, WIRED AS IN THE TOP
   logic        rst;
   logic        reg_rst;
+  logic        port_close;
+  logic        reg_port_close;
+  logic        register_closed;
   logic        ack_q;
   logic [31:0] rdata_q;
 
-  cdec_reset_sync u_reset_sync (.clk(clk), .rst_n_in(rst_n), .test_mode(1'b0), .rst(rst));
-  cdec_reset_sync u_reg_reset_sync (.clk(reg_clk), .rst_n_in(reg_rst_n), .test_mode(1'b0), .rst(reg_rst));
+  cdec_reset_sync u_reset_sync (.clk(clk), .rst_n_in(rst_n), .test_mode(1'b0), .port_close(port_close), .rst(rst));
+  cdec_reset_sync u_reg_reset_sync (.clk(reg_clk), .rst_n_in(reg_rst_n), .test_mode(1'b0),
+                                    .port_close(reg_port_close), .rst(reg_rst));
+
+  assign register_closed = reg_port_close | reg_rst;
 
   cdec_regs dut (
     .reg_clk      (reg_clk),
     .reg_rst      (reg_rst),
-    .reg_req      (reg_req),
+    .reg_req      (reg_req & ~register_closed),
     .reg_we       (reg_we),
     .reg_addr     (reg_addr),
     .reg_wdata    (reg_wdata),
@@ -52,19 +58,41 @@ module cdec_regs_tb;
     .block_status (block_status)
   );
 
-  assign reg_ack = ack_q & reg_rst_n;
+  assign reg_ack = ack_q & ~register_closed;
   assign reg_rdata = rdata_q & {32{reg_ack}};
 
   // PORT RULES
   int errors = 0;
   int outcomes [4];               // decoder reset: before, after; register reset: lost, performed
 
+  // The port is sampled half a cycle before each edge, so that no check or host
+  // step sees a value that the edge itself sets.
+  logic        ack_sampled = 1'b0;
+  logic [31:0] rdata_sampled = '0;
+
+  always @(negedge reg_clk) begin
+    ack_sampled = reg_ack;
+    rdata_sampled = reg_rdata;
+  end
+
+  // Edges are counted from the first one at which reg_rst_n has its new level.
+  int fall_edges = 0;
+  int rise_edges = 0;
+
   always @(posedge reg_clk) begin
-    if (reg_ack && !reg_rst_n) begin
-      $display("ERROR %0t: reg_ack high in register reset", $time);
+    if (!reg_rst_n) begin
+      fall_edges++;
+      rise_edges = 0;
+    end else begin
+      fall_edges = 0;
+      rise_edges++;
+    end
+    if (ack_sampled && (fall_edges >= 3 || (rise_edges >= 1 && rise_edges <= 3))) begin
+      $display("ERROR %0t: reg_ack high at edge %0d after reg_rst_n fell or %0d after it rose", $time,
+               fall_edges, rise_edges);
       errors++;
     end
-    if (!reg_ack && reg_rdata != 0) begin
+    if (!ack_sampled && rdata_sampled != 0) begin
       $display("ERROR %0t: reg_rdata not zero without reg_ack", $time);
       errors++;
     end
@@ -88,8 +116,8 @@ module cdec_regs_tb;
       if (!reg_rst_n) begin
         break;
       end
-      if (reg_ack) begin
-        read_data = reg_rdata;
+      if (ack_sampled) begin
+        read_data = rdata_sampled;
         completed = 1;
         break;
       end
@@ -180,11 +208,18 @@ module cdec_regs_tb;
     read(DEC_WRITES, previous);
     write(DEC_SCRATCH, 32'h0);
     fork
-      access(1'b1, DEC_SCRATCH, value, unused, completed);
       begin
-        #(delay_ps * 1ps);
+        if (delay_ps < 0) begin
+          #(-delay_ps * 1ps);
+        end
+        access(1'b1, DEC_SCRATCH, value, unused, completed);
+      end
+      begin
+        if (delay_ps > 0) begin
+          #(delay_ps * 1ps);
+        end
         reg_rst_n = 1'b0;
-        #(25.0);
+        #(35.0);
         reg_rst_n = 1'b1;
       end
     join
@@ -205,16 +240,17 @@ module cdec_regs_tb;
   endtask
 
   // DECODER RESET IN EACH PHASE OF A CROSSING ACCESS
-  // Phase 0: request raised, not yet synchronized. Phase 1: performed, acknowledge
-  // not yet seen by the register side. Phase 2: acknowledge seen.
-  localparam int ANSWER_LIMIT = 18;      // reg_clk edges from the end of a decoder reset to reg_ack
+  // Phase 0: from the host's request, before and after the crossing request
+  // rises. Phase 1: performed, acknowledge not yet seen by the register side.
+  // Phase 2: acknowledge seen.
+  localparam int ANSWER_LIMIT = 17;      // reg_clk edges from the rise of rst_n to reg_ack
   int phase_outcomes [3][2];             // performed before the reset, after it
   int slowest_answer = 0;
   realtime last_ack_time = 0.0;
   int performs = 0;
 
   always @(posedge reg_clk) begin
-    if (reg_ack) begin
+    if (ack_sampled) begin
       last_ack_time = $realtime;
     end
   end
@@ -256,7 +292,7 @@ module cdec_regs_tb;
       access(write_access, DEC_SCRATCH, value, read_data, completed);
       begin
         case (phase)
-          0: @(posedge dut.cross_request);
+          0: ;
           1: @(posedge dut.cross_ack);
           default: @(posedge dut.ack_seen);
         endcase
@@ -381,7 +417,7 @@ module cdec_regs_tb;
 
     // Decoder reset of 4 ns and of two clk cycles in each phase of a read and a write
     for (int phase = 0; phase < 3; phase++) begin
-      for (int delay = 0; delay < (phase == 1 ? 24000 : 6000); delay += (phase == 1 ? 1700 : 450)) begin
+      for (int delay = 0; delay < (phase == 2 ? 6000 : 24000); delay += (phase == 2 ? 450 : 1100)) begin
         decoder_reset_in_phase(phase, 1'b1, delay, 4000);
         decoder_reset_in_phase(phase, 1'b0, delay, 4000);
         decoder_reset_in_phase(phase, 1'b1, delay, 2500);
@@ -396,8 +432,10 @@ module cdec_regs_tb;
       errors++;
     end
 
-    // Register reset at every point of a crossing write
-    for (int delay = 0; delay < 60000; delay += 1111) begin
+    // Register reset at every point of a crossing write, from before its request rises. Once the
+    // request has been taken, the crossing starts before the logic reset can stop it, so only a
+    // request that rises after the ports close is lost.
+    for (int delay = -34000; delay < 60000; delay += 1111) begin
       register_reset_during_write(delay, 32'hB000_0000 + delay);
     end
 
