@@ -130,3 +130,38 @@ of ``tb/cdec_tb.sv``; unit benches are in ``tests/unit/``.
      - Outline re-derived at the first synthesis; skew sized at FF.
      - cell count table in ``runs/2026-12-20-synthesis-count.rst``; FF
        macro hold after the clock tree is open
+   * - R2-1 reset during register access
+     - A decoder-side access has raised the crossing request, and ``rst_n``
+       falls before the acknowledge reaches the register side. If the reset
+       cleared the acknowledge and an edge detector loaded the still-high
+       request at release, no rising edge would follow and ``reg_ack``
+       would never come. A 4 ns pulse can also fall between two ``reg_clk``
+       edges and be missed by the register side.
+     - serious
+     - No change. The design as built does not hang, because the decoder
+       side acts on the level of the synchronized request and neither its
+       request synchronizer nor its acknowledge flop is reset. The
+       specification now states the rule and its outcome for each phase.
+     - ``tests/unit/cdec_regs_tb.sv``: pulses of 4 ns and of two ``clk``
+       cycles before the request is synchronized, after the access is
+       performed and after the acknowledge is seen, for a read and a write;
+       ``reg_ack`` within 17 ``reg_clk`` cycles, exactly one perform, reset
+       seen. It passes as built, and an edge-detecting decoder side hangs in
+       it.
+   * - R2-3 reset gating at the ports
+     - ``rst_n`` falls just before a ``clk`` edge. ``llr_ready``, ANDed with
+       the raw reset, falls inside the demapper's setup window, and some of
+       its flops take the beat while others do not. ``desc_ready``,
+       ``hd_valid`` and, with ``reg_rst_n``, ``reg_ack`` behave the same.
+     - serious
+     - Both resets are asserted and released synchronously, with a
+       two-cycle minimum pulse. Each handshake is closed by flops of its own
+       clock from one edge before the logic reset until its release, and
+       its inputs are masked in the same way. Beats at the two edges before
+       the ports close belong to the block that the reset drops, which
+       replaces the fix of DR-8, and the timing exception on the
+       reset-to-port paths is gone.
+     - ``tests/unit/cdec_reset_tb.sv`` (failed as built with 29 handshake
+       changes between clock edges, passes now). Bench runs
+       ``reset_decoder`` and ``reset_register`` still check the earlier rule
+       and fail until they follow the specification.

@@ -466,8 +466,9 @@ has been performed, and the reset then returns what it wrote to the reset
 value.
 
 While ``test_mode`` is high, the reset input drives the port close and the
-logic reset directly and the three flops are bypassed. Every flop of the
-synchronizer except ``first_stage`` is then on a scan chain.
+logic reset directly and the three flops are bypassed. The second stage and
+the logic reset flop are scan flops, and only ``first_stage`` stays off the
+chains.
 
 Register crossing
 ~~~~~~~~~~~~~~~~~
