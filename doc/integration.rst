@@ -65,8 +65,9 @@ clocks as asynchronous and time the block's ports against the budgets of the
 SABINE-CDEC interface: LLR inputs 450 ps, descriptor 500 ps, hard-decision
 outputs 625 ps, handshake returns 625 ps, register port 4 ns each way.
 
-``rst_n`` and ``reg_rst_n`` may be asserted at any time, asynchronously, and
-are released synchronously inside the block. In scan shift, ``test_mode``
+``rst_n`` and ``reg_rst_n`` may change at any time, asynchronously to their
+clocks, and the block synchronizes both assertion and release. Each must stay
+low for at least two cycles of its own clock. In scan shift, ``test_mode``
 bypasses both reset synchronizers and both clocks run at 10 ns.
 
 The insertion delay of ``clk`` at the port registers is measured after the

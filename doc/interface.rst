@@ -27,7 +27,7 @@ Ports
      - in
      - 1
      -
-     - decoder reset, active low, asynchronous assertion
+     - decoder reset, active low, asynchronous to ``clk``
    * - ``reg_clk``
      - in
      - 1
@@ -37,7 +37,7 @@ Ports
      - in
      - 1
      -
-     - register-port reset, active low, asynchronous assertion
+     - register-port reset, active low, asynchronous to ``reg_clk``
    * - ``desc_valid``, ``desc_ready``
      - in, out
      - 1, 1
