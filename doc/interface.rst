@@ -344,21 +344,22 @@ later.
 
    * - reset
      - transfers still complete
-     - handshakes closed
-     - first edge at which a transfer can complete
+     - handshake outputs low
+     - earliest transfer after the rise
    * - ``rst_n``
      - at edges 1 and 2 after it falls
-     - from edge 2 after it falls to edge 3 after it rises
-     - edge 4 after it rises
+     - from edge 3 after it falls to edge 4 after it rises
+     - edge 5
    * - ``reg_rst_n``
      - at edges 1 and 2 after it falls
-     - from edge 2 after it falls to edge 3 after it rises
-     - edge 4 after it rises
+     - from edge 3 after it falls to edge 4 after it rises
+     - edge 6 (a request is taken at edge 4)
 
-A closed handshake has ``desc_ready``, ``llr_ready`` and ``hd_valid`` low
-(``reg_ack`` low in the register domain), and the block ignores
-``desc_valid``, ``llr_valid`` and ``hd_ready`` (``reg_req``), so no port
-accepts a transfer while the logic behind it is in reset.
+The handshake outputs are ``desc_ready``, ``llr_ready`` and ``hd_valid``, and
+``reg_ack`` in the register domain. From edge 2 after the fall to edge 3
+after the rise the block also ignores ``desc_valid``, ``llr_valid`` and
+``hd_ready`` (``reg_req``), so no port accepts a transfer while the logic
+behind it is in reset.
 
 ``rst_n`` alone resets the decoder domain. Any block in progress is dropped,
 partly taken beats included, and every decoder-side register returns to its
@@ -366,14 +367,15 @@ reset value. Beats that transfer at edges 1 and 2 after the fall belong to
 the blocks in progress and are dropped with them. An output beat that
 transfers there has been delivered. The demapper starts again with the
 oldest block whose last output beat has not been delivered. The register
-domain keeps running. A decoder-side access that the decoder side had
-already performed when its logic reset asserted is acknowledged, possibly
-while ``rst_n`` is still low, and is not repeated. Any other decoder-side
-access, in progress or started while the decoder domain is in reset, is
-held with ``reg_ack`` low and is performed once after ``rst_n`` has risen,
-on the reset register values. No decoder reset, in any phase of an access,
-leaves ``reg_ack`` low for ever: the access completes within 16 ``reg_clk``
-cycles after the decoder domain has left reset.
+domain keeps running. A decoder-side access in progress when ``rst_n``
+falls is performed exactly once. If the decoder side performs it at or
+before edge 3 after the fall, it is acknowledged, possibly while ``rst_n``
+is still low, and the reset then returns its register to the reset value.
+Otherwise it is held with ``reg_ack`` low and performed after the decoder
+domain has left reset, on the reset register values. An access started
+while the decoder domain is in reset is held in the same way. No decoder
+reset, in any phase of an access, leaves ``reg_ack`` low for ever: the
+access completes within 17 ``reg_clk`` cycles after ``rst_n`` rises.
 
 ``reg_rst_n`` alone resets the register domain. ``SCRATCH`` returns to 0. An
 access that completes at edge 1 or 2 after the fall has been performed, and

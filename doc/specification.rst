@@ -447,10 +447,12 @@ reset input at its new level:
      - ports closed
      - ports closed
      - ports closed, logic reset released
-     - first possible transfer
+     - the logic runs and may raise a handshake output
 
-An input that changes inside the first stage's sampling window may be taken
-one edge later, which shifts the whole row by one edge.
+Every handshake output comes from a flop that the logic reset clears, so the
+first transfer after a reset can complete at edge 5. An input that changes
+inside the first stage's sampling window may be taken one edge later, which
+shifts the whole row by one edge.
 
 Each reset must stay low for at least two cycles of its own clock, 2.5 ns
 for ``rst_n`` and 20 ns for ``reg_rst_n``. A shorter pulse may be missed.

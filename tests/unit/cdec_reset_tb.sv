@@ -104,6 +104,8 @@ module cdec_reset_tb;
   int rise_edges = 0;
   int reg_fall_edges = 0;
   int reg_rise_edges = 0;
+  int first_open_edge = 1000;     // earliest edge after a rise with a handshake output high
+  int reg_first_open_edge = 1000;
   int transfers_in_reset [3];     // decoder transfers at edges 1, 2 and later after rst_n fell
   int reg_transfers_in_reset [3];
   logic desc_transfer;
@@ -125,15 +127,20 @@ module cdec_reset_tb;
       rise_edges++;
     end
     if (checking) begin
+      if (desc_ready || llr_ready || hd_valid) begin
+        if (fall_edges >= 3) begin
+          report($sformatf("decoder handshake open at edge %0d after rst_n fell", fall_edges));
+        end
+        if (rise_edges >= 1 && rise_edges <= 4) begin
+          report($sformatf("decoder handshake open at edge %0d after rst_n rose", rise_edges));
+        end
+        if (rise_edges >= 1 && rise_edges < first_open_edge) begin
+          first_open_edge = rise_edges;
+        end
+      end
       if (desc_transfer || llr_transfer || hd_transfer) begin
         if (dut.rst) begin
           report("decoder transfer while the decoder logic is in reset");
-        end
-        if (fall_edges >= 3) begin
-          report($sformatf("decoder transfer at edge %0d after rst_n fell", fall_edges));
-        end
-        if (rise_edges >= 1 && rise_edges <= 3) begin
-          report($sformatf("decoder transfer at edge %0d after rst_n rose", rise_edges));
         end
         if (fall_edges >= 1) begin
           transfers_in_reset[fall_edges >= 3 ? 2 : fall_edges - 1]++;
@@ -164,15 +171,20 @@ module cdec_reset_tb;
       reg_fall_edges = 0;
       reg_rise_edges++;
     end
+    if (checking && reg_ack) begin
+      if (reg_fall_edges >= 3) begin
+        report($sformatf("reg_ack high at edge %0d after reg_rst_n fell", reg_fall_edges));
+      end
+      if (reg_rise_edges >= 1 && reg_rise_edges <= 4) begin
+        report($sformatf("reg_ack high at edge %0d after reg_rst_n rose", reg_rise_edges));
+      end
+      if (reg_rise_edges >= 1 && reg_rise_edges < reg_first_open_edge) begin
+        reg_first_open_edge = reg_rise_edges;
+      end
+    end
     if (checking && reg_transfer) begin
       if (dut.reg_rst) begin
         report("register access completes while the register logic is in reset");
-      end
-      if (reg_fall_edges >= 3) begin
-        report($sformatf("register access completes at edge %0d after reg_rst_n fell", reg_fall_edges));
-      end
-      if (reg_rise_edges >= 1 && reg_rise_edges <= 3) begin
-        report($sformatf("register access completes at edge %0d after reg_rst_n rose", reg_rise_edges));
       end
       if (reg_fall_edges >= 1) begin
         reg_transfers_in_reset[reg_fall_edges >= 3 ? 2 : reg_fall_edges - 1]++;
@@ -216,7 +228,7 @@ module cdec_reset_tb;
           llr_data <= {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
           beats_left <= LLR_BEATS;
           stream_state <= SEND_BEATS;
-        end else if ($urandom % 4 == 0) begin
+        end else if ($urandom % 16 == 0) begin
           desc_valid <= 1'b1;
         end
       end
@@ -336,9 +348,14 @@ module cdec_reset_tb;
     $display("open at a fall: desc_ready %0d, llr_ready %0d, hd_valid %0d, reg_ack %0d",
              handshakes_open_at_fall[0], handshakes_open_at_fall[1], handshakes_open_at_fall[2],
              handshakes_open_at_fall[3]);
+    $display("earliest handshake output high after a rise: edge %0d (decoder), %0d (register)",
+             first_open_edge, reg_first_open_edge);
     $display("transfers at edges 1, 2 and later after a fall: decoder %0d %0d %0d, register %0d %0d %0d",
              transfers_in_reset[0], transfers_in_reset[1], transfers_in_reset[2],
              reg_transfers_in_reset[0], reg_transfers_in_reset[1], reg_transfers_in_reset[2]);
+    if (first_open_edge == 1000 || reg_first_open_edge == 1000) begin
+      report("no handshake opened after a reset");
+    end
     if (decoder_resets_seen != decoder_pulses || register_resets_seen != register_pulses) begin
       report("a reset pulse of at least two cycles did not reach the logic");
     end
