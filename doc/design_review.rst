@@ -161,7 +161,8 @@ of ``tb/cdec_tb.sv``; unit benches are in ``tests/unit/``.
        the ports close belong to the block that the reset drops, which
        replaces the fix of DR-8, and the timing exception on the
        reset-to-port paths is gone.
-     - ``tests/unit/cdec_reset_tb.sv`` (failed as built with 29 handshake
-       changes between clock edges, passes now). Bench runs
+     - ``tests/unit/cdec_reset_tb.sv`` (failed as built with 30 handshake
+       changes between clock edges, 4 of them on ``reg_ack``, and passes
+       now). Bench runs
        ``reset_decoder`` and ``reset_register`` still check the earlier rule
        and fail until they follow the specification.
