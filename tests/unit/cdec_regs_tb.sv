@@ -30,16 +30,22 @@ module cdec_regs_tb;
   // DEVICE, WIRED AS IN THE TOP
   logic        rst;
   logic        reg_rst;
+  logic        port_close;
+  logic        reg_port_close;
+  logic        register_closed;
   logic        ack_q;
   logic [31:0] rdata_q;
 
-  cdec_reset_sync u_reset_sync (.clk(clk), .rst_n_in(rst_n), .test_mode(1'b0), .rst(rst));
-  cdec_reset_sync u_reg_reset_sync (.clk(reg_clk), .rst_n_in(reg_rst_n), .test_mode(1'b0), .rst(reg_rst));
+  cdec_reset_sync u_reset_sync (.clk(clk), .rst_n_in(rst_n), .test_mode(1'b0), .port_close(port_close), .rst(rst));
+  cdec_reset_sync u_reg_reset_sync (.clk(reg_clk), .rst_n_in(reg_rst_n), .test_mode(1'b0),
+                                    .port_close(reg_port_close), .rst(reg_rst));
+
+  assign register_closed = reg_port_close | reg_rst;
 
   cdec_regs dut (
     .reg_clk      (reg_clk),
     .reg_rst      (reg_rst),
-    .reg_req      (reg_req),
+    .reg_req      (reg_req & ~register_closed),
     .reg_we       (reg_we),
     .reg_addr     (reg_addr),
     .reg_wdata    (reg_wdata),
@@ -52,19 +58,41 @@ module cdec_regs_tb;
     .block_status (block_status)
   );
 
-  assign reg_ack = ack_q & reg_rst_n;
+  assign reg_ack = ack_q & ~register_closed;
   assign reg_rdata = rdata_q & {32{reg_ack}};
 
   // PORT RULES
   int errors = 0;
   int outcomes [4];               // decoder reset: before, after; register reset: lost, performed
 
+  // The port is sampled half a cycle before each edge, so that no check or host
+  // step sees a value that the edge itself sets.
+  logic        ack_sampled = 1'b0;
+  logic [31:0] rdata_sampled = '0;
+
+  always @(negedge reg_clk) begin
+    ack_sampled = reg_ack;
+    rdata_sampled = reg_rdata;
+  end
+
+  // Edges are counted from the first one at which reg_rst_n has its new level.
+  int fall_edges = 0;
+  int rise_edges = 0;
+
   always @(posedge reg_clk) begin
-    if (reg_ack && !reg_rst_n) begin
-      $display("ERROR %0t: reg_ack high in register reset", $time);
+    if (!reg_rst_n) begin
+      fall_edges++;
+      rise_edges = 0;
+    end else begin
+      fall_edges = 0;
+      rise_edges++;
+    end
+    if (ack_sampled && (fall_edges >= 3 || (rise_edges >= 1 && rise_edges <= 3))) begin
+      $display("ERROR %0t: reg_ack high at edge %0d after reg_rst_n fell or %0d after it rose", $time,
+               fall_edges, rise_edges);
       errors++;
     end
-    if (!reg_ack && reg_rdata != 0) begin
+    if (!ack_sampled && rdata_sampled != 0) begin
       $display("ERROR %0t: reg_rdata not zero without reg_ack", $time);
       errors++;
     end
@@ -88,8 +116,8 @@ module cdec_regs_tb;
       if (!reg_rst_n) begin
         break;
       end
-      if (reg_ack) begin
-        read_data = reg_rdata;
+      if (ack_sampled) begin
+        read_data = rdata_sampled;
         completed = 1;
         break;
       end
@@ -180,11 +208,18 @@ module cdec_regs_tb;
     read(DEC_WRITES, previous);
     write(DEC_SCRATCH, 32'h0);
     fork
-      access(1'b1, DEC_SCRATCH, value, unused, completed);
       begin
-        #(delay_ps * 1ps);
+        if (delay_ps < 0) begin
+          #(-delay_ps * 1ps);
+        end
+        access(1'b1, DEC_SCRATCH, value, unused, completed);
+      end
+      begin
+        if (delay_ps > 0) begin
+          #(delay_ps * 1ps);
+        end
         reg_rst_n = 1'b0;
-        #(25.0);
+        #(35.0);
         reg_rst_n = 1'b1;
       end
     join
@@ -202,6 +237,107 @@ module cdec_regs_tb;
                $time, delay_ps, writes, previous, scratch);
       errors++;
     end
+  endtask
+
+  // DECODER RESET IN EACH PHASE OF A CROSSING ACCESS
+  // Phase 0: from the host's request, before and after the crossing request
+  // rises. Phase 1: performed, acknowledge not yet seen by the register side.
+  // Phase 2: acknowledge seen.
+  localparam int ANSWER_LIMIT = 17;      // reg_clk edges from the rise of rst_n to reg_ack
+  int phase_outcomes [3][2];             // performed before the reset, after it
+  int slowest_answer = 0;
+  realtime last_ack_time = 0.0;
+  int performs = 0;
+
+  always @(posedge reg_clk) begin
+    if (ack_sampled) begin
+      last_ack_time = $realtime;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (dut.perform) begin
+      performs++;
+    end
+  end
+
+  task automatic decoder_reset_in_phase(input int phase, input logic write_access, input int delay_ps,
+                                        input int width_ps);
+    logic [31:0] marker;
+    logic [31:0] value;
+    logic [31:0] read_data;
+    logic [31:0] writes;
+    logic [31:0] scratch;
+    logic        earlier;
+    int          completed;
+    int          answer;
+    realtime     release_time;
+    string       what;
+
+    what = $sformatf("%s, phase %0d, %0d ps after it, %0d ps pulse", write_access ? "write" : "read", phase,
+                     delay_ps, width_ps);
+    marker = 32'h5A00_0000 + 32'(phase * 100000 + delay_ps);
+    value = 32'hC300_0000 + 32'(phase * 100000 + delay_ps);
+
+    // clear the decoder side, then leave one write behind so that a missed reset shows
+    rst_n = 1'b0;
+    #7;
+    rst_n = 1'b1;
+    repeat (4) @(posedge reg_clk);
+    #2;
+    write(DEC_SCRATCH, marker);
+
+    performs = 0;
+    fork
+      access(write_access, DEC_SCRATCH, value, read_data, completed);
+      begin
+        case (phase)
+          0: ;
+          1: @(posedge dut.cross_ack);
+          default: @(posedge dut.ack_seen);
+        endcase
+        #(delay_ps * 1ps);
+        rst_n = 1'b0;
+        #(width_ps * 1ps);
+        rst_n = 1'b1;
+        release_time = $realtime;
+      end
+    join
+
+    if (completed == 0) begin
+      $display("ERROR %0t: %s: never acknowledged", $time, what);
+      errors++;
+    end
+    if (performs != 1) begin
+      $display("ERROR %0t: %s: performed %0d times", $time, what, performs);
+      errors++;
+    end
+    answer = last_ack_time > release_time ? int'((last_ack_time - release_time) / 10.01 + 0.5) : 0;
+    if (answer > slowest_answer) begin
+      slowest_answer = answer;
+    end
+    if (answer > ANSWER_LIMIT) begin
+      $display("ERROR %0t: %s: acknowledged %0d reg_clk cycles after the reset", $time, what, answer);
+      errors++;
+    end
+
+    read(DEC_WRITES, writes);
+    read(DEC_SCRATCH, scratch);
+    if (write_access) begin
+      earlier = (writes == 0 && scratch == 0);
+      if (!earlier && !(writes == 1 && scratch == value)) begin
+        $display("ERROR %0t: %s: DEC_WRITES %0d, DEC_SCRATCH %h", $time, what, writes, scratch);
+        errors++;
+      end
+    end else begin
+      earlier = (read_data == marker);
+      if (!(writes == 0 && scratch == 0 && (earlier || read_data == 0))) begin
+        $display("ERROR %0t: %s: read %h, then DEC_WRITES %0d, DEC_SCRATCH %h", $time, what, read_data, writes,
+                 scratch);
+        errors++;
+      end
+    end
+    phase_outcomes[phase][earlier ? 0 : 1]++;
   endtask
 
   initial begin
@@ -279,8 +415,27 @@ module cdec_regs_tb;
     block(16'h4001);
     read_check(BLOCKS, 32'd1, "BLOCKS counted in the first cycle after decoder reset");
 
-    // Register reset at every point of a crossing write
-    for (int delay = 0; delay < 60000; delay += 1111) begin
+    // Decoder reset of 4 ns and of two clk cycles in each phase of a read and a write
+    for (int phase = 0; phase < 3; phase++) begin
+      for (int delay = 0; delay < (phase == 2 ? 6000 : 24000); delay += (phase == 2 ? 450 : 1100)) begin
+        decoder_reset_in_phase(phase, 1'b1, delay, 4000);
+        decoder_reset_in_phase(phase, 1'b0, delay, 4000);
+        decoder_reset_in_phase(phase, 1'b1, delay, 2500);
+        decoder_reset_in_phase(phase, 1'b0, delay, 2500);
+      end
+    end
+    $display("decoder reset in phase 0, 1, 2: performed before %0d %0d %0d, after %0d %0d %0d; slowest answer %0d cycles",
+             phase_outcomes[0][0], phase_outcomes[1][0], phase_outcomes[2][0],
+             phase_outcomes[0][1], phase_outcomes[1][1], phase_outcomes[2][1], slowest_answer);
+    if (phase_outcomes[0][1] == 0 || phase_outcomes[1][0] == 0 || phase_outcomes[2][0] == 0) begin
+      $display("ERROR: the phase sweep missed an outcome");
+      errors++;
+    end
+
+    // Register reset at every point of a crossing write, from before its request rises. Once the
+    // request has been taken, the crossing starts before the logic reset can stop it, so only a
+    // request that rises after the ports close is lost.
+    for (int delay = -34000; delay < 60000; delay += 1111) begin
       register_reset_during_write(delay, 32'hB000_0000 + delay);
     end
 
@@ -304,15 +459,14 @@ module cdec_regs_tb;
     if (errors == 0) begin
       $display("PASS cdec_regs");
     end else begin
-      $display("FAIL cdec_regs (%0d errors)", errors);
+      $fatal(1, "FAIL cdec_regs (%0d errors)", errors);
     end
     $finish;
   end
 
   initial begin
     #2ms;
-    $display("FAIL cdec_regs (watchdog)");
-    $finish;
+    $fatal(1, "FAIL cdec_regs (watchdog)");
   end
 
 endmodule
