@@ -26,10 +26,19 @@ module fakeregfile_64x64 (
   end
 
   // READ PORT
-  // A read of the word being written returns the old word.
+  // The kit does not define the read data when a read meets a write of the
+  // same word, so the model returns X and stops the run. Both ports run on
+  // one clock in this design, so the write port's inputs are sampled here at
+  // the read edge.
   always @(posedge rclk) begin
     if (ren_in === 1'b1 && (^raddr_in !== 1'bx)) begin
-      rdata_out <= mem[raddr_in];
+      if (wen_in === 1'b1 && waddr_in === raddr_in) begin
+        $display("ERROR at %0t: %m read and write of word %0d in one cycle", $time, raddr_in);
+        $error("read and write of one word in one cycle");
+        rdata_out <= 'x;
+      end else begin
+        rdata_out <= mem[raddr_in];
+      end
     end else begin
       rdata_out <= 'x;
     end

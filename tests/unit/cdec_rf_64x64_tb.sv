@@ -54,11 +54,14 @@ module cdec_rf_64x64_tb;
         end
       end
 
-      // New request, the read seeing the word before this cycle's write
+      // New request; a read never meets a write of its own word
       request.read_enable = 1'($urandom % 2);
       request.read_address = 6'($urandom % 8);
       request.write_enable = 1'($urandom % 2);
       request.write_address = 6'($urandom % 8);
+      if (request.read_enable && request.write_address == request.read_address) begin
+        request.write_address = request.read_address ^ 6'd1;
+      end
       request.write_data = {$urandom, $urandom};
       request.write_mask = {$urandom, $urandom};
       if (request.read_enable) begin
@@ -69,6 +72,20 @@ module cdec_rf_64x64_tb;
         shadow[request.write_address] = (shadow[request.write_address] & ~request.write_mask)
                                       | (request.write_data & request.write_mask);
       end
+    end
+
+    // The model must stop the run on a read that meets a write of its word
+    if ($test$plusargs("collide")) begin
+      @(negedge clk);
+      request = '0;
+      request.read_enable = 1'b1;
+      request.read_address = 6'd5;
+      request.write_enable = 1'b1;
+      request.write_address = 6'd5;
+      request.write_mask = '1;
+      repeat (4) @(negedge clk);
+      $display("FAIL cdec_rf_64x64: a read and a write of word 5 in one cycle went unreported");
+      $finish;
     end
 
     if (errors == 0 && reads > 1000) begin

@@ -57,6 +57,11 @@ unit-memories:
 	$(VERILATOR_UNIT) --top-module cdec_rf_64x64_tb -Mdir $(UNIT_BUILD)/rf rtl/cdec_pkg.sv rtl/cdec_rf_64x64.sv \
 	  tb/models/fakeregfile_64x64.sv tests/unit/cdec_rf_64x64_tb.sv
 	$(UNIT_BUILD)/rf/Vcdec_rf_64x64_tb
+	# A read that meets a write of its word must stop the run
+	if $(UNIT_BUILD)/rf/Vcdec_rf_64x64_tb +collide > $(UNIT_BUILD)/rf/collide.log 2>&1; then \
+	  echo "FAIL fakeregfile_64x64: a read that met a write of its word went unreported"; exit 1; fi
+	grep -q "read and write of word 5 in one cycle" $(UNIT_BUILD)/rf/collide.log
+	@echo "PASS fakeregfile_64x64: a read that meets a write of its word stops the run"
 	$(VERILATOR_UNIT) --top-module cdec_sram_256x256_tb -Mdir $(UNIT_BUILD)/sram rtl/cdec_pkg.sv rtl/cdec_sram_256x256.sv \
 	  tb/models/fakeram7_256x256.sv tests/unit/cdec_sram_256x256_tb.sv
 	$(UNIT_BUILD)/sram/Vcdec_sram_256x256_tb
