@@ -9,6 +9,7 @@ module cdec_qpp (
   input  logic            load,                 // first cycle of a half-iteration
   input  logic            forward_advance,
   input  logic            forward_window_end,   // with forward_advance: last step of a window
+  input  logic            forward_hold,         // the forward outputs keep their values
   input  logic            backward_advance,
   input  logic            backward_window_end,  // with backward_advance: first step of a window
   output logic [1:0][5:0] forward_word,         // even, odd; two cycles after forward_advance
@@ -170,16 +171,18 @@ module cdec_qpp (
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
-      {forward_pair_quarter[p], forward_pair[p]} <= locate(forward_position[p]);
-      {backward_pair_quarter[p], backward_pair[p]} <= locate(backward_position[p]);
+      if (!forward_hold) begin
+        {forward_pair_quarter[p], forward_pair[p]} <= locate(forward_position[p]);
+        forward_quarter[p] <= forward_pair_quarter[p];
+        forward_word[p] <= word_of(forward_pair[p]);
+        forward_slot[p] <= slot_of(forward_pair[p]);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
-      forward_quarter[p] <= forward_pair_quarter[p];
-      forward_word[p] <= word_of(forward_pair[p]);
-      forward_slot[p] <= slot_of(forward_pair[p]);
+      {backward_pair_quarter[p], backward_pair[p]} <= locate(backward_position[p]);
       backward_quarter[p] <= backward_pair_quarter[p];
       backward_word[p] <= word_of(backward_pair[p]);
       backward_slot[p] <= slot_of(backward_pair[p]);

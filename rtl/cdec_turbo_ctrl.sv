@@ -81,6 +81,7 @@ module cdec_turbo_ctrl #(
   logic       drained;
   logic       ext_valid;
   logic       ext_changed;
+  logic       hold;          // the step at the bank read waits a cycle
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -111,7 +112,7 @@ module cdec_turbo_ctrl #(
           state <= STREAM;
         end
         STREAM: begin
-          if (step == last_step) begin
+          if (step == last_step && !hold) begin
             state <= DRAIN;
           end
         end
@@ -148,7 +149,7 @@ module cdec_turbo_ctrl #(
     if (rst || state == HALF_START) begin
       step <= '0;
       phase <= '0;
-    end else if (state == STREAM) begin
+    end else if (state == STREAM && !hold) begin
       step <= step + 11'd1;
       phase <= (phase == 3'd6) ? 3'd0 : phase + 3'd1;
     end
@@ -167,9 +168,13 @@ module cdec_turbo_ctrl #(
     end
   end
 
+  // A held step stays at the read stage and leaves a gap behind it. Stages
+  // 3 to 7 never wait, so the channel words keep their fixed latency.
   always_ff @(posedge clk) begin
     if (rst) begin
       stage <= '0;
+    end else if (hold) begin
+      stage <= {stage[6:3], step_t'('0), stage[2:1]};
     end else begin
       stage <= {stage[6:1], issue};
     end
@@ -192,7 +197,8 @@ module cdec_turbo_ctrl #(
     .f2                  (f2),
     .natural             (~interleaved),
     .load                (state == HALF_START),
-    .forward_advance     (issue.valid),
+    .forward_advance     (issue.valid & ~hold),
+    .forward_hold        (hold),
     .forward_window_end  (issue.last),
     .backward_advance    (ext_valid),
     .backward_window_end (ext_window_step == 5'd0),
@@ -243,11 +249,32 @@ module cdec_turbo_ctrl #(
   // The first natural half reads no extrinsics, since the banks hold none yet.
   assign read_values = interleaved | ~first_run;
 
+  // READ HOLD
+  // The macro leaves the read data undefined when a read meets a write of the
+  // same word, so the read waits while a bank that it needs writes that word.
+  // The write-back runs on regardless and soon leaves the word. Two units
+  // need only their two sub-blocks of each parity, the step's quarter and
+  // the one two quarters on, and the other banks are not read.
+  logic [7:0] bank_read;
+  logic [7:0] collision;
+
+  for (genvar b = 0; b < 8; b++) begin : g_collision
+    if (UNITS == 4) begin : g_every_bank
+      assign bank_read[b] = 1'b1;
+    end else begin : g_half_of_banks
+      assign bank_read[b] = forward_quarter[b % 2][0] == 1'((b / 2) % 2);
+    end
+
+    assign collision[b] = bank_read[b] && bank_write_enable[b] && (bank_write_address[b] == forward_word[b % 2]);
+  end
+
+  assign hold = stage[2].valid & read_values & (|collision);
+
   for (genvar b = 0; b < 8; b++) begin : g_bank_request
     cdec_pkg::bank_request_t request;
 
     always_comb begin
-      request.read_enable = stage[2].valid & read_values;
+      request.read_enable = stage[2].valid & read_values & bank_read[b] & ~hold;
       request.read_address = forward_word[b % 2];
       request.write_enable = bank_write_enable[b];
       request.write_address = bank_write_address[b];
@@ -359,7 +386,7 @@ module cdec_turbo_ctrl #(
   logic [1:0][7:0]      presented_address;
 
   // Both memories read their channel words in the same cycles
-  assign channel_first = stage[2].valid && (stage[2].phase == 3'd0);
+  assign channel_first = stage[2].valid && (stage[2].phase == 3'd0) && !hold;
   assign channel_second = (UNITS == 4) && stage[3].valid && (stage[3].phase == 3'd0);
 
   always_comb begin
@@ -495,7 +522,7 @@ module cdec_turbo_ctrl #(
         alpha_read_pending <= alpha_read_pending & ~alpha_read_taken;
         first_beta_read_pending <= first_beta_read_pending & ~first_beta_read_taken;
       end
-      if (issue.valid && (step[4:0] == BETA_READ_STEP) && !issue.last_window && !first_run) begin
+      if (issue.valid && !hold && (step[4:0] == BETA_READ_STEP) && !issue.last_window && !first_run) begin
         next_beta_read_pending <= 1'b1;
       end else if (next_beta_read_taken) begin
         next_beta_read_pending <= 1'b0;
@@ -508,7 +535,7 @@ module cdec_turbo_ctrl #(
       beta_pending_ch <= beta_group[0];
       beta_pending_address <= boundary_word + 8'(beta_group[5:1]);
     end
-    if (issue.valid && (step[4:0] == BETA_READ_STEP)) begin
+    if (issue.valid && !hold && (step[4:0] == BETA_READ_STEP)) begin
       next_beta_read_ch <= read_window[PAIR_SHIFT];
       next_beta_read_address <= boundary_word + 8'(read_window >> (PAIR_SHIFT + 1));
       next_beta_read_base <= (UNITS == 2) ? {read_window[0], 1'b0} : 2'd0;

@@ -44,6 +44,7 @@ module cdec_qpp_route_tb #(
     .load                (load),
     .forward_advance     (forward_advance),
     .forward_window_end  (forward_window_end),
+    .forward_hold        (1'b0),
     .backward_advance    (backward_advance),
     .backward_window_end (backward_window_end),
     .forward_word        (forward_word),
