@@ -610,4 +610,19 @@ module cdec_ldpc_ctrl
   assert property (@(posedge clk) rst || !(message_write[0] && |message_read) && !(message_write[1] && |message_read))
     else $error("check-message read and write meet on one port");
 
+  // BANK WORD CHECK
+  // Pass q writes edge e d_c + 9 cycles after it read it, and pass q + k
+  // reads edge e k d_c cycles after pass q, so a read and a write of one word
+  // could meet only if (k - 1) d_c = 9. No 802.11 row has 9 edges and the
+  // layer barrier keeps layers apart, so the reads need no hold.
+  logic [7:0] bank_word_shared;
+
+  for (genvar b = 0; b < 8; b++) begin : g_bank_check
+    assign bank_word_shared[b] = bank_request[b].read_enable && bank_request[b].write_enable
+                              && (bank_request[b].read_address == bank_request[b].write_address);
+  end
+
+  assert property (@(posedge clk) rst || !(|bank_word_shared))
+    else $error("a bank read meets a write of the same word");
+
 endmodule
