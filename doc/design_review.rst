@@ -130,3 +130,18 @@ of ``tb/cdec_tb.sv``; unit benches are in ``tests/unit/``.
      - Outline re-derived at the first synthesis; skew sized at FF.
      - cell count table in ``runs/2026-12-20-synthesis-count.rst``; FF
        macro hold after the clock tree is open
+   * - R2-5 read and write of one bank word
+     - Turbo K = 512 (f1 = 31, f2 = 64), interleaved half: the write-back of
+       one window and the reads of a later one address the same word of a
+       bank in one cycle, in a few steps of every half (and K = 6144 with
+       four units in 8 steps of each). The macro leaves the
+       read data undefined then, and the bank model returned the old word,
+       so every run passed.
+     - serious
+     - The turbo control holds the read for a cycle while a bank that the
+       step needs writes the same word, and with two units reads only the
+       banks it needs. LDPC needs no hold, since a pass and a later pass
+       meet on one word only if (k - 1) d_c = 9.
+     - The bank model returns X and stops the run on such a cycle, in every
+       bench run and unit bench (``make unit`` shows it stopping once);
+       assertion in ``cdec_ldpc_ctrl``; ``FIGURE turbo_cycles`` 19,679

@@ -228,8 +228,16 @@ Memories
 Every memory wrapper registers its inputs and its read data. A request
 presented in cycle t reads the array at the end of cycle t+1 and its data is
 at the wrapper output from cycle t+3 until the next read returns. A write
-presented in cycle t is visible to a read presented in cycle t+1. A read and
-a write of one address presented in the same cycle return the old word.
+presented in cycle t is visible to a read presented in cycle t+1.
+
+A read and a write of one word of a 64 x 64 macro must never be presented in
+the same cycle, because the macro does not define the read data then, even
+when the write mask leaves the word being read untouched. The simulation
+model returns X for such a read and stops the run with an error. The turbo
+control holds its read when the extrinsic banks would see it, and the LDPC
+schedule cannot produce it (see the pipeline sections below). The window
+stacks cannot see it either, since the backward pass reads one half of a
+stack while the forward recursion writes the other.
 
 .. list-table::
    :header-rows: 1
@@ -271,7 +279,47 @@ the read positions 2t and 2t+1, and one backward pair the write-back positions
 of the previous window, each stepping by two with pi(x+2) = pi(x) + h(x),
 h(x+2) = h(x) + 8 f2 and h(0) = 2 f1 + 4 f2, all mod K. The bank of parity
 alternates, so even positions are always in banks 0, 2, 4, 6 and odd ones in
-1, 3, 5, 7.
+1, 3, 5, 7. With two units each step needs two banks of each parity, those
+of its own quarter and of the quarter two on, and only those are read.
+
+The write-back of a window runs while the reads of the next windows go on,
+and in the interleaved half a read can meet a write of the same word in a
+bank that it needs (for K = 512, f1 = 31, f2 = 64 in four steps of every
+interleaved half). The turbo control therefore compares, for each bank that
+the step at the read stage needs, its read word with the word that the bank
+writes in that cycle. While one matches, the step holds:
+
+- the read is not presented, and the step counter, the forward generator
+  pair and the two stages up to the read keep their values;
+- the stages behind the read pass on a gap, so channel words and bank data
+  keep their fixed latency, and the units see ``step_valid`` low for a cycle;
+- the write-back is not held, so it leaves the word and the read goes ahead
+  in a later cycle.
+
+A unit takes a gap in the step stream as a pause of its forward recursion,
+through the step enable that the ACS lanes already have, and its backward
+pass and extrinsic output do not depend on the input timing. The ACS loop is
+unchanged. Each hold costs one cycle. The bench and the turbo control's
+unit bench measure these holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - block
+     - units
+     - hold cycles
+   * - K = 6144, f1 = 263, f2 = 480, 6 iterations
+     - 2
+     - 0
+   * - K = 6144, f1 = 263, f2 = 480, 6 iterations
+     - 4
+     - 48 (8 each interleaved half)
+   * - K = 512, f1 = 31, f2 = 64
+     - 2
+     - 4 each interleaved half
+   * - K = 512, f1 = 31, f2 = 64
+     - 4
+     - 0
 
 Boundary store
 ~~~~~~~~~~~~~~
@@ -289,8 +337,9 @@ Schedule
 ~~~~~~~~
 
 A half-iteration takes one window of fill and then one window per window of
-the sub-block, plus the drain of the pipeline. At K = 6144 that is 25 x 32 +
-about 16 = 816 cycles, and six iterations take about 9,800 cycles.
+the sub-block, plus the drain of the pipeline and any read holds. At K = 6144
+that is 25 x 32 + about 16 = 816 cycles, and six iterations take about 9,800
+cycles, or 48 more with the read holds of four units.
 
 LDPC pipeline and schedule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -331,10 +380,20 @@ within the 12 that the plan allows:
    * - total
      - 10
 
+No APP read ever meets a write of the same bank word, so LDPC mode needs no
+read hold. Both would have to address one column block, which means the same
+edge of the layer's rows. Pass q writes edge e d_c + 9 cycles after it read
+it, and pass q + k reads edge e k d_c cycles after pass q, so the two meet
+only if (k - 1) d_c = 9. The 802.11 rows have 7, 8, 11, 14, 15, 19, 20, 21 or
+22 edges, and the layer barrier keeps one layer's writes ahead of the next
+layer's reads. Note that this rests on the 10-cycle write-back above and
+must be checked again if that changes.
+
 Assertions in ``cdec_ldpc_ctrl`` check on every pass that the first write
 comes at most 12 cycles after the last read, that no layer reads before the
-previous layer's last write, and that the check-message memories never see a
-read and a write in one cycle. A layer takes passes x d_c + d_c + 9 cycles.
+previous layer's last write, that no bank sees a read and a write of one word
+in a cycle, and that the check-message memories never see a read and a write
+in one cycle. A layer takes passes x d_c + d_c + 9 cycles.
 At N = 1944 rate 1/2 (12 layers, 86 edges) an iteration with four units
 (3 passes a layer) is 452 cycles, and eight iterations decode in 3,621
 cycles; with two units (9 passes a layer) they take 7,749.
@@ -378,7 +437,9 @@ Throughput
      - 4,500
 
 With two units a pass holds nine rows, and the figures come to about 19,600
-and 7,900 cycles against targets scaled to 22,000 and 9,000. The design runs
+and 7,900 cycles against targets scaled to 22,000 and 9,000. The turbo
+figures include the read holds of the extrinsic banks, 48 cycles a block with
+four units and none with two. The design runs
 with two units (see the floorplan and size sections).
 
 Clocks and resets

@@ -73,10 +73,16 @@ Assertions
 
 ``cdec_ldpc_ctrl`` asserts on every pass that the first APP write comes at
 most 12 cycles after the last APP read, that no layer reads before the
-previous layer's last write, and that the check-message memories never see a
-read and a write in one cycle. ``cdec_siso`` asserts that a new sub-block
+previous layer's last write, that no bank sees a read and a write of one word
+in a cycle, and that the check-message memories never see a read and a write
+in one cycle. ``cdec_siso`` asserts that a new sub-block
 starts only after the unit is idle. ``cdec_turbo_ctrl`` asserts that all units
 report the same step.
+
+The model of the 64 x 64 macros returns X and stops the run with an error
+when a read and a write of one word meet in a cycle, so every bench run and
+every unit bench checks that rule on the extrinsic banks and the window
+stacks. ``make unit`` shows once that the model stops such a run.
 
 Mutants
 -------
