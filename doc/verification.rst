@@ -88,8 +88,11 @@ Mutants
 -------
 
 The sign-off mutant run draws 30 mutants over all modules and 20 in control
-logic. The bench catches 29 of 30 and 16 of 20 (run of 2026-12-20 on commit
-1e19b97 with the ``turbo_qpp`` run). The five survivors change nothing at the
+logic. The bench catches 30 of 30 and 16 of 20, with one more control
+mutant proved equivalent (run of 2026-12-20 on commit 0c944ff). The bank 7
+read enable stuck at 1, which survived earlier, is now caught by
+``turbo_qpp``, because its extra reads meet write-backs of the same word and
+the bank model stops the run. The four survivors change nothing at the
 ports, which was shown by simulating each next to the unmutated design under
 every bench run and comparing every output in every cycle:
 
@@ -98,9 +101,6 @@ every bench run and comparing every output in every cycle:
 
    * - mutant
      - why no port-level test sees it
-   * - bank 7 read enable stuck at 1
-     - extra reads while idle; every reader uses the data three cycles after
-       its own request
    * - turbo tag pipeline without reset
      - after a reset of two or three edges a stale tag can remain for a
        cycle, but it only loads registers that the next turbo block reloads
