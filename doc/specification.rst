@@ -287,7 +287,9 @@ and in the interleaved half a read can meet a write of the same word in a
 bank that it needs (for K = 512, f1 = 31, f2 = 64 in four steps of every
 interleaved half). The turbo control therefore compares, for each bank that
 the step at the read stage needs, its read word with the word that the bank
-writes in that cycle. While one matches, the step holds:
+writes in that cycle. The compare is made a cycle ahead, on the next
+cycle's read and write words, so that the hold comes from a flop before it
+gates the read enables and the stream. While one matches, the step holds:
 
 - the read is not presented, and the step counter, the forward generator
   pair and the two stages up to the read keep their values;

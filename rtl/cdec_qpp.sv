@@ -15,6 +15,8 @@ module cdec_qpp (
   output logic [1:0][5:0] forward_word,         // even, odd; two cycles after forward_advance
   output logic [1:0][3:0] forward_slot,
   output logic [1:0][1:0] forward_quarter,
+  output logic [1:0][5:0] forward_word_next,    // forward_word of the next cycle
+  output logic [1:0][1:0] forward_quarter_next,
   output logic [1:0][5:0] backward_word,        // two cycles after backward_advance
   output logic [1:0][3:0] backward_slot,
   output logic [1:0][1:0] backward_quarter
@@ -169,12 +171,19 @@ module cdec_qpp (
   logic [1:0][1:0] backward_pair_quarter;
   logic [1:0][9:0] backward_pair;
 
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      forward_word_next[p] = forward_hold ? forward_word[p] : word_of(forward_pair[p]);
+      forward_quarter_next[p] = forward_hold ? forward_quarter[p] : forward_pair_quarter[p];
+    end
+  end
+
   always_ff @(posedge clk) begin
+    forward_word <= forward_word_next;
+    forward_quarter <= forward_quarter_next;
     for (int p = 0; p < 2; p++) begin
       if (!forward_hold) begin
         {forward_pair_quarter[p], forward_pair[p]} <= locate(forward_position[p]);
-        forward_quarter[p] <= forward_pair_quarter[p];
-        forward_word[p] <= word_of(forward_pair[p]);
         forward_slot[p] <= slot_of(forward_pair[p]);
       end
     end

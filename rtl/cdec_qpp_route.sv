@@ -15,6 +15,7 @@ module cdec_qpp_route #(
   input  logic [1:0][3:0]            write_slot,
   input  logic [1:0][1:0]            write_quarter,
   output logic [7:0]                 bank_write_enable,
+  output logic [7:0]                 bank_write_enable_next,  // bank_write_enable of the next cycle
   output logic [7:0][5:0]            bank_write_address,
   output logic [7:0][63:0]           bank_write_data,
   output logic [7:0][63:0]           bank_write_mask,
@@ -102,11 +103,13 @@ module cdec_qpp_route #(
         end
       end
 
+      assign bank_write_enable_next[2 * q + p] = write_valid_delay[2] & found;
+
       always_ff @(posedge clk) begin
         if (rst) begin
           bank_write_enable[2 * q + p] <= 1'b0;
         end else begin
-          bank_write_enable[2 * q + p] <= write_valid_delay[2] & found;
+          bank_write_enable[2 * q + p] <= bank_write_enable_next[2 * q + p];
         end
       end
 

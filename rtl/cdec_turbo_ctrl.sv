@@ -184,6 +184,8 @@ module cdec_turbo_ctrl #(
   logic [1:0][5:0] forward_word;
   logic [1:0][3:0] forward_slot;
   logic [1:0][1:0] forward_quarter;
+  logic [1:0][5:0] forward_word_next;
+  logic [1:0][1:0] forward_quarter_next;
   logic [1:0][5:0] backward_word;
   logic [1:0][3:0] backward_slot;
   logic [1:0][1:0] backward_quarter;
@@ -205,6 +207,8 @@ module cdec_turbo_ctrl #(
     .forward_word        (forward_word),
     .forward_slot        (forward_slot),
     .forward_quarter     (forward_quarter),
+    .forward_word_next   (forward_word_next),
+    .forward_quarter_next (forward_quarter_next),
     .backward_word       (backward_word),
     .backward_slot       (backward_slot),
     .backward_quarter    (backward_quarter)
@@ -214,6 +218,7 @@ module cdec_turbo_ctrl #(
   logic [UNITS-1:0][1:0][4:0] bank_value;
   logic [UNITS-1:0][1:0][4:0] unit_ext_data;
   logic [7:0]                 bank_write_enable;
+  logic [7:0]                 bank_write_enable_next;
   logic [7:0][5:0]            bank_write_address;
   logic [7:0][63:0]           bank_write_data;
   logic [7:0][63:0]           bank_write_mask;
@@ -240,6 +245,7 @@ module cdec_turbo_ctrl #(
     .write_slot         (backward_slot),
     .write_quarter      (backward_quarter),
     .bank_write_enable  (bank_write_enable),
+    .bank_write_enable_next (bank_write_enable_next),
     .bank_write_address (bank_write_address),
     .bank_write_data    (bank_write_data),
     .bank_write_mask    (bank_write_mask),
@@ -255,20 +261,37 @@ module cdec_turbo_ctrl #(
   // The write-back runs on regardless and soon leaves the word. Two units
   // need only their two sub-blocks of each parity, the step's quarter and
   // the one two quarters on, and the other banks are not read.
+  // The compare is made a cycle early on the next cycle's read and write, so
+  // that hold leaves a flop. The read enables cross to the banks, and the
+  // hold fans out to the stream's enables.
   logic [7:0] bank_read;
+  logic [7:0] bank_read_next;
   logic [7:0] collision;
+  logic [7:0] collision_next;
+  logic       read_next;
+
+  assign read_next = hold ? stage[2].valid : stage[1].valid;
 
   for (genvar b = 0; b < 8; b++) begin : g_collision
     if (UNITS == 4) begin : g_every_bank
       assign bank_read[b] = 1'b1;
+      assign bank_read_next[b] = 1'b1;
     end else begin : g_half_of_banks
       assign bank_read[b] = forward_quarter[b % 2][0] == 1'((b / 2) % 2);
+      assign bank_read_next[b] = forward_quarter_next[b % 2][0] == 1'((b / 2) % 2);
     end
 
     assign collision[b] = bank_read[b] && bank_write_enable[b] && (bank_write_address[b] == forward_word[b % 2]);
+    assign collision_next[b] = bank_read_next[b] && bank_write_enable_next[b] && (backward_word[b % 2] == forward_word_next[b % 2]);
   end
 
-  assign hold = stage[2].valid & read_values & (|collision);
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hold <= 1'b0;
+    end else begin
+      hold <= read_next & read_values & (|collision_next);
+    end
+  end
 
   for (genvar b = 0; b < 8; b++) begin : g_bank_request
     cdec_pkg::bank_request_t request;
@@ -794,6 +817,7 @@ module cdec_turbo_ctrl #(
       assert (!(beta_arrival && beta_pending)) else $error("beta arrived while the previous beta word waits");
       assert (!(alpha_arrival && alpha_pending)) else $error("alpha arrived while the previous alpha word waits");
       assert (!(unit_out[0].ext_valid && state != STREAM && state != DRAIN)) else $error("result outside a half-iteration");
+      assert (hold == (stage[2].valid && read_values && |collision)) else $error("read hold differs from this cycle's compare");
     end
   end
 

@@ -50,6 +50,8 @@ module cdec_qpp_route_tb #(
     .forward_word        (forward_word),
     .forward_slot        (forward_slot),
     .forward_quarter     (forward_quarter),
+    .forward_word_next   (),
+    .forward_quarter_next (),
     .backward_word       (backward_word),
     .backward_slot       (backward_slot),
     .backward_quarter    (backward_quarter)
@@ -71,6 +73,7 @@ module cdec_qpp_route_tb #(
     .write_slot         (backward_slot),
     .write_quarter      (backward_quarter),
     .bank_write_enable  (bank_write_enable),
+    .bank_write_enable_next (),
     .bank_write_address (bank_write_address),
     .bank_write_data    (bank_write_data),
     .bank_write_mask    (bank_write_mask),
