@@ -259,14 +259,15 @@ module cdec_turbo_ctrl #(
   // The macro leaves the read data undefined when a read meets a write of the
   // same word, so the read waits while a bank that it needs writes that word.
   // The write-back runs on regardless and soon leaves the word. Two units
-  // need only their two sub-blocks of each parity, the step's quarter and
-  // the one two quarters on, and the other banks are not read.
-  // The compare is made a cycle early on the next cycle's read and write, so
-  // that hold leaves a flop. The read enables cross to the banks, and the
-  // hold fans out to the stream's enables.
+  // need only two sub-blocks of each parity, the step's quarter and the one
+  // two quarters on, and the other banks are not read.
+  //
+  // The compare runs a cycle ahead on the next cycle's words, so that the
+  // hold leaves a flop before it reaches the bank read enables, which cross
+  // to the banks, and the stream's enables.
   logic [7:0] bank_read;
   logic [7:0] bank_read_next;
-  logic [7:0] collision;
+  logic [7:0] collision;         // this cycle's compare, for the check below
   logic [7:0] collision_next;
   logic       read_next;
 
