@@ -89,10 +89,10 @@ Mutants
 
 The sign-off mutant run draws 30 mutants over all modules and 20 in control
 logic. The bench catches 30 of 30 and 16 of 20, with one more control
-mutant proved equivalent (run of 2026-12-20 on commit 0c944ff). The bank 7
-read enable stuck at 1, which survived earlier, is now caught by
-``turbo_qpp``, because its extra reads meet write-backs of the same word and
-the bank model stops the run. The four survivors change nothing at the
+mutant proved equivalent (run of 2026-12-20 on commit 848689e). The bank 7
+read enable stuck at 1, which survived earlier, is now caught by the turbo
+runs, because its extra reads meet write-backs of the same word and the bank
+model stops the run. The four survivors change nothing at the
 ports, which was shown by simulating each next to the unmutated design under
 every bench run and comparing every output in every cycle:
 
