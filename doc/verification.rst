@@ -77,17 +77,26 @@ Assertions
 
 ``cdec_ldpc_ctrl`` asserts on every pass that the first APP write comes at
 most 12 cycles after the last APP read, that no layer reads before the
-previous layer's last write, and that the check-message memories never see a
-read and a write in one cycle. ``cdec_siso`` asserts that a new sub-block
+previous layer's last write, that no bank sees a read and a write of one word
+in a cycle, and that the check-message memories never see a read and a write
+in one cycle. ``cdec_siso`` asserts that a new sub-block
 starts only after the unit is idle. ``cdec_turbo_ctrl`` asserts that all units
 report the same step.
+
+The model of the 64 x 64 macros returns X and stops the run with an error
+when a read and a write of one word meet in a cycle, so every bench run and
+every unit bench checks that rule on the extrinsic banks and the window
+stacks. ``make unit`` shows once that the model stops such a run.
 
 Mutants
 -------
 
 The sign-off mutant run draws 30 mutants over all modules and 20 in control
-logic. The bench catches 29 of 30 and 16 of 20 (run of 2026-12-20 on commit
-1e19b97 with the ``turbo_qpp`` run). The five survivors change nothing at the
+logic. The bench catches 30 of 30 and 16 of 20, with one more control
+mutant proved equivalent (run of 2026-12-20 on commit 848689e). The bank 7
+read enable stuck at 1, which survived earlier, is now caught by the turbo
+runs, because its extra reads meet write-backs of the same word and the bank
+model stops the run. The four survivors change nothing at the
 ports, which was shown by simulating each next to the unmutated design under
 every bench run and comparing every output in every cycle:
 
@@ -96,9 +105,6 @@ every bench run and comparing every output in every cycle:
 
    * - mutant
      - why no port-level test sees it
-   * - bank 7 read enable stuck at 1
-     - extra reads while idle; every reader uses the data three cycles after
-       its own request
    * - turbo tag pipeline without reset
      - after a reset of two or three edges a stale tag can remain for a
        cycle, but it only loads registers that the next turbo block reloads

@@ -81,6 +81,7 @@ module cdec_turbo_ctrl #(
   logic       drained;
   logic       ext_valid;
   logic       ext_changed;
+  logic       hold;          // the step at the bank read waits a cycle
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -111,7 +112,7 @@ module cdec_turbo_ctrl #(
           state <= STREAM;
         end
         STREAM: begin
-          if (step == last_step) begin
+          if (step == last_step && !hold) begin
             state <= DRAIN;
           end
         end
@@ -148,7 +149,7 @@ module cdec_turbo_ctrl #(
     if (rst || state == HALF_START) begin
       step <= '0;
       phase <= '0;
-    end else if (state == STREAM) begin
+    end else if (state == STREAM && !hold) begin
       step <= step + 11'd1;
       phase <= (phase == 3'd6) ? 3'd0 : phase + 3'd1;
     end
@@ -167,9 +168,13 @@ module cdec_turbo_ctrl #(
     end
   end
 
+  // A held step stays at the read stage and leaves a gap behind it. Stages
+  // 3 to 7 never wait, so the channel words keep their fixed latency.
   always_ff @(posedge clk) begin
     if (rst) begin
       stage <= '0;
+    end else if (hold) begin
+      stage <= {stage[6:3], step_t'('0), stage[2:1]};
     end else begin
       stage <= {stage[6:1], issue};
     end
@@ -179,6 +184,8 @@ module cdec_turbo_ctrl #(
   logic [1:0][5:0] forward_word;
   logic [1:0][3:0] forward_slot;
   logic [1:0][1:0] forward_quarter;
+  logic [1:0][5:0] forward_word_next;
+  logic [1:0][1:0] forward_quarter_next;
   logic [1:0][5:0] backward_word;
   logic [1:0][3:0] backward_slot;
   logic [1:0][1:0] backward_quarter;
@@ -192,13 +199,16 @@ module cdec_turbo_ctrl #(
     .f2                  (f2),
     .natural             (~interleaved),
     .load                (state == HALF_START),
-    .forward_advance     (issue.valid),
+    .forward_advance     (issue.valid & ~hold),
+    .forward_hold        (hold),
     .forward_window_end  (issue.last),
     .backward_advance    (ext_valid),
     .backward_window_end (ext_window_step == 5'd0),
     .forward_word        (forward_word),
     .forward_slot        (forward_slot),
     .forward_quarter     (forward_quarter),
+    .forward_word_next   (forward_word_next),
+    .forward_quarter_next (forward_quarter_next),
     .backward_word       (backward_word),
     .backward_slot       (backward_slot),
     .backward_quarter    (backward_quarter)
@@ -208,6 +218,7 @@ module cdec_turbo_ctrl #(
   logic [UNITS-1:0][1:0][4:0] bank_value;
   logic [UNITS-1:0][1:0][4:0] unit_ext_data;
   logic [7:0]                 bank_write_enable;
+  logic [7:0]                 bank_write_enable_next;
   logic [7:0][5:0]            bank_write_address;
   logic [7:0][63:0]           bank_write_data;
   logic [7:0][63:0]           bank_write_mask;
@@ -234,6 +245,7 @@ module cdec_turbo_ctrl #(
     .write_slot         (backward_slot),
     .write_quarter      (backward_quarter),
     .bank_write_enable  (bank_write_enable),
+    .bank_write_enable_next (bank_write_enable_next),
     .bank_write_address (bank_write_address),
     .bank_write_data    (bank_write_data),
     .bank_write_mask    (bank_write_mask),
@@ -243,11 +255,50 @@ module cdec_turbo_ctrl #(
   // The first natural half reads no extrinsics, since the banks hold none yet.
   assign read_values = interleaved | ~first_run;
 
+  // READ HOLD
+  // The macro leaves the read data undefined when a read meets a write of the
+  // same word, so the read waits while a bank that it needs writes that word.
+  // The write-back runs on regardless and soon leaves the word. Two units
+  // need only two sub-blocks of each parity, the step's quarter and the one
+  // two quarters on, and the other banks are not read.
+  //
+  // The compare runs a cycle ahead on the next cycle's words, so that the
+  // hold leaves a flop before it reaches the bank read enables, which cross
+  // to the banks, and the stream's enables.
+  logic [7:0] bank_read;
+  logic [7:0] bank_read_next;
+  logic [7:0] collision;         // this cycle's compare, for the check below
+  logic [7:0] collision_next;
+  logic       read_next;
+
+  assign read_next = hold ? stage[2].valid : stage[1].valid;
+
+  for (genvar b = 0; b < 8; b++) begin : g_collision
+    if (UNITS == 4) begin : g_every_bank
+      assign bank_read[b] = 1'b1;
+      assign bank_read_next[b] = 1'b1;
+    end else begin : g_half_of_banks
+      assign bank_read[b] = forward_quarter[b % 2][0] == 1'((b / 2) % 2);
+      assign bank_read_next[b] = forward_quarter_next[b % 2][0] == 1'((b / 2) % 2);
+    end
+
+    assign collision[b] = bank_read[b] && bank_write_enable[b] && (bank_write_address[b] == forward_word[b % 2]);
+    assign collision_next[b] = bank_read_next[b] && bank_write_enable_next[b] && (backward_word[b % 2] == forward_word_next[b % 2]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hold <= 1'b0;
+    end else begin
+      hold <= read_next & read_values & (|collision_next);
+    end
+  end
+
   for (genvar b = 0; b < 8; b++) begin : g_bank_request
     cdec_pkg::bank_request_t request;
 
     always_comb begin
-      request.read_enable = stage[2].valid & read_values;
+      request.read_enable = stage[2].valid & read_values & bank_read[b] & ~hold;
       request.read_address = forward_word[b % 2];
       request.write_enable = bank_write_enable[b];
       request.write_address = bank_write_address[b];
@@ -359,7 +410,7 @@ module cdec_turbo_ctrl #(
   logic [1:0][7:0]      presented_address;
 
   // Both memories read their channel words in the same cycles
-  assign channel_first = stage[2].valid && (stage[2].phase == 3'd0);
+  assign channel_first = stage[2].valid && (stage[2].phase == 3'd0) && !hold;
   assign channel_second = (UNITS == 4) && stage[3].valid && (stage[3].phase == 3'd0);
 
   always_comb begin
@@ -495,7 +546,7 @@ module cdec_turbo_ctrl #(
         alpha_read_pending <= alpha_read_pending & ~alpha_read_taken;
         first_beta_read_pending <= first_beta_read_pending & ~first_beta_read_taken;
       end
-      if (issue.valid && (step[4:0] == BETA_READ_STEP) && !issue.last_window && !first_run) begin
+      if (issue.valid && !hold && (step[4:0] == BETA_READ_STEP) && !issue.last_window && !first_run) begin
         next_beta_read_pending <= 1'b1;
       end else if (next_beta_read_taken) begin
         next_beta_read_pending <= 1'b0;
@@ -508,7 +559,7 @@ module cdec_turbo_ctrl #(
       beta_pending_ch <= beta_group[0];
       beta_pending_address <= boundary_word + 8'(beta_group[5:1]);
     end
-    if (issue.valid && (step[4:0] == BETA_READ_STEP)) begin
+    if (issue.valid && !hold && (step[4:0] == BETA_READ_STEP)) begin
       next_beta_read_ch <= read_window[PAIR_SHIFT];
       next_beta_read_address <= boundary_word + 8'(read_window >> (PAIR_SHIFT + 1));
       next_beta_read_base <= (UNITS == 2) ? {read_window[0], 1'b0} : 2'd0;
@@ -767,6 +818,7 @@ module cdec_turbo_ctrl #(
       assert (!(beta_arrival && beta_pending)) else $error("beta arrived while the previous beta word waits");
       assert (!(alpha_arrival && alpha_pending)) else $error("alpha arrived while the previous alpha word waits");
       assert (!(unit_out[0].ext_valid && state != STREAM && state != DRAIN)) else $error("result outside a half-iteration");
+      assert (hold == (stage[2].valid && read_values && |collision)) else $error("read hold differs from this cycle's compare");
     end
   end
 
