@@ -30,6 +30,31 @@ module cdec_port_checks (
       $display("ERROR at %0.3f ns: %s", $realtime, message);
   endtask
 
+  // OUTPUTS CHANGE AT EDGES
+  // A synchronous output may change only in the time step of a rising edge of its own clock, also when
+  // its reset falls or rises between edges.
+  realtime clk_edge_time = -1.0;
+  realtime reg_clk_edge_time = -1.0;
+  logic [2:0] decoder_outputs_before = '0;
+
+  always @(posedge clk)
+    clk_edge_time = $realtime;
+
+  always @(posedge reg_clk)
+    reg_clk_edge_time = $realtime;
+
+  always @(desc_ready or llr_ready or hd_valid) begin
+    if (enable && $realtime != clk_edge_time)
+      report($sformatf("%s changed %0.3f ns after a clk edge",
+                       decoder_outputs_before[2] != desc_ready ? "desc_ready" : decoder_outputs_before[1] != llr_ready ? "llr_ready" : "hd_valid",
+                       $realtime - clk_edge_time));
+    decoder_outputs_before = {desc_ready, llr_ready, hd_valid};
+  end
+
+  always @(reg_ack)
+    if (enable && $realtime != reg_clk_edge_time)
+      report($sformatf("reg_ack changed %0.3f ns after a reg_clk edge", $realtime - reg_clk_edge_time));
+
   // DECODER SIDE
   int edges_since_release = 0;       // clk edges with rst_n high since it was last low
   logic reset_between_edges = 1'b0;
@@ -38,25 +63,23 @@ module cdec_port_checks (
   logic held_last = 1'b0;
   logic [15:0] held_status = '0;
 
-  // A pulse that ends before the next edge still counts as a reset.
+  // The first edge after rst_n falls may still see a port open, since the ports close at that edge.
+  // A pulse that ends before that edge still counts as a reset.
   always @(negedge rst_n) begin
     reset_between_edges = 1'b1;
     edges_since_release = 0;
-    #0.001;
-    if (enable && !rst_n && (desc_ready || llr_ready || hd_valid))
-      report("desc_ready, llr_ready or hd_valid still high after rst_n fell");
   end
 
   always @(posedge clk) begin
     if (!rst_n) begin
       edges_since_release = 0;
       hd_waiting = 1'b0;
-      if (enable && (desc_ready || llr_ready || hd_valid))
+      if (enable && !reset_between_edges && (desc_ready || llr_ready || hd_valid))
         report("desc_ready, llr_ready or hd_valid high at an edge where rst_n is low");
     end else begin
       if (edges_since_release < 3)
         edges_since_release++;
-      if (enable && edges_since_release <= 2 && (desc_ready || llr_ready || hd_valid))
+      if (enable && !reset_between_edges && edges_since_release <= 2 && (desc_ready || llr_ready || hd_valid))
         report($sformatf("desc_ready, llr_ready or hd_valid high at edge %0d after rst_n rose", edges_since_release));
 
       // held beat
@@ -67,7 +90,7 @@ module cdec_port_checks (
           report($sformatf("hd beat changed before it was taken: %h last %0d status %h, then %h last %0d status %h",
                            held_data, held_last, held_status, hd_data, hd_last, hd_status));
       end
-      hd_waiting = hd_valid && !hd_ready;
+      hd_waiting = hd_valid && !hd_ready && !reset_between_edges;
       held_data = hd_data;
       held_last = hd_last;
       held_status = hd_status;
@@ -81,16 +104,16 @@ module cdec_port_checks (
   // REGISTER PORT
   logic access_active = 1'b0;
   logic ack_before = 1'b0;
+  logic register_reset_between_edges = 1'b0;
   int decoder_reset_edges = 0;       // reg_clk edges in a row with rst_n low
   int register_edges_since_release = 0;
 
-  // A pulse that ends before the next edge still abandons the access.
+  // As on the decoder side, reg_ack may still be high at the first edge after reg_rst_n falls. A pulse
+  // that ends before that edge still abandons the access.
   always @(negedge reg_rst_n) begin
+    register_reset_between_edges = 1'b1;
     register_edges_since_release = 0;
     access_active = 1'b0;
-    #0.001;
-    if (enable && !reg_rst_n && reg_ack)
-      report("reg_ack still high after reg_rst_n fell");
   end
 
   always @(posedge reg_clk) begin
@@ -104,12 +127,14 @@ module cdec_port_checks (
         report($sformatf("reg_rdata %h while reg_ack is low", reg_rdata));
       if (reg_ack && ack_before)
         report("reg_ack high for more than one cycle");
-      if (reg_ack && !reg_rst_n)
-        report("reg_ack high at an edge where reg_rst_n is low");
-      else if (reg_ack && register_edges_since_release <= 2)
-        report($sformatf("reg_ack high at edge %0d after reg_rst_n rose", register_edges_since_release));
-      else if (reg_ack && !access_active)
-        report("reg_ack without an access in progress");
+      if (reg_ack && !register_reset_between_edges) begin
+        if (!reg_rst_n)
+          report("reg_ack high at an edge where reg_rst_n is low");
+        else if (register_edges_since_release <= 2)
+          report($sformatf("reg_ack high at edge %0d after reg_rst_n rose", register_edges_since_release));
+        else if (!access_active)
+          report("reg_ack without an access in progress");
+      end
 
       // The register side sees rst_n through a two-flop synchronizer, and an acknowledge already in
       // its own synchronizer may still come out, so only the fourth edge in reset onwards is judged.
@@ -119,12 +144,13 @@ module cdec_port_checks (
     ack_before = reg_ack;
     decoder_reset_edges = rst_n ? 0 : decoder_reset_edges + 1;
 
-    if (!reg_rst_n)
+    if (!reg_rst_n || register_reset_between_edges)
       access_active = 1'b0;
     else if (access_active && reg_req && reg_ack)
       access_active = 1'b0;
     else if (!access_active && reg_req && !reg_ack)
       access_active = 1'b1;
+    register_reset_between_edges = 1'b0;
   end
 
 endmodule

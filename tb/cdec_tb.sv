@@ -705,16 +705,23 @@ module cdec_tb;
     end
   endtask
 
+  // A transfer at the first edge after rst_n falls belongs to a block that the reset drops.
+  logic reset_since_edge = 1'b0;
+
+  always @(negedge rst_n)
+    reset_since_edge = 1'b1;
+
   always begin : streams
     @(posedge clk);
     clk_cycle++;
-    if (rst_n) begin
+    if (rst_n && !reset_since_edge) begin
       sample_streams();
     end else begin
       desc_taken = 1'b0;
       llr_taken = 1'b0;
       hd_shown = 1'b0;
     end
+    reset_since_edge = 1'b0;
     #(DRIVE_FRACTION * clk_period);
     drive_streams();
   end
