@@ -436,6 +436,8 @@ module cdec_tb;
   logic streams_on = 1'b0;
   logic hold_hd_low = 1'b0;
   logic restart_pending = 1'b0;
+  int edges_since_fall = 2;            // clk edges since rst_n fell, up to 2
+  logic early_edge = 1'b0;             // edge 1 or 2 after the fall
   int desc_next = 0;                   // next descriptor to present
   int llr_next = 0;                    // next LLR beat to present
   int llr_allowed = 0;                 // LLR beats of the descriptors taken so far
@@ -498,7 +500,7 @@ module cdec_tb;
   endtask
 
   // PULSES
-  // These resets fall and rise between two edges of their clock, so no edge sees the input low.
+  // The widths that the runs use keep each reset low at exactly two edges of its clock, the minimum.
   localparam int DESC_HANDSHAKE = 0;
   localparam int LLR_HANDSHAKE = 1;
   localparam int HD_HANDSHAKE = 2;
@@ -654,17 +656,13 @@ module cdec_tb;
     return (block % 2 == 0) ? 0 : (hd_count(block) - 1) / 2;
   endfunction
 
-  // A pulse that falls and rises between two edges drops the blocks in progress too.
-  always @(negedge rst_n)
-    restart_pending = 1'b1;
-
   task automatic drive_streams();
     if (restart_pending) begin
       rewind_streams();
       restart_pending = 1'b0;
     end
 
-    if (rst_n) begin
+    if (rst_n || edges_since_fall < 2) begin
       // descriptors
       if (!desc_valid || desc_taken) begin
         if (streams_on && desc_next < block_count && !chance(desc_random, desc_bubble_percent)) begin
@@ -705,23 +703,26 @@ module cdec_tb;
     end
   endtask
 
-  // A transfer at the first edge after rst_n falls belongs to a block that the reset drops.
-  logic reset_since_edge = 1'b0;
-
   always @(negedge rst_n)
-    reset_since_edge = 1'b1;
+    edges_since_fall = 0;
 
+  // Transfers at edges 1 and 2 after rst_n falls count as usual, and the blocks in progress are then
+  // dropped. Edges count from the first one that sees rst_n low.
   always begin : streams
     @(posedge clk);
     clk_cycle++;
-    if (rst_n && !reset_since_edge) begin
+    early_edge = edges_since_fall < 2;
+    if (early_edge)
+      edges_since_fall++;
+    if (rst_n || early_edge) begin
       sample_streams();
     end else begin
       desc_taken = 1'b0;
       llr_taken = 1'b0;
       hd_shown = 1'b0;
     end
-    reset_since_edge = 1'b0;
+    if (early_edge && edges_since_fall == 2)
+      restart_pending = 1'b1;
     #(DRIVE_FRACTION * clk_period);
     drive_streams();
   end
@@ -1018,13 +1019,90 @@ module cdec_tb;
       fail($sformatf("%s: DEC_SCRATCH %h and DEC_WRITES %0d after writing %h", label, scratch, count, value));
   endtask
 
+  // DECODER RESET DURING AN ACCESS
+  localparam real MIN_DECODER_PULSE = 2.5;       // ns, two clk cycles
+  localparam int PULSE_ACCESS_LIMIT = 18;        // reg_clk edges after the pulse, 16 after the domain leaves reset
+  localparam int RIGHT_AFTER_REQUEST = 0;
+  localparam int MID_WAY = 1;
+  localparam int BEFORE_ACKNOWLEDGE = 2;
+
+  // Starts an access at the next reg_clk edge and returns the time of that edge.
+  task automatic start_at_edge(input logic write, input logic [15:0] address, input logic [31:0] data,
+                               output realtime start);
+    @(posedge reg_clk);
+    #(REG_DRIVE);
+    register_start(write, address, data);
+    @(posedge reg_clk);
+    start = $realtime;
+  endtask
+
+  // rst_n pulses low while a write to DEC_SCRATCH, or a read of DEC_WRITES, crosses. An access performed
+  // before the reset reads the old count or leaves both registers at 0, one performed after it reads 0
+  // or leaves the value and a count of 1. Just before the acknowledge it has been performed.
+  task automatic access_met_by_pulse(input logic write, input int phase, input real width);
+    string label;
+    logic [31:0] value;
+    logic [31:0] scratch;
+    logic [31:0] count;
+    realtime start;
+    realtime latency;
+    realtime fall;
+    logic performed_before;
+    logic performed_after;
+    value = 32'h5EED_0000 | (phase << 8) | (int'(width * 10.0) << 1) | write;
+    case (phase)
+      RIGHT_AFTER_REQUEST: label = "right after the request";
+      MID_WAY: label = "mid-way";
+      default: label = "just before the acknowledge";
+    endcase
+    label = $sformatf("%0s %0s, rst_n low for %0.1f ns", write ? "write" : "read", label, width);
+
+    // undisturbed write for the latency, and a count of at least 1 to read
+    start_at_edge(1'b1, ADDRESS_DEC_SCRATCH, 32'h0DD5_0000 | value[15:0], start);
+    wait_access();
+    latency = access_end_time - start;
+    register_read(ADDRESS_DEC_WRITES, count);
+
+    start_at_edge(write, write ? ADDRESS_DEC_SCRATCH : ADDRESS_DEC_WRITES, value, start);
+    case (phase)
+      RIGHT_AFTER_REQUEST: fall = start + 0.3;
+      MID_WAY: fall = start + latency / 2.0;
+      default: fall = start + latency - width - 0.5;
+    endcase
+    #(fall - $realtime);
+    if (!access_busy)
+      fatal($sformatf("%s: acknowledged before rst_n fell", label));
+    decoder_pulse(width / clk_period);
+    for (int edge_count = 0; edge_count < PULSE_ACCESS_LIMIT && access_busy; edge_count++)
+      @(posedge reg_clk);
+    if (access_busy)
+      fatal($sformatf("%s: no acknowledge within %0d reg_clk cycles after rst_n rose", label, PULSE_ACCESS_LIMIT));
+
+    checks++;
+    if (write) begin
+      register_read(ADDRESS_DEC_SCRATCH, scratch);
+      register_read(ADDRESS_DEC_WRITES, count);
+      performed_before = scratch == 0 && count == 0;
+      performed_after = scratch == value && count == 1;
+      if (!(performed_before || performed_after) || (phase == BEFORE_ACKNOWLEDGE && !performed_before))
+        fail($sformatf("%s: DEC_SCRATCH %h and DEC_WRITES %0d after writing %h", label, scratch, count, value));
+    end else begin
+      performed_before = access_data == count;
+      performed_after = access_data == 0;
+      if (!(performed_before || performed_after) || (phase == BEFORE_ACKNOWLEDGE && !performed_before))
+        fail($sformatf("%s: DEC_WRITES read %0d, was %0d", label, access_data, count));
+      register_expect(ADDRESS_DEC_WRITES, '0, $sformatf("%s: DEC_WRITES afterwards", label));
+    end
+    $display("%s: %s: performed %0s the reset", test_name, label, performed_before ? "before" : "after");
+  endtask
+
   task automatic run_reset_decoder();
     int in_flight_delays [12] = '{0, 1, 2, 3, 4, 6, 8, 11, 14, 18, 24, 32};
     real release_lead [6] = '{0.4, 1.3, 2.6, 4.9, 7.2, 9.6};
     int pulse_handshakes [12] = '{DESC_HANDSHAKE, LLR_HANDSHAKE, LLR_HANDSHAKE, DESC_HANDSHAKE, LLR_HANDSHAKE, HD_HANDSHAKE,
                                   HD_HANDSHAKE, HD_HANDSHAKE, HD_HANDSHAKE, HD_HANDSHAKE, LLR_HANDSHAKE, DESC_HANDSHAKE};
     real pulse_falls [12] = '{0.05, 0.10, 0.45, 0.70, 0.90, 0.25, 0.60, 0.08, 0.35, 0.80, 0.22, 0.15};
-    real pulse_widths [12] = '{0.10, 0.30, 0.40, 0.25, 0.07, 0.50, 0.30, 0.85, 0.20, 0.15, 0.05, 0.70};
+    real pulse_widths [12] = '{2.00, 2.30, 2.40, 2.25, 2.07, 2.50, 2.30, 2.85, 2.20, 2.15, 2.05, 2.70};
     int pulse_access_delays [12] = '{-1, -1, 6, -1, 3, -1, 20, -1, 9, -1, 30, -1};  // clk cycles, -1 for none
     logic [31:0] value;
     logic done_before;
@@ -1121,7 +1199,15 @@ module cdec_tb;
       endcase
     end
 
-    // pulses between two edges in traffic
+    // pulses at each phase of an access
+    for (int phase = RIGHT_AFTER_REQUEST; phase <= BEFORE_ACKNOWLEDGE; phase++) begin
+      access_met_by_pulse(1'b1, phase, MIN_DECODER_PULSE);
+      access_met_by_pulse(1'b0, phase, MIN_DECODER_PULSE);
+      access_met_by_pulse(1'b1, phase, 4.0);
+      access_met_by_pulse(1'b0, phase, 4.0);
+    end
+
+    // minimum pulses in traffic
     streams_on = 1'b1;
     foreach (pulse_handshakes[i]) begin
       logic with_access;
@@ -1223,7 +1309,7 @@ module cdec_tb;
     int in_flight_delays [13] = '{0, 1, 2, 3, 4, 6, 8, 11, 14, 18, 23, 30, 38};
     int pulse_delays [10] = '{-1, 1, -1, 1, -1, 2, 3, -1, 1, -1};      // reg_clk edges after the start, -1 for the acknowledge cycle
     real pulse_offsets [10] = '{0.4, 1.5, 3.2, 5.0, 7.7, 9.3, 0.9, 6.4, 2.6, 9.6};
-    real pulse_widths [10] = '{0.5, 3.0, 1.1, 4.0, 0.8, 0.5, 8.6, 2.2, 0.3, 0.2};
+    real pulse_widths [10] = '{20.5, 23.0, 21.1, 24.0, 20.8, 20.5, 28.6, 22.2, 20.3, 20.2};
     logic [31:0] data;
     logic [31:0] scratch;
     logic [31:0] value;
@@ -1258,7 +1344,7 @@ module cdec_tb;
       register_expect(ADDRESS_DEC_WRITES, writes, "DEC_WRITES after reg_rst_n");
     end
 
-    // pulses between two edges during accesses
+    // minimum pulses during accesses
     streams_on = 1'b1;
     foreach (pulse_offsets[i]) begin
       logic [15:0] address;
