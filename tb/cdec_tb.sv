@@ -283,9 +283,7 @@ module cdec_tb;
         || case_hd[hd_start[block_count] - 1] == EMPTY_WORD
         || case_hd[hd_start[block_count]] != EMPTY_WORD)
       fatal($sformatf("%s: beat files do not match counts.hex", name));
-    set_beat_fields(name);
-    if (name == "malformed")
-      add_beat_count_blocks();
+    check_beat_fields(name);
     $display("%s: case %s, %0d blocks, %0d LLR beats, %0d hd beats",
              test_name, name, block_count, llr_start[block_count], hd_start[block_count]);
   endtask
@@ -303,99 +301,41 @@ module cdec_tb;
     endcase
   endfunction
 
-  // Bits 55:46 of every descriptor are set to the beats that its block carries in the case files.
-  task automatic set_beat_fields(input string name);
-    int beats;
-    for (int block = 0; block < block_count; block++) begin
-      beats = llr_count(block);
-      if (!block_rejected(block) && beats != code_beats(case_desc[block]))
-        fatal($sformatf("%s: block %0d carries %0d LLR beats, its code %0d", name, block, beats, code_beats(case_desc[block])));
-      case_desc[block][BEATS_LOW +: 10] = beats[9:0];
-    end
-  endtask
-
-  function automatic logic [63:0] with_tag(input logic [63:0] descriptor, input logic [7:0] tag);
-    descriptor[13:6] = tag;
-    return descriptor;
+  function automatic int beat_field(input int block);
+    return int'(case_desc[block][BEATS_LOW +: 10]);
   endfunction
 
-  // A rejected block of junk beats, or a copy of an earlier good block under a new tag.
-  task automatic append_rejected(input logic [63:0] descriptor, input int beats);
-    int block;
-    block = block_count;
-    case_desc[block] = descriptor;
-    case_desc[block][BEATS_LOW +: 10] = beats[9:0];
-    case_status[block] = {1'b1, 5'd0, descriptor[1:0], descriptor[13:6]};
-    for (int beat = 0; beat < beats; beat++)
-      case_llr[llr_start[block] + beat] = {junk_word(), junk_word(), junk_word()};
-    case_hd[hd_start[block]] = '0;
-    llr_start[block + 1] = llr_start[block] + beats;
-    hd_start[block + 1] = hd_start[block] + 1;
-    block_count++;
-  endtask
-
-  task automatic append_copy(input int source, input logic [7:0] tag);
-    int block;
-    block = block_count;
-    case_desc[block] = with_tag(case_desc[source], tag);
-    case_status[block] = {case_status[source][15:8], tag};
-    for (int beat = 0; beat < llr_count(source); beat++)
-      case_llr[llr_start[block] + beat] = case_llr[llr_start[source] + beat];
-    for (int beat = 0; beat < hd_count(source); beat++)
-      case_hd[hd_start[block] + beat] = case_hd[hd_start[source] + beat];
-    llr_start[block + 1] = llr_start[block] + llr_count(source);
-    hd_start[block + 1] = hd_start[block] + hd_count(source);
-    block_count++;
-  endtask
-
-  // Rejected blocks whose beat field is not the code's count, each followed by a good block.
-  task automatic add_beat_count_blocks();
-    int turbo_block;
-    int ldpc_block;
-    logic [63:0] ldpc_descriptor;
-    logic [63:0] turbo_descriptor;
-    logic [63:0] descriptor;
-    turbo_block = -1;
-    ldpc_block = -1;
+  // Every block carries as many beats as its descriptor says, and a good block as many as its code needs.
+  task automatic check_beat_fields(input string name);
     for (int block = 0; block < block_count; block++) begin
-      if (!block_rejected(block) && block_mode(block) == 2'd0 && case_desc[block][63:BEATS_LOW + 10] == '0 && turbo_block < 0)
-        turbo_block = block;
-      if (!block_rejected(block) && block_mode(block) == 2'd1 && ldpc_block < 0)
-        ldpc_block = block;
+      if (beat_field(block) != llr_count(block))
+        fatal($sformatf("%s: block %0d carries %0d LLR beats, its descriptor %0d", name, block, llr_count(block), beat_field(block)));
+      if (!block_rejected(block) && llr_count(block) != code_beats(case_desc[block]))
+        fatal($sformatf("%s: good block %0d carries %0d LLR beats, its code %0d", name, block, llr_count(block), code_beats(case_desc[block])));
     end
-    if (turbo_block < 0 || ldpc_block < 0)
-      fatal("malformed: no good turbo and LDPC block to copy");
-    turbo_descriptor = case_desc[turbo_block];
-    ldpc_descriptor = case_desc[ldpc_block];
+  endtask
 
-    // reserved N with beats
-    descriptor = with_tag(ldpc_descriptor, 8'hE0);
-    descriptor[15:14] = 2'd3;
-    append_rejected(descriptor, 41);
-    append_copy(ldpc_block, 8'hE1);
-
-    // reserved mode with beats
-    descriptor = with_tag(turbo_descriptor, 8'hE2);
-    descriptor[1:0] = 2'd2;
-    append_rejected(descriptor, 9);
-    append_copy(turbo_block, 8'hE3);
-
-    // valid codes, one beat short and one beat over
-    append_rejected(with_tag(ldpc_descriptor, 8'hE4), code_beats(ldpc_descriptor) - 1);
-    append_copy(ldpc_block, 8'hE5);
-    append_rejected(with_tag(turbo_descriptor, 8'hE6), code_beats(turbo_descriptor) + 1);
-    append_copy(turbo_block, 8'hE7);
-
-    // zero beats, for a valid code and for a reserved mode
-    append_rejected(with_tag(ldpc_descriptor, 8'hE8), 0);
-    append_copy(turbo_block, 8'hE9);
-    descriptor = with_tag(turbo_descriptor, 8'hEA);
-    descriptor[1:0] = 2'd3;
-    append_rejected(descriptor, 0);
-    append_copy(ldpc_block, 8'hEB);
-
-    if (llr_start[block_count] >= MAX_LLR_BEATS || hd_start[block_count] >= MAX_HD_BEATS || block_count > MAX_BLOCKS)
-      fatal("malformed: added blocks exceed the bench's arrays");
+  // Rejected blocks with beats after a reserved N or mode, with a count other than the code's, and with none.
+  task automatic require_beat_count_blocks();
+    int reserved_with_beats;
+    int wrong_count;
+    int no_beats;
+    reserved_with_beats = 0;
+    wrong_count = 0;
+    no_beats = 0;
+    for (int block = 0; block + 1 < block_count; block++) begin
+      if (!block_rejected(block) || block_rejected(block + 1))
+        continue;
+      if (code_beats(case_desc[block]) < 0 && beat_field(block) > 0)
+        reserved_with_beats++;
+      if (code_beats(case_desc[block]) >= 0 && beat_field(block) != code_beats(case_desc[block]))
+        wrong_count++;
+      if (beat_field(block) == 0)
+        no_beats++;
+    end
+    if (reserved_with_beats == 0 || wrong_count == 0 || no_beats == 0)
+      fatal($sformatf("case %s lacks a rejected block, followed by a good one, with beats after a reserved code (%0d), a wrong beat count (%0d) or no beats (%0d)",
+                      case_name, reserved_with_beats, wrong_count, no_beats));
   endtask
 
   // CLOCKS
@@ -1503,8 +1443,10 @@ module cdec_tb;
     end
     $display("%s: seed %0d, clk %0.4f ns, reg_clk %0.4f ns", test_name, seed, clk_period, REG_CLK_PERIOD);
     load_case(case_name);
-    if (test_name == "malformed")
+    if (test_name == "malformed") begin
       require_status_bit(15, "descriptor-error");
+      require_beat_count_blocks();
+    end
     if (test_name == "low_snr" || test_name == "registers")
       require_status_bit(14, "decode-failure");
 
