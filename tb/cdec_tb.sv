@@ -822,6 +822,29 @@ module cdec_tb;
       fatal($sformatf("case %s has no block with the %s flag", case_name, label));
   endtask
 
+  // Turbo K = 512 with the table's f1 = 31 and f2 = 64 runs interleaved halves on every bank.
+  task automatic require_turbo_512();
+    int found;
+    found = 0;
+    for (int block = 0; block < block_count; block++)
+      if (!block_rejected(block) && block_mode(block) == 2'd0 && case_desc[block][26:14] == 13'd512
+          && case_desc[block][35:27] == 9'd31 && case_desc[block][45:36] == 10'd64)
+        found++;
+    if (found == 0)
+      fatal($sformatf("case %s has no turbo block with K = 512, f1 = 31 and f2 = 64", case_name));
+  endtask
+
+  // Every code has edges whose shift is not a multiple of 9.
+  task automatic require_ldpc_codes();
+    logic [11:0] found;
+    found = '0;
+    for (int block = 0; block < block_count; block++)
+      if (!block_rejected(block) && block_mode(block) == 2'd1)
+        found[{case_desc[block][15:14], case_desc[block][17:16]}] = 1'b1;
+    if (found != '1)
+      fatal($sformatf("case %s lacks some of the twelve LDPC codes (found %b)", case_name, found));
+  endtask
+
   task automatic report_figures();
     int turbo_cycles;
     int ldpc_cycles;
@@ -1447,6 +1470,10 @@ module cdec_tb;
       require_status_bit(15, "descriptor-error");
       require_beat_count_blocks();
     end
+    if (test_name == "turbo_small")
+      require_turbo_512();
+    if (test_name == "ldpc_all")
+      require_ldpc_codes();
     if (test_name == "low_snr" || test_name == "registers")
       require_status_bit(14, "decode-failure");
 
