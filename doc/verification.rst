@@ -24,21 +24,23 @@ case files, and runs protocol checks on every handshake
    * - run
      - what it covers
    * - ``turbo_small``
-     - K = 40, 88, 160 and 512, 1 to 6 iterations
+     - K = 40, 88, 160 and 512, 1 to 6 iterations; the run requires a K = 512
+       block with f1 = 31 and f2 = 64
    * - ``turbo_6144``
      - one K = 6144 block at 6 iterations
    * - ``turbo_qpp``
      - legal QPP pairs outside the LTE table, including ones whose h(0)
        reaches K, with both values of f1 mod 4
    * - ``ldpc_all``
-     - all twelve codes, 2 to 8 iterations
+     - all twelve codes, 2 to 8 iterations; the run requires every code
    * - ``mixed``
      - both modes back to back in both orders, bubbles, back-pressure, and
        ``hd_ready`` low for 1,000 cycles
    * - ``malformed``
      - one descriptor for each rejection rule, each followed by a good block,
        among them a reserved N with 41 beats and beat counts that are short,
-       over or zero
+       over or zero; the run requires a rejected block with beats after a
+       reserved code, one with a wrong count and one with no beats
    * - ``low_snr``
      - blocks that end with the decode-failure flag set
    * - ``workload``
@@ -47,15 +49,75 @@ case files, and runs protocol checks on every handshake
    * - ``registers``
      - every register, unmapped addresses, counters after blocks
    * - ``reset_decoder``
-     - ``rst_n`` alone in mid-traffic at several offsets, a descriptor and a
+     - ``rst_n`` alone in mid-traffic at several offsets, pulses of the
+       minimum width just after an open handshake, a decoder-side write and
+       read met by ``rst_n`` in each phase of the crossing, a descriptor and a
        decoder-side access in the first cycle after release
    * - ``reset_register``
-     - ``reg_rst_n`` alone in the same way
+     - ``reg_rst_n`` alone in the same way, with pulses of the minimum width
+       during accesses
 
 The bench was checked against a behavioural stand-in of the block with
 twelve deliberate faults (a missing ``hd_last``, ready not closed by reset,
 a two-cycle ``reg_ack``, a wrong write count and others); some run caught
 each.
+
+Port checks
+~~~~~~~~~~~
+
+``tb/cdec_port_checks.sv`` checks every run at the ports. Edges are counted
+as in the interface document, from the first edge of the domain's clock that
+sees the reset input at its new level.
+
+- ``desc_ready``, ``llr_ready`` and ``hd_valid`` change only in the time step
+  of a rising ``clk`` edge, and ``reg_ack`` only in that of a rising
+  ``reg_clk`` edge, also when a reset falls or rises between edges.
+- A handshake may still be open at edges 1 and 2 after its reset falls. It
+  must be closed from edge 3 after the fall to edge 3 after the rise.
+- A held output beat does not change until it is taken, and ``hd_last`` and
+  ``hd_status`` are zero while ``hd_valid`` is low.
+- ``reg_ack`` is high for one cycle and only during an access, and
+  ``reg_rdata`` is zero while it is low.
+- No decoder-side access is acknowledged from the sixth ``reg_clk`` edge of a
+  decoder reset on.
+
+The bench counts transfers at edges 1 and 2 after ``rst_n`` falls like any
+other, checking output beats against the case. It then drops the blocks in
+progress and starts again with the oldest block whose last output beat has
+not been delivered. Every reset that the bench drives stays low for at least
+the minimum of two cycles of its clock, 2.5 ns for ``rst_n`` and 20 ns for
+``reg_rst_n``.
+
+Register access met by a decoder reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``reset_decoder`` run meets a write of ``DEC_SCRATCH`` and a read of
+``DEC_WRITES`` with an ``rst_n`` pulse of 2.5 ns and of 4 ns, falling at three
+phases of the crossing. The phases are placed from the latency of an
+undisturbed write made just before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - ``rst_n`` falls
+     - accepted outcome
+   * - right after the request
+     - 0.3 ns after the ``reg_clk`` edge that starts the access
+     - performed before or after the reset
+   * - mid-way
+     - half the latency after that edge
+     - performed before or after the reset
+   * - just before the acknowledge
+     - 0.5 ns plus the pulse width before the edge of the undisturbed
+       acknowledge
+     - performed before the reset
+
+A write performed before the reset leaves ``DEC_SCRATCH`` and ``DEC_WRITES``
+at 0, and one performed after it leaves the value and a count of 1. A read
+returns the count before the reset or 0. Every access must be acknowledged
+within 18 ``reg_clk`` cycles of the rise, and a failure names the access, the
+phase and the pulse width.
 
 Unit benches
 ------------
