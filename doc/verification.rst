@@ -73,7 +73,7 @@ sees the reset input at its new level.
   of a rising ``clk`` edge, and ``reg_ack`` only in that of a rising
   ``reg_clk`` edge, also when a reset falls or rises between edges.
 - A handshake may still be open at edges 1 and 2 after its reset falls. It
-  must be closed from edge 3 after the fall to edge 3 after the rise.
+  must be closed from edge 3 after the fall to edge 4 after the rise.
 - A held output beat does not change until it is taken, and ``hd_last`` and
   ``hd_status`` are zero while ``hd_valid`` is low.
 - ``reg_ack`` is high for one cycle and only during an access, and
@@ -116,7 +116,7 @@ undisturbed write made just before.
 A write performed before the reset leaves ``DEC_SCRATCH`` and ``DEC_WRITES``
 at 0, and one performed after it leaves the value and a count of 1. A read
 returns the count before the reset or 0. Every access must be acknowledged
-within 18 ``reg_clk`` cycles of the rise, and a failure names the access, the
+by the 17th ``reg_clk`` edge after the rise, and a failure names the access, the
 phase and the pulse width.
 
 Unit benches

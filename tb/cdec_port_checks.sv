@@ -57,7 +57,7 @@ module cdec_port_checks (
 
   // DECODER SIDE
   // Edges count from the first one that sees rst_n at its new level. A port may still be open at edges
-  // 1 and 2 after the fall, and must be closed from edge 3 after the fall to edge 3 after the rise.
+  // 1 and 2 after the fall, and must be closed from edge 3 after the fall to edge 4 after the rise.
   int edges_since_fall = 0;          // clk edges with rst_n low since it last fell
   int edges_since_release = 0;       // clk edges with rst_n high since it was last low
   logic hd_waiting = 1'b0;
@@ -77,9 +77,9 @@ module cdec_port_checks (
       if (enable && edges_since_fall >= 3 && (desc_ready || llr_ready || hd_valid))
         report("desc_ready, llr_ready or hd_valid high at edge 3 or later after rst_n fell");
     end else begin
-      if (edges_since_release < 4)
+      if (edges_since_release < 5)
         edges_since_release++;
-      if (enable && edges_since_release <= 3 && (desc_ready || llr_ready || hd_valid))
+      if (enable && edges_since_release <= 4 && (desc_ready || llr_ready || hd_valid))
         report($sformatf("desc_ready, llr_ready or hd_valid high at edge %0d after rst_n rose", edges_since_release));
 
       // held beat
@@ -119,7 +119,7 @@ module cdec_port_checks (
       if (register_edges_since_fall < 3)
         register_edges_since_fall++;
       register_edges_since_release = 0;
-    end else if (register_edges_since_release < 4) begin
+    end else if (register_edges_since_release < 5) begin
       register_edges_since_release++;
     end
 
@@ -130,7 +130,7 @@ module cdec_port_checks (
         report("reg_ack high for more than one cycle");
       if (reg_ack && !reg_rst_n && register_edges_since_fall >= 3)
         report("reg_ack high at edge 3 or later after reg_rst_n fell");
-      else if (reg_ack && reg_rst_n && register_edges_since_release <= 3)
+      else if (reg_ack && reg_rst_n && register_edges_since_release <= 4)
         report($sformatf("reg_ack high at edge %0d after reg_rst_n rose", register_edges_since_release));
       else if (reg_ack && reg_rst_n && !access_active)
         report("reg_ack without an access in progress");

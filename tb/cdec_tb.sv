@@ -984,7 +984,7 @@ module cdec_tb;
 
   // DECODER RESET DURING AN ACCESS
   localparam real MIN_DECODER_PULSE = 2.5;       // ns, two clk cycles
-  localparam int PULSE_ACCESS_LIMIT = 18;        // reg_clk edges after the pulse, 16 after the domain leaves reset
+  localparam int PULSE_ACCESS_LIMIT = 18;        // reg_clk edges after the pulse; the acknowledge comes by edge 17
   localparam int RIGHT_AFTER_REQUEST = 0;
   localparam int MID_WAY = 1;
   localparam int BEFORE_ACKNOWLEDGE = 2;
@@ -1039,7 +1039,7 @@ module cdec_tb;
     for (int edge_count = 0; edge_count < PULSE_ACCESS_LIMIT && access_busy; edge_count++)
       @(posedge reg_clk);
     if (access_busy)
-      fatal($sformatf("%s: no acknowledge within %0d reg_clk cycles after rst_n rose", label, PULSE_ACCESS_LIMIT));
+      fatal($sformatf("%s: not acknowledged by reg_clk edge %0d after rst_n rose", label, PULSE_ACCESS_LIMIT - 1));
 
     checks++;
     if (write) begin
