@@ -378,6 +378,7 @@ module cdec_tb;
   logic restart_pending = 1'b0;
   int edges_since_fall = 2;            // clk edges since rst_n fell, up to 2
   logic early_edge = 1'b0;             // edge 1 or 2 after the fall
+  int transfers_in_reset = 0;          // edges 1 and 2 after a fall with a transfer
   int desc_next = 0;                   // next descriptor to present
   int llr_next = 0;                    // next LLR beat to present
   int llr_allowed = 0;                 // LLR beats of the descriptors taken so far
@@ -557,6 +558,8 @@ module cdec_tb;
     shown_beat = out_beat;
     if (desc_taken || llr_taken || (hd_valid && hd_ready))
       progress_cycle = clk_cycle;
+    if (early_edge && (desc_taken || llr_taken || (hd_valid && hd_ready)))
+      transfers_in_reset++;
 
     if (hd_valid && hd_ready)
       check_hd_beat(desc_before, llr_before);
@@ -1264,6 +1267,12 @@ module cdec_tb;
     wait_blocks_done();
     wait_clk(4);
     check_counters();
+
+    // The runs must meet transfers that complete after rst_n has fallen.
+    $display("%s: %0d edges with a transfer at edge 1 or 2 after rst_n fell", test_name, transfers_in_reset);
+    checks++;
+    if (transfers_in_reset == 0)
+      fail("no transfer completed at edge 1 or 2 after rst_n fell");
   endtask
 
   // REGISTER RESET RUN
