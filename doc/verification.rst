@@ -84,9 +84,14 @@ sees the reset input at its new level.
 The bench counts transfers at edges 1 and 2 after ``rst_n`` falls like any
 other, checking output beats against the case. It then drops the blocks in
 progress and starts again with the oldest block whose last output beat has
-not been delivered. Every reset that the bench drives stays low for at least
-the minimum of two cycles of its clock, 2.5 ns for ``rst_n`` and 20 ns for
-``reg_rst_n``.
+not been delivered. The ``reset_decoder`` run fails unless some transfer
+completes at edge 1 or 2 after a fall. Every reset that the bench drives stays
+low for at least the minimum of two cycles of its clock, 2.5 ns for ``rst_n``
+and 20 ns for ``reg_rst_n``.
+
+Every descriptor's beat count (bits 55:46) must equal the number of beats
+that its block carries in the case files, and a good block's must equal its
+code's, or the run stops before it starts.
 
 Register access met by a decoder reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -118,6 +123,82 @@ at 0, and one performed after it leaves the value and a count of 1. A read
 returns the count before the reset or 0. Every access must be acknowledged
 by the 17th ``reg_clk`` edge after the rise, and a failure names the access, the
 phase and the pulse width.
+
+Reset, descriptor and bank cases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We ran the new tests on the RTL of commit e76f43c, before the beat count,
+the synchronous resets and the bank read hold, and on the RTL of commit
+a6caedb, which has all three. The bank model that stops the run on a read and
+a write of one word was used in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - runs
+     - RTL of e76f43c
+     - RTL of a6caedb
+   * - every block takes exactly its beat count, rejected ones too
+     - ``malformed``, ``reset_register``
+     - fail: "descriptor 2 taken before the LLR beats of block 1", a
+       reserved mode with 5 beats taken as none
+     - pass
+   * - handshake outputs change only at an edge of their own clock, and
+       follow the reset edge counts
+     - ``reset_decoder``, ``reset_register``
+     - fail: "desc_ready changed 0.375 ns after a clk edge", "reg_ack
+       changed 0.400 ns after a reg_clk edge"; with that check taken out,
+       "high at edge 4 after rst_n rose" and no transfer at edge 1 or 2
+       after a fall
+     - pass, with 22 edges that carry a transfer at edge 1 or 2 after a
+       fall
+   * - a register access met by ``rst_n`` completes and is performed once
+     - ``reset_decoder``
+     - pass with the edge check taken out: all twelve acknowledged, right
+       after the request performed after the reset, mid-way and just before
+       the acknowledge performed before it
+     - pass, the same outcomes
+   * - no bank read meets a write of its word
+     - every run with a turbo block
+     - fail: the bank model stops ``turbo_small`` at 594 ns (bank 3, word
+       0) and every other run with a turbo block likewise; ``ldpc_all``
+       passes
+     - pass
+
+The checks for the access met by ``rst_n`` were seen to fail on two faults
+put into a copy of the bench: an acknowledge held back for the mid-way read
+("read mid-way, rst_n low for 2.5 ns: not acknowledged by reg_clk edge 17
+after rst_n rose") and a repeated
+write just before the acknowledge ("DEC_SCRATCH 5eed0251 and DEC_WRITES 1").
+The case requirements of ``malformed``, ``turbo_small`` and ``ldpc_all``
+were seen to fail on altered cases.
+
+Weaknesses
+~~~~~~~~~~
+
+- Every decoder-side register is reset by ``rst_n``, so a write that was
+  lost leaves the same values as one performed before the reset. Only the
+  just-before-the-acknowledge phase, where the write must have been
+  performed, separates a loss or a repeat from a correct outcome.
+- The phases are placed from the latency at the ports. Where "mid-way"
+  falls inside the crossing depends on the design and is not observed.
+- The edge rule is checked per simulation time step with zero delays. A
+  glitch inside one time step is not seen, and an input that changes within
+  a setup or hold time of an edge, which the interface lets act one edge
+  later, is not modelled.
+- Pulses shorter than the minimum are no longer driven, so nothing checks
+  that such a pulse is either missed or acts as a full reset.
+- The host drops ``reg_req`` when ``reg_rst_n`` falls, so an access that
+  completes at edge 1 or 2 after that fall is never exercised, and
+  ``reg_ack`` at those edges is not judged.
+- An acknowledge while ``rst_n`` is low is judged only from the sixth
+  ``reg_clk`` edge of a decoder reset. Shorter resets rely on the check that
+  an access started in reset ends after the release.
+- A read and a write of one word are caught only in the 64 x 64 bank model,
+  which stops at the first one, and the requirements of ``turbo_small`` and
+  ``ldpc_all`` check that the cases hold the codes, not that such a cycle
+  arises.
 
 Unit benches
 ------------
