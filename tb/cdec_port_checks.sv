@@ -135,7 +135,7 @@ module cdec_port_checks (
       else if (reg_ack && reg_rst_n && !access_active)
         report("reg_ack without an access in progress");
 
-      // An access that the decoder performed up to edge 2 after rst_n fell is still acknowledged once
+      // An access that the decoder performed up to edge 3 after rst_n fell is still acknowledged once
       // its acknowledge has crossed the reg_clk synchronizer, so the sixth reg_clk edge in reset is
       // the first one judged.
       if (reg_ack && decoder_reset_edges >= 5 && !rst_n && reg_addr[15:8] == 8'h01)
