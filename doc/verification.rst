@@ -129,7 +129,7 @@ Reset, descriptor and bank cases
 
 We ran the new tests on the RTL of commit e76f43c, before the beat count,
 the synchronous resets and the bank read hold, and on the RTL of commit
-a6caedb, which has all three. The bank model that stops the run on a read and
+8491ee2, which has all three. The bank model that stops the run on a read and
 a write of one word was used in both.
 
 .. list-table::
@@ -138,7 +138,7 @@ a write of one word was used in both.
    * - rule
      - runs
      - RTL of e76f43c
-     - RTL of a6caedb
+     - RTL of 8491ee2
    * - every block takes exactly its beat count, rejected ones too
      - ``malformed``, ``reset_register``
      - fail: "descriptor 2 taken before the LLR beats of block 1", a
@@ -263,3 +263,5 @@ every bench run and comparing every output in every cycle:
        in flight by then; power only
 
 These are listed, not removed: the design is not changed to kill a mutant.
+The run on commit 8491ee2, with the reset and beat-count tests in the bench,
+gives the same score and the same four control survivors.
