@@ -130,7 +130,8 @@ Reset, descriptor and bank cases
 We ran the new tests on the RTL of commit e76f43c, before the beat count,
 the synchronous resets and the bank read hold, and on the RTL of commit
 8491ee2, which has all three. The bank model that stops the run on a read and
-a write of one word was used in both.
+a write of one word stops every run with a turbo block on e76f43c, so the
+first three rows there were run with the earlier bank model.
 
 .. list-table::
    :header-rows: 1
@@ -169,8 +170,8 @@ a write of one word was used in both.
 The checks for the access met by ``rst_n`` were seen to fail on two faults
 put into a copy of the bench: an acknowledge held back for the mid-way read
 ("read mid-way, rst_n low for 2.5 ns: not acknowledged by reg_clk edge 17
-after rst_n rose") and a repeated
-write just before the acknowledge ("DEC_SCRATCH 5eed0251 and DEC_WRITES 1").
+after rst_n rose") and a repeated write just before the acknowledge
+("DEC_SCRATCH 5eed0251 and DEC_WRITES 1").
 The case requirements of ``malformed``, ``turbo_small`` and ``ldpc_all``
 were seen to fail on altered cases.
 
