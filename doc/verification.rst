@@ -24,21 +24,23 @@ case files, and runs protocol checks on every handshake
    * - run
      - what it covers
    * - ``turbo_small``
-     - K = 40, 88, 160 and 512, 1 to 6 iterations
+     - K = 40, 88, 160 and 512, 1 to 6 iterations; the run requires a K = 512
+       block with f1 = 31 and f2 = 64
    * - ``turbo_6144``
      - one K = 6144 block at 6 iterations
    * - ``turbo_qpp``
      - legal QPP pairs outside the LTE table, including ones whose h(0)
        reaches K, with both values of f1 mod 4
    * - ``ldpc_all``
-     - all twelve codes, 2 to 8 iterations
+     - all twelve codes, 2 to 8 iterations; the run requires every code
    * - ``mixed``
      - both modes back to back in both orders, bubbles, back-pressure, and
        ``hd_ready`` low for 1,000 cycles
    * - ``malformed``
      - one descriptor for each rejection rule, each followed by a good block,
        among them a reserved N with 41 beats and beat counts that are short,
-       over or zero
+       over or zero; the run requires a rejected block with beats after a
+       reserved code, one with a wrong count and one with no beats
    * - ``low_snr``
      - blocks that end with the decode-failure flag set
    * - ``workload``
@@ -47,15 +49,157 @@ case files, and runs protocol checks on every handshake
    * - ``registers``
      - every register, unmapped addresses, counters after blocks
    * - ``reset_decoder``
-     - ``rst_n`` alone in mid-traffic at several offsets, a descriptor and a
+     - ``rst_n`` alone in mid-traffic at several offsets, pulses of the
+       minimum width just after an open handshake, a decoder-side write and
+       read met by ``rst_n`` in each phase of the crossing, a descriptor and a
        decoder-side access in the first cycle after release
    * - ``reset_register``
-     - ``reg_rst_n`` alone in the same way
+     - ``reg_rst_n`` alone in the same way, with pulses of the minimum width
+       during accesses
 
 The bench was checked against a behavioural stand-in of the block with
 twelve deliberate faults (a missing ``hd_last``, ready not closed by reset,
 a two-cycle ``reg_ack``, a wrong write count and others); some run caught
 each.
+
+Port checks
+~~~~~~~~~~~
+
+``tb/cdec_port_checks.sv`` checks every run at the ports. Edges are counted
+as in the interface document, from the first edge of the domain's clock that
+sees the reset input at its new level.
+
+- ``desc_ready``, ``llr_ready`` and ``hd_valid`` change only in the time step
+  of a rising ``clk`` edge, and ``reg_ack`` only in that of a rising
+  ``reg_clk`` edge, also when a reset falls or rises between edges.
+- A handshake may still be open at edges 1 and 2 after its reset falls. It
+  must be closed from edge 3 after the fall to edge 4 after the rise.
+- A held output beat does not change until it is taken, and ``hd_last`` and
+  ``hd_status`` are zero while ``hd_valid`` is low.
+- ``reg_ack`` is high for one cycle and only during an access, and
+  ``reg_rdata`` is zero while it is low.
+- No decoder-side access is acknowledged from the sixth ``reg_clk`` edge of a
+  decoder reset on.
+
+The bench counts transfers at edges 1 and 2 after ``rst_n`` falls like any
+other, checking output beats against the case. It then drops the blocks in
+progress and starts again with the oldest block whose last output beat has
+not been delivered. The ``reset_decoder`` run fails unless some transfer
+completes at edge 1 or 2 after a fall. Every reset that the bench drives stays
+low for at least the minimum of two cycles of its clock, 2.5 ns for ``rst_n``
+and 20 ns for ``reg_rst_n``.
+
+Every descriptor's beat count (bits 55:46) must equal the number of beats
+that its block carries in the case files, and a good block's must equal its
+code's, or the run stops before it starts.
+
+Register access met by a decoder reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``reset_decoder`` run meets a write of ``DEC_SCRATCH`` and a read of
+``DEC_WRITES`` with an ``rst_n`` pulse of 2.5 ns and of 4 ns, falling at three
+phases of the crossing. The phases are placed from the latency of an
+undisturbed write made just before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - ``rst_n`` falls
+     - accepted outcome
+   * - right after the request
+     - 0.3 ns after the ``reg_clk`` edge that starts the access
+     - performed before or after the reset
+   * - mid-way
+     - half the latency after that edge
+     - performed before or after the reset
+   * - just before the acknowledge
+     - 0.5 ns plus the pulse width before the edge of the undisturbed
+       acknowledge
+     - performed before the reset
+
+A write performed before the reset leaves ``DEC_SCRATCH`` and ``DEC_WRITES``
+at 0, and one performed after it leaves the value and a count of 1. A read
+returns the count before the reset or 0. Every access must be acknowledged
+by the 17th ``reg_clk`` edge after the rise, and a failure names the access, the
+phase and the pulse width.
+
+Reset, descriptor and bank cases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We ran the new tests on the RTL of commit e76f43c, before the beat count,
+the synchronous resets and the bank read hold, and on the RTL of commit
+8491ee2, which has all three. The bank model that stops the run on a read and
+a write of one word stops every run with a turbo block on e76f43c, so the
+first three rows there were run with the earlier bank model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - runs
+     - RTL of e76f43c
+     - RTL of 8491ee2
+   * - every block takes exactly its beat count, rejected ones too
+     - ``malformed``, ``reset_register``
+     - fail: "descriptor 2 taken before the LLR beats of block 1", a
+       reserved mode with 5 beats taken as none
+     - pass
+   * - handshake outputs change only at an edge of their own clock, and
+       follow the reset edge counts
+     - ``reset_decoder``, ``reset_register``
+     - fail: "desc_ready changed 0.375 ns after a clk edge", "reg_ack
+       changed 0.400 ns after a reg_clk edge"; with that check taken out,
+       "high at edge 4 after rst_n rose" and no transfer at edge 1 or 2
+       after a fall
+     - pass, with 22 edges that carry a transfer at edge 1 or 2 after a
+       fall
+   * - a register access met by ``rst_n`` completes and is performed once
+     - ``reset_decoder``
+     - pass with the edge check taken out: all twelve acknowledged, right
+       after the request performed after the reset, mid-way and just before
+       the acknowledge performed before it
+     - pass, the same outcomes
+   * - no bank read meets a write of its word
+     - every run with a turbo block
+     - fail: the bank model stops ``turbo_small`` at 594 ns (bank 3, word
+       0) and every other run with a turbo block likewise; ``ldpc_all``
+       passes
+     - pass
+
+The checks for the access met by ``rst_n`` were seen to fail on two faults
+put into a copy of the bench: an acknowledge held back for the mid-way read
+("read mid-way, rst_n low for 2.5 ns: not acknowledged by reg_clk edge 17
+after rst_n rose") and a repeated write just before the acknowledge
+("DEC_SCRATCH 5eed0251 and DEC_WRITES 1").
+The case requirements of ``malformed``, ``turbo_small`` and ``ldpc_all``
+were seen to fail on altered cases.
+
+Weaknesses
+~~~~~~~~~~
+
+- Every decoder-side register is reset by ``rst_n``, so a write that was
+  lost leaves the same values as one performed before the reset. Only the
+  just-before-the-acknowledge phase, where the write must have been
+  performed, separates a loss or a repeat from a correct outcome.
+- The phases are placed from the latency at the ports. Where "mid-way"
+  falls inside the crossing depends on the design and is not observed.
+- The edge rule is checked per simulation time step with zero delays. A
+  glitch inside one time step is not seen, and an input that changes within
+  a setup or hold time of an edge, which the interface lets act one edge
+  later, is not modelled.
+- Pulses shorter than the minimum are no longer driven, so nothing checks
+  that such a pulse is either missed or acts as a full reset.
+- The host drops ``reg_req`` when ``reg_rst_n`` falls, so an access that
+  completes at edge 1 or 2 after that fall is never exercised, and
+  ``reg_ack`` at those edges is not judged.
+- An acknowledge while ``rst_n`` is low is judged only from the sixth
+  ``reg_clk`` edge of a decoder reset. Shorter resets rely on the check that
+  an access started in reset ends after the release.
+- A read and a write of one word are caught only in the 64 x 64 bank model,
+  which stops at the first one, and the requirements of ``turbo_small`` and
+  ``ldpc_all`` check that the cases hold the codes, not that such a cycle
+  arises.
 
 Unit benches
 ------------
@@ -120,3 +264,5 @@ every bench run and comparing every output in every cycle:
        in flight by then; power only
 
 These are listed, not removed: the design is not changed to kill a mutant.
+The run on commit 8491ee2, with the reset and beat-count tests in the bench,
+gives the same score and the same four control survivors.

@@ -283,8 +283,59 @@ module cdec_tb;
         || case_hd[hd_start[block_count] - 1] == EMPTY_WORD
         || case_hd[hd_start[block_count]] != EMPTY_WORD)
       fatal($sformatf("%s: beat files do not match counts.hex", name));
+    check_beat_fields(name);
     $display("%s: case %s, %0d blocks, %0d LLR beats, %0d hd beats",
              test_name, name, block_count, llr_start[block_count], hd_start[block_count]);
+  endtask
+
+  // DESCRIPTOR BEAT COUNT
+  localparam int BEATS_LOW = 46;
+  localparam int LDPC_LENGTHS [3] = '{648, 1296, 1944};
+
+  // Beats of the code that a descriptor names, or -1 for a reserved mode or N.
+  function automatic int code_beats(input logic [63:0] descriptor);
+    case (descriptor[1:0])
+      2'd0: return (3 * int'(descriptor[26:14]) + 12 + 31) / 32;
+      2'd1: return descriptor[15:14] == 2'd3 ? -1 : (LDPC_LENGTHS[descriptor[15:14]] + 31) / 32;
+      default: return -1;
+    endcase
+  endfunction
+
+  function automatic int beat_field(input int block);
+    return int'(case_desc[block][BEATS_LOW +: 10]);
+  endfunction
+
+  // Every block carries as many beats as its descriptor says, and a good block as many as its code needs.
+  task automatic check_beat_fields(input string name);
+    for (int block = 0; block < block_count; block++) begin
+      if (beat_field(block) != llr_count(block))
+        fatal($sformatf("%s: block %0d carries %0d LLR beats, its descriptor %0d", name, block, llr_count(block), beat_field(block)));
+      if (!block_rejected(block) && llr_count(block) != code_beats(case_desc[block]))
+        fatal($sformatf("%s: good block %0d carries %0d LLR beats, its code %0d", name, block, llr_count(block), code_beats(case_desc[block])));
+    end
+  endtask
+
+  // Rejected blocks with beats after a reserved N or mode, with a count other than the code's, and with none.
+  task automatic require_beat_count_blocks();
+    int reserved_with_beats;
+    int wrong_count;
+    int no_beats;
+    reserved_with_beats = 0;
+    wrong_count = 0;
+    no_beats = 0;
+    for (int block = 0; block + 1 < block_count; block++) begin
+      if (!block_rejected(block) || block_rejected(block + 1))
+        continue;
+      if (code_beats(case_desc[block]) < 0 && beat_field(block) > 0)
+        reserved_with_beats++;
+      if (code_beats(case_desc[block]) >= 0 && beat_field(block) != code_beats(case_desc[block]))
+        wrong_count++;
+      if (beat_field(block) == 0)
+        no_beats++;
+    end
+    if (reserved_with_beats == 0 || wrong_count == 0 || no_beats == 0)
+      fatal($sformatf("case %s lacks a rejected block, followed by a good one, with beats after a reserved code (%0d), a wrong beat count (%0d) or no beats (%0d)",
+                      case_name, reserved_with_beats, wrong_count, no_beats));
   endtask
 
   // CLOCKS
@@ -325,6 +376,9 @@ module cdec_tb;
   logic streams_on = 1'b0;
   logic hold_hd_low = 1'b0;
   logic restart_pending = 1'b0;
+  int edges_since_fall = 2;            // clk edges since rst_n fell, up to 2
+  logic early_edge = 1'b0;             // edge 1 or 2 after the fall
+  int transfers_in_reset = 0;          // edges 1 and 2 after a fall with a transfer
   int desc_next = 0;                   // next descriptor to present
   int llr_next = 0;                    // next LLR beat to present
   int llr_allowed = 0;                 // LLR beats of the descriptors taken so far
@@ -387,7 +441,7 @@ module cdec_tb;
   endtask
 
   // PULSES
-  // These resets fall and rise between two edges of their clock, so no edge sees the input low.
+  // The widths that the runs use keep each reset low at exactly two edges of its clock, the minimum.
   localparam int DESC_HANDSHAKE = 0;
   localparam int LLR_HANDSHAKE = 1;
   localparam int HD_HANDSHAKE = 2;
@@ -504,6 +558,8 @@ module cdec_tb;
     shown_beat = out_beat;
     if (desc_taken || llr_taken || (hd_valid && hd_ready))
       progress_cycle = clk_cycle;
+    if (early_edge && (desc_taken || llr_taken || (hd_valid && hd_ready)))
+      transfers_in_reset++;
 
     if (hd_valid && hd_ready)
       check_hd_beat(desc_before, llr_before);
@@ -543,17 +599,13 @@ module cdec_tb;
     return (block % 2 == 0) ? 0 : (hd_count(block) - 1) / 2;
   endfunction
 
-  // A pulse that falls and rises between two edges drops the blocks in progress too.
-  always @(negedge rst_n)
-    restart_pending = 1'b1;
-
   task automatic drive_streams();
     if (restart_pending) begin
       rewind_streams();
       restart_pending = 1'b0;
     end
 
-    if (rst_n) begin
+    if (rst_n || edges_since_fall < 2) begin
       // descriptors
       if (!desc_valid || desc_taken) begin
         if (streams_on && desc_next < block_count && !chance(desc_random, desc_bubble_percent)) begin
@@ -594,16 +646,26 @@ module cdec_tb;
     end
   endtask
 
+  always @(negedge rst_n)
+    edges_since_fall = 0;
+
+  // Transfers at edges 1 and 2 after rst_n falls count as usual, and the blocks in progress are then
+  // dropped. Edges count from the first one that sees rst_n low.
   always begin : streams
     @(posedge clk);
     clk_cycle++;
-    if (rst_n) begin
+    early_edge = edges_since_fall < 2;
+    if (early_edge)
+      edges_since_fall++;
+    if (rst_n || early_edge) begin
       sample_streams();
     end else begin
       desc_taken = 1'b0;
       llr_taken = 1'b0;
       hd_shown = 1'b0;
     end
+    if (early_edge && edges_since_fall == 2)
+      restart_pending = 1'b1;
     #(DRIVE_FRACTION * clk_period);
     drive_streams();
   end
@@ -763,6 +825,29 @@ module cdec_tb;
       fatal($sformatf("case %s has no block with the %s flag", case_name, label));
   endtask
 
+  // Turbo K = 512 with the table's f1 = 31 and f2 = 64 runs interleaved halves on every bank.
+  task automatic require_turbo_512();
+    int found;
+    found = 0;
+    for (int block = 0; block < block_count; block++)
+      if (!block_rejected(block) && block_mode(block) == 2'd0 && case_desc[block][26:14] == 13'd512
+          && case_desc[block][35:27] == 9'd31 && case_desc[block][45:36] == 10'd64)
+        found++;
+    if (found == 0)
+      fatal($sformatf("case %s has no turbo block with K = 512, f1 = 31 and f2 = 64", case_name));
+  endtask
+
+  // Every code has edges whose shift is not a multiple of 9.
+  task automatic require_ldpc_codes();
+    logic [11:0] found;
+    found = '0;
+    for (int block = 0; block < block_count; block++)
+      if (!block_rejected(block) && block_mode(block) == 2'd1)
+        found[{case_desc[block][15:14], case_desc[block][17:16]}] = 1'b1;
+    if (found != '1)
+      fatal($sformatf("case %s lacks some of the twelve LDPC codes (found %b)", case_name, found));
+  endtask
+
   task automatic report_figures();
     int turbo_cycles;
     int ldpc_cycles;
@@ -900,13 +985,90 @@ module cdec_tb;
       fail($sformatf("%s: DEC_SCRATCH %h and DEC_WRITES %0d after writing %h", label, scratch, count, value));
   endtask
 
+  // DECODER RESET DURING AN ACCESS
+  localparam real MIN_DECODER_PULSE = 2.5;       // ns, two clk cycles
+  localparam int PULSE_ACCESS_LIMIT = 18;        // reg_clk edges after the pulse; the acknowledge comes by edge 17
+  localparam int RIGHT_AFTER_REQUEST = 0;
+  localparam int MID_WAY = 1;
+  localparam int BEFORE_ACKNOWLEDGE = 2;
+
+  // Starts an access at the next reg_clk edge and returns the time of that edge.
+  task automatic start_at_edge(input logic write, input logic [15:0] address, input logic [31:0] data,
+                               output realtime start);
+    @(posedge reg_clk);
+    #(REG_DRIVE);
+    register_start(write, address, data);
+    @(posedge reg_clk);
+    start = $realtime;
+  endtask
+
+  // rst_n pulses low while a write to DEC_SCRATCH, or a read of DEC_WRITES, crosses. An access performed
+  // before the reset reads the old count or leaves both registers at 0, one performed after it reads 0
+  // or leaves the value and a count of 1. Just before the acknowledge it has been performed.
+  task automatic access_met_by_pulse(input logic write, input int phase, input real width);
+    string label;
+    logic [31:0] value;
+    logic [31:0] scratch;
+    logic [31:0] count;
+    realtime start;
+    realtime latency;
+    realtime fall;
+    logic performed_before;
+    logic performed_after;
+    value = 32'h5EED_0000 | (phase << 8) | (int'(width * 10.0) << 1) | write;
+    case (phase)
+      RIGHT_AFTER_REQUEST: label = "right after the request";
+      MID_WAY: label = "mid-way";
+      default: label = "just before the acknowledge";
+    endcase
+    label = $sformatf("%0s %0s, rst_n low for %0.1f ns", write ? "write" : "read", label, width);
+
+    // undisturbed write for the latency, and a count of at least 1 to read
+    start_at_edge(1'b1, ADDRESS_DEC_SCRATCH, 32'h0DD5_0000 | value[15:0], start);
+    wait_access();
+    latency = access_end_time - start;
+    register_read(ADDRESS_DEC_WRITES, count);
+
+    start_at_edge(write, write ? ADDRESS_DEC_SCRATCH : ADDRESS_DEC_WRITES, value, start);
+    case (phase)
+      RIGHT_AFTER_REQUEST: fall = start + 0.3;
+      MID_WAY: fall = start + latency / 2.0;
+      default: fall = start + latency - width - 0.5;
+    endcase
+    #(fall - $realtime);
+    if (!access_busy)
+      fatal($sformatf("%s: acknowledged before rst_n fell", label));
+    decoder_pulse(width / clk_period);
+    for (int edge_count = 0; edge_count < PULSE_ACCESS_LIMIT && access_busy; edge_count++)
+      @(posedge reg_clk);
+    if (access_busy)
+      fatal($sformatf("%s: not acknowledged by reg_clk edge %0d after rst_n rose", label, PULSE_ACCESS_LIMIT - 1));
+
+    checks++;
+    if (write) begin
+      register_read(ADDRESS_DEC_SCRATCH, scratch);
+      register_read(ADDRESS_DEC_WRITES, count);
+      performed_before = scratch == 0 && count == 0;
+      performed_after = scratch == value && count == 1;
+      if (!(performed_before || performed_after) || (phase == BEFORE_ACKNOWLEDGE && !performed_before))
+        fail($sformatf("%s: DEC_SCRATCH %h and DEC_WRITES %0d after writing %h", label, scratch, count, value));
+    end else begin
+      performed_before = access_data == count;
+      performed_after = access_data == 0;
+      if (!(performed_before || performed_after) || (phase == BEFORE_ACKNOWLEDGE && !performed_before))
+        fail($sformatf("%s: DEC_WRITES read %0d, was %0d", label, access_data, count));
+      register_expect(ADDRESS_DEC_WRITES, '0, $sformatf("%s: DEC_WRITES afterwards", label));
+    end
+    $display("%s: %s: performed %0s the reset", test_name, label, performed_before ? "before" : "after");
+  endtask
+
   task automatic run_reset_decoder();
     int in_flight_delays [12] = '{0, 1, 2, 3, 4, 6, 8, 11, 14, 18, 24, 32};
     real release_lead [6] = '{0.4, 1.3, 2.6, 4.9, 7.2, 9.6};
     int pulse_handshakes [12] = '{DESC_HANDSHAKE, LLR_HANDSHAKE, LLR_HANDSHAKE, DESC_HANDSHAKE, LLR_HANDSHAKE, HD_HANDSHAKE,
                                   HD_HANDSHAKE, HD_HANDSHAKE, HD_HANDSHAKE, HD_HANDSHAKE, LLR_HANDSHAKE, DESC_HANDSHAKE};
     real pulse_falls [12] = '{0.05, 0.10, 0.45, 0.70, 0.90, 0.25, 0.60, 0.08, 0.35, 0.80, 0.22, 0.15};
-    real pulse_widths [12] = '{0.10, 0.30, 0.40, 0.25, 0.07, 0.50, 0.30, 0.85, 0.20, 0.15, 0.05, 0.70};
+    real pulse_widths [12] = '{2.00, 2.30, 2.40, 2.25, 2.07, 2.50, 2.30, 2.85, 2.20, 2.15, 2.05, 2.70};
     int pulse_access_delays [12] = '{-1, -1, 6, -1, 3, -1, 20, -1, 9, -1, 30, -1};  // clk cycles, -1 for none
     logic [31:0] value;
     logic done_before;
@@ -1003,7 +1165,15 @@ module cdec_tb;
       endcase
     end
 
-    // pulses between two edges in traffic
+    // pulses at each phase of an access
+    for (int phase = RIGHT_AFTER_REQUEST; phase <= BEFORE_ACKNOWLEDGE; phase++) begin
+      access_met_by_pulse(1'b1, phase, MIN_DECODER_PULSE);
+      access_met_by_pulse(1'b0, phase, MIN_DECODER_PULSE);
+      access_met_by_pulse(1'b1, phase, 4.0);
+      access_met_by_pulse(1'b0, phase, 4.0);
+    end
+
+    // minimum pulses in traffic
     streams_on = 1'b1;
     foreach (pulse_handshakes[i]) begin
       logic with_access;
@@ -1097,6 +1267,12 @@ module cdec_tb;
     wait_blocks_done();
     wait_clk(4);
     check_counters();
+
+    // The runs must meet transfers that complete after rst_n has fallen.
+    $display("%s: %0d edges with a transfer at edge 1 or 2 after rst_n fell", test_name, transfers_in_reset);
+    checks++;
+    if (transfers_in_reset == 0)
+      fail("no transfer completed at edge 1 or 2 after rst_n fell");
   endtask
 
   // REGISTER RESET RUN
@@ -1105,7 +1281,7 @@ module cdec_tb;
     int in_flight_delays [13] = '{0, 1, 2, 3, 4, 6, 8, 11, 14, 18, 23, 30, 38};
     int pulse_delays [10] = '{-1, 1, -1, 1, -1, 2, 3, -1, 1, -1};      // reg_clk edges after the start, -1 for the acknowledge cycle
     real pulse_offsets [10] = '{0.4, 1.5, 3.2, 5.0, 7.7, 9.3, 0.9, 6.4, 2.6, 9.6};
-    real pulse_widths [10] = '{0.5, 3.0, 1.1, 4.0, 0.8, 0.5, 8.6, 2.2, 0.3, 0.2};
+    real pulse_widths [10] = '{20.5, 23.0, 21.1, 24.0, 20.8, 20.5, 28.6, 22.2, 20.3, 20.2};
     logic [31:0] data;
     logic [31:0] scratch;
     logic [31:0] value;
@@ -1140,7 +1316,7 @@ module cdec_tb;
       register_expect(ADDRESS_DEC_WRITES, writes, "DEC_WRITES after reg_rst_n");
     end
 
-    // pulses between two edges during accesses
+    // minimum pulses during accesses
     streams_on = 1'b1;
     foreach (pulse_offsets[i]) begin
       logic [15:0] address;
@@ -1299,8 +1475,14 @@ module cdec_tb;
     end
     $display("%s: seed %0d, clk %0.4f ns, reg_clk %0.4f ns", test_name, seed, clk_period, REG_CLK_PERIOD);
     load_case(case_name);
-    if (test_name == "malformed")
+    if (test_name == "malformed") begin
       require_status_bit(15, "descriptor-error");
+      require_beat_count_blocks();
+    end
+    if (test_name == "turbo_small")
+      require_turbo_512();
+    if (test_name == "ldpc_all")
+      require_ldpc_codes();
     if (test_name == "low_snr" || test_name == "registers")
       require_status_bit(14, "decode-failure");
 
