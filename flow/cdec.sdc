@@ -43,8 +43,15 @@ set hd_outputs [get_ports {hd_valid hd_data[*] hd_last hd_status[*]}]
 set ready_outputs [get_ports {llr_ready desc_ready}]
 set reg_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
 set reg_outputs [get_ports {reg_ack reg_rdata[*]}]
-set clk_static_inputs [get_ports {hd_ready scan_en test_mode scan_in[*]}]
-set clk_outputs [get_ports {scan_out[*]}]
+set clk_static_inputs [get_ports {hd_ready scan_en test_mode}]
+set clk_scan_inputs {}
+set clk_scan_outputs {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  lappend clk_scan_inputs {*}[get_ports "scan_in\[$chain\]"]
+  lappend clk_scan_outputs {*}[get_ports "scan_out\[$chain\]"]
+}
+set reg_scan_input [get_ports {scan_in[16]}]
+set reg_scan_output [get_ports {scan_out[16]}]
 
 source /opt/signoff/sdc.tcl
 set clk_outside [at_mean_arrival clk]
@@ -65,16 +72,22 @@ if {$sdc_mode eq "func"} {
   set_output_delay {*}$clk_outside -min 0 $hd_outputs
 
   # HANDSHAKE RETURNS AND STATIC INPUTS
-  set_output_delay {*}$clk_outside -max 625 [concat $ready_outputs $clk_outputs]
-  set_output_delay {*}$clk_outside -min 0 [concat $ready_outputs $clk_outputs]
-  set_input_delay {*}$clk_outside -max 625 $clk_static_inputs
-  set_input_delay {*}$clk_outside -min 0 $clk_static_inputs
+  set_output_delay {*}$clk_outside -max 625 [concat $ready_outputs $clk_scan_outputs]
+  set_output_delay {*}$clk_outside -min 0 [concat $ready_outputs $clk_scan_outputs]
+  set_input_delay {*}$clk_outside -max 625 [concat $clk_static_inputs $clk_scan_inputs]
+  set_input_delay {*}$clk_outside -min 0 [concat $clk_static_inputs $clk_scan_inputs]
 
   # REGISTER PORT
   set_input_delay {*}$reg_outside -max 4000 $reg_inputs
   set_input_delay {*}$reg_outside -min 0 $reg_inputs
   set_output_delay {*}$reg_outside -max 4000 $reg_outputs
   set_output_delay {*}$reg_outside -min 0 $reg_outputs
+
+  # The register-domain scan chain's ends belong to reg_clk, like the register port.
+  set_input_delay {*}$reg_outside -max 4000 $reg_scan_input
+  set_input_delay {*}$reg_outside -min 0 $reg_scan_input
+  set_output_delay {*}$reg_outside -max 4000 $reg_scan_output
+  set_output_delay {*}$reg_outside -min 0 $reg_scan_output
 
   # RESETS
   # rst_n is asynchronous to clk. With test_mode low it reaches only the first stage of its reset synchronizer,
@@ -93,16 +106,10 @@ if {$sdc_mode eq "func"} {
 
   # EVERY PORT IN SHIFT
   # Chains 0 to 15 shift on clk and chain 16 on reg_clk.
-  set scan_clk_inputs {}
-  set scan_clk_outputs {}
-  for {set chain 0} {$chain < 16} {incr chain} {
-    lappend scan_clk_inputs {*}[get_ports "scan_in\[$chain\]"]
-    lappend scan_clk_outputs {*}[get_ports "scan_out\[$chain\]"]
-  }
-  set shift_clk_inputs [concat $llr_inputs $desc_inputs [get_ports {hd_ready rst_n scan_en test_mode}] $scan_clk_inputs]
-  set shift_clk_outputs [concat $hd_outputs $ready_outputs $scan_clk_outputs]
-  set shift_reg_inputs [concat $reg_inputs [get_ports {reg_rst_n scan_in[16]}]]
-  set shift_reg_outputs [concat $reg_outputs [get_ports {scan_out[16]}]]
+  set shift_clk_inputs [concat $llr_inputs $desc_inputs $clk_static_inputs [get_ports rst_n] $clk_scan_inputs]
+  set shift_clk_outputs [concat $hd_outputs $ready_outputs $clk_scan_outputs]
+  set shift_reg_inputs [concat $reg_inputs [get_ports reg_rst_n] $reg_scan_input]
+  set shift_reg_outputs [concat $reg_outputs $reg_scan_output]
   set_input_delay {*}$clk_outside -max 4000 $shift_clk_inputs
   set_input_delay {*}$clk_outside -min 0 $shift_clk_inputs
   set_output_delay {*}$clk_outside -max 4000 $shift_clk_outputs

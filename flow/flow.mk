@@ -4,6 +4,7 @@ CDEC_THREADS ?= 4
 CDEC_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CDEC_SETTINGS ?= flow/settings.tcl
 FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= /opt/eda/bin/python3
 
 ORFS_WORK = $(abspath $(CDEC_BUILD)/orfs)
 ORFS_RESULTS = $(ORFS_WORK)/results/asap7/cdec/base
@@ -20,15 +21,16 @@ define content_stamp
 endef
 
 # A stage runs with a log and keeps its database; its time goes into the stage log.
+# The optional second argument names the log, the third sets variables for the stage.
 define run_stage
 	@mkdir -p $(CDEC_BUILD)/logs
-	/usr/bin/time -f '%e s, %M kB' -o $(CDEC_BUILD)/logs/$(1).time \
-	  $(OPENROAD_RUN) flow/$(1).tcl > $(CDEC_BUILD)/logs/$(1).log 2>&1 || \
-	  (tail -30 $(CDEC_BUILD)/logs/$(1).log; exit 1)
-	@echo "$(1): $$(cat $(CDEC_BUILD)/logs/$(1).time)"
+	/usr/bin/time -f '%e s, %M kB' -o $(CDEC_BUILD)/logs/$(or $(2),$(1)).time \
+	  env $(3) $(OPENROAD_RUN) flow/$(1).tcl > $(CDEC_BUILD)/logs/$(or $(2),$(1)).log 2>&1 || \
+	  (tail -30 $(CDEC_BUILD)/logs/$(or $(2),$(1)).log; exit 1)
+	@echo "$(or $(2),$(1)): $$(cat $(CDEC_BUILD)/logs/$(or $(2),$(1)).time)"
 endef
 
-.PHONY: FORCE synth scan floorplan pdn global_place place constraints check-floorplan check-floorplan-fails early flow-ci
+.PHONY: FORCE bumps synth scan floorplan pdn global_place place stitch cts global_route route final constraints check-floorplan check-floorplan-fails early flow-ci
 FORCE:
 
 # SYNTHESIS
@@ -80,6 +82,65 @@ $(CDEC_BUILD)/stamps/place: flow/place.tcl flow/cdec.sdc flow/grade.tcl $(STAGE_
 $(CDEC_BUILD)/6_place.odb: $(CDEC_BUILD)/stamps/place
 	$(call run_stage,place)
 
+$(CDEC_BUILD)/stamps/stitch: flow/stitch.tcl $(STAGE_COMMON) $(CDEC_BUILD)/6_place.odb FORCE
+	$(content_stamp)
+$(CDEC_BUILD)/7_stitch.odb: $(CDEC_BUILD)/stamps/stitch
+	$(call run_stage,stitch)
+
+$(CDEC_BUILD)/stamps/cts: flow/cts.tcl flow/cdec.sdc flow/grade.tcl $(STAGE_COMMON) $(CDEC_BUILD)/7_stitch.odb FORCE
+	$(content_stamp)
+$(CDEC_BUILD)/8_cts_tree.odb: $(CDEC_BUILD)/stamps/cts
+	$(call run_stage,cts)
+
+# Timing repair after the tree runs once at each corner, slow first, each in a session of its own.
+$(CDEC_BUILD)/stamps/repair_slow: flow/repair.tcl flow/cdec.sdc flow/grade.tcl $(STAGE_COMMON) $(CDEC_BUILD)/8_cts_tree.odb FORCE
+	$(content_stamp)
+$(CDEC_BUILD)/8_cts_slow.odb: $(CDEC_BUILD)/stamps/repair_slow
+	$(call run_stage,repair,repair_slow,CDEC_CORNER=slow)
+
+$(CDEC_BUILD)/stamps/repair_fast: flow/repair.tcl flow/cdec.sdc flow/grade.tcl $(STAGE_COMMON) $(CDEC_BUILD)/8_cts_slow.odb FORCE
+	$(content_stamp)
+$(CDEC_BUILD)/8_cts.odb: $(CDEC_BUILD)/stamps/repair_fast
+	$(call run_stage,repair,repair_fast,CDEC_CORNER=fast)
+
+$(CDEC_BUILD)/stamps/global_route: flow/global_route.tcl flow/cdec.sdc flow/grade.tcl $(STAGE_COMMON) $(CDEC_BUILD)/8_cts.odb FORCE
+	$(content_stamp)
+$(CDEC_BUILD)/9_global_route.odb: $(CDEC_BUILD)/stamps/global_route
+	$(call run_stage,global_route)
+
+$(CDEC_BUILD)/stamps/route: flow/route.tcl $(STAGE_COMMON) $(CDEC_BUILD)/9_global_route.odb FORCE
+	$(content_stamp)
+$(CDEC_BUILD)/10_route.odb: $(CDEC_BUILD)/stamps/route
+	$(call run_stage,route)
+
+$(CDEC_BUILD)/stamps/final: flow/final.tcl $(STAGE_COMMON) $(CDEC_BUILD)/10_route.odb FORCE
+	$(content_stamp)
+$(CDEC_BUILD)/11_final.odb: $(CDEC_BUILD)/stamps/final
+	$(call run_stage,final)
+
+# GDS
+# KLayout streams the final DEF with the cells' and macros' layouts; the technology file names the LEFs from the
+# DEF's folder. The macros are abstracts with no layout of their own, which GDS_ALLOW_EMPTY accepts.
+KLAYOUT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
+KLAYOUT_GDS = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(CDEC_BUILD)/11_final.gds: $(CDEC_BUILD)/11_final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --output $(CDEC_BUILD)/klayout.lyt --lef-files $(KLAYOUT_LEFS) --reference-dir $(abspath $(CDEC_BUILD)) \
+	  > $(CDEC_BUILD)/logs/gds.log 2>&1
+	env GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=cdec -rd in_def=$(CDEC_BUILD)/11_final.def \
+	  -rd in_files="$(KLAYOUT_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(CDEC_BUILD)/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py \
+	  >> $(CDEC_BUILD)/logs/gds.log 2>&1 || (tail -20 $(CDEC_BUILD)/logs/gds.log; exit 1)
+
+stitch: $(CDEC_BUILD)/7_stitch.odb
+cts: $(CDEC_BUILD)/8_cts.odb
+global_route: $(CDEC_BUILD)/9_global_route.odb
+route: $(CDEC_BUILD)/10_route.odb
+final: $(CDEC_BUILD)/11_final.odb $(CDEC_BUILD)/11_final.gds
+
 scan: $(CDEC_BUILD)/2_scan.odb
 floorplan: $(CDEC_BUILD)/3_floorplan.odb
 pdn: $(CDEC_BUILD)/4_pdn.odb
@@ -97,6 +158,11 @@ $(CDEC_BUILD)/logs/constraints.done: $(CDEC_BUILD)/stamps/constraints
 	touch $@
 
 constraints: $(CDEC_BUILD)/logs/constraints.done
+
+# BUMP MAP
+# The supply sources of the IR-drop check, from the power grid's M9 straps: pads for sign-off, points for comparison.
+bumps: $(CDEC_BUILD)/4_pdn.odb
+	$(OPENROAD_RUN) flow/bumps.tcl
 
 # FLOORPLAN AND SCAN TARGETS
 CHECK_DB ?= $(CDEC_BUILD)/6_place.odb

@@ -24,6 +24,3 @@ set router_layers {M2 M7}
 set place_density 0.65
 set unit_region_utilization 0.75
 
-# CLOCK TREE
-set macro_clock_levels 2
-set hold_margin 10

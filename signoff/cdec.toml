@@ -1,4 +1,4 @@
-include = "signoff/cdec.limits.toml"
+include = ["signoff/cdec.limits.toml", "signoff/cdec.bumps_pads.toml"]
 design = "design.json"
 patience = 4
 

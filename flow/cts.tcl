@@ -1,0 +1,165 @@
+source flow/common.tcl
+read_kit slow
+read_db $build/7_stitch.odb
+read_constraints func
+set_flow_dont_use
+set block [ord::get_db_block]
+
+# scan_en stays free in this stage, so that the shift paths between scan flops get hold repair too. test_mode stays
+# low: free, it would time the reset input through the synchronizer bypass to every flop at the decoder clock.
+unset_case_analysis [get_ports scan_en]
+# The enable itself is constant in both modes that sign-off times, so its paths to SE and to the clock gates are
+# left out here; only the paths between scan flops that it opens are meant.
+set_false_path -from [get_ports scan_en]
+
+# CLOCK NETS
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# The source of a clock net through tree buffers alone: the clock port, or the clock gate that drives it.
+proc clock_source {net} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} break
+  }
+  return ""
+}
+
+# MACRO CLOCK PINS
+# The macros come off the clock before the tree is built and are hung on the register tree afterwards, ahead of
+# their registers. Left on, the builder gives them a tree of their own, far ahead of every flop.
+set macro_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "CLOCK" && [[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    lappend macro_pins [list $iterm [clock_source $net]]
+    $iterm disconnect
+  }
+}
+puts "cts: [llength $macro_pins] macro clock pins taken off the clock"
+
+# TREE
+# Clock wire is estimated on M5, where the tree above the leaves is routed.
+set_wire_rc -clock -layer M5
+repair_clock_inverters
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+  -root_buf BUFx16f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+  -sink_clustering_size 20 -sink_clustering_max_diameter 40
+estimate_parasitics -placement
+
+# MACROS ON THE REGISTER TREE
+# Each macro joins the net of its own clock tree whose arrival comes nearest to a lead of 100 ps at the slow corner
+# ahead of the earliest register that drives its inputs, with 3 ps charged for each micrometre from the net's
+# driver. The memory views ask for 50 ps of input hold, and the lead, about 60 ps at the fast corner where the
+# buffers are 1.7 times faster, covers it from the clock instead of from delay cells.
+set macro_lead 100.0
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc output_pin {inst} {
+  return [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
+}
+
+set tree_nets {}
+foreach net [$block getNets] {
+  set driver [driver_of $net]
+  if {$driver eq ""} continue
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {![string match BUF* $master] && ![string match ICG* $master]} continue
+  if {[[$driver getMTerm] getName] ne [output_pin $inst]} continue
+  set source [expr {[string match ICG* $master] ? [$inst getName] : [clock_source $net]}]
+  if {$source eq ""} continue
+  set arrival [get_property [get_pins "[$inst getName]/[output_pin $inst]"] arrival_max_rise]
+  if {$arrival eq "" || $arrival eq "INF"} continue
+  lassign [$inst getLocation] x y
+  dict lappend tree_nets $source [list $net $arrival $x $y]
+}
+
+# The register that launches into a macro input, through repair buffers if any.
+proc launch_register {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq ""} return ""
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isSequential]} {
+      return $inst
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+set dbu [$block getDbUnitsPerMicron]
+foreach entry $macro_pins {
+  lassign $entry iterm source
+  set inst [$iterm getInst]
+  set earliest ""
+  foreach input [$inst getITerms] {
+    if {![$input isInputSignal] || [$input getNet] eq "NULL" || [[$input getMTerm] getName] in {clk rclk wclk}} continue
+    set register [launch_register $input]
+    if {$register eq ""} continue
+    set arrival [get_property [get_pins "[$register getName]/CLK"] arrival_max_rise]
+    if {$earliest eq "" || $arrival < $earliest} {
+      set earliest $arrival
+    }
+  }
+  if {$earliest eq ""} {
+    error "cts: no register drives [$inst getName]"
+  }
+  set target [expr {$earliest - $macro_lead}]
+
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best ""
+  set best_score 1e18
+  foreach candidate [expr {[dict exists $tree_nets $source] ? [dict get $tree_nets $source] : {}}] {
+    lassign $candidate net arrival x y
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+    set score [expr {abs($arrival - $target) + 3.0 * $distance}]
+    if {$score < $best_score} {
+      set best [list $net $arrival $distance]
+      set best_score $score
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no net of the clock tree from $source for [$inst getName]/[[$iterm getMTerm] getName]"
+  }
+  lassign $best net arrival distance
+  $iterm connect $net
+  puts [format "cts: %s/%s on %s, %.0f ps against a target of %.0f ps, %.0f um away" [$inst getName] \
+    [[$iterm getMTerm] getName] [$net getName] $arrival $target $distance]
+}
+
+# LEGALIZE
+detailed_placement
+check_placement -verbose
+
+# CLOCK REPORT
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency -clocks clk
+report_check_types -max_slew -max_capacitance -violators
+report_worst_slack -max
+report_worst_slack -min
+
+write_db $build/8_cts_tree.odb

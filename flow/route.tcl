@@ -1,0 +1,13 @@
+source flow/common.tcl
+read_kit slow
+read_db $build/9_global_route.odb
+
+# DETAILED ROUTE
+file mkdir $build/reports
+detailed_route -bottom_routing_layer [lindex $router_layers 0] -top_routing_layer [lindex $router_layers 1] \
+  -output_drc $build/reports/route_drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1
+
+# ANTENNAS
+check_antennas -report_file $build/reports/antenna.rpt
+
+write_db $build/10_route.odb
