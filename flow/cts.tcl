@@ -1,6 +1,6 @@
 source flow/common.tcl
 read_kit slow
-read_db $build/7_stitch.odb
+read_db $build/6_place.odb
 read_constraints func
 set_flow_dont_use
 set block [ord::get_db_block]
@@ -56,6 +56,20 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $macro_pins] macro clock pins taken off the clock"
 
+# CLOCK GATES
+# A gate that feeds a whole unit or a register bank drives the root of a tree of its own, often far off. The
+# RTL's ICGx1 gave 260 ps of slew there, so gates with more than 16 sinks take the four-times gate.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+set resized 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL" || [llength [$gated getITerms]] <= 17} continue
+  $inst swapMaster $gate_master
+  incr resized
+}
+puts "cts: $resized clock gates resized to ICGx4"
+
 # TREE
 # Clock wire is estimated on M5, where the tree above the leaves is routed.
 set_wire_rc -clock -layer M5
@@ -68,7 +82,7 @@ estimate_parasitics -placement
 
 # MACROS ON THE REGISTER TREE
 # Each macro joins the net of its own clock tree whose arrival comes nearest to a lead of 100 ps at the slow corner
-# ahead of the earliest register that drives its inputs, with 3 ps charged for each micrometre from the net's
+# ahead of the earliest register that drives its inputs, with 1.5 ps charged for each micrometre from the net's
 # driver. The memory views ask for 50 ps of input hold, and the lead, about 60 ps at the fast corner where the
 # buffers are 1.7 times faster, covers it from the clock instead of from delay cells.
 set macro_lead 100.0
@@ -110,10 +124,20 @@ proc launch_register {iterm} {
   return ""
 }
 
+# Each macro gets a buffer of its own beside its clock pins, so that the branch to the chosen net, up to a few
+# tens of micrometres, loads one buffer input and not the macro's pins. The target allows for that buffer.
+set macro_buffer_delay 25.0
 set dbu [$block getDbUnitsPerMicron]
+set macro_clock_pins {}
 foreach entry $macro_pins {
   lassign $entry iterm source
-  set inst [$iterm getInst]
+  dict lappend macro_clock_pins [[$iterm getInst] getName] [list $iterm $source]
+}
+set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set buffered 0
+dict for {name entries} $macro_clock_pins {
+  set inst [$block findInst $name]
+  set source [lindex $entries 0 1]
   set earliest ""
   foreach input [$inst getITerms] {
     if {![$input isInputSignal] || [$input getNet] eq "NULL" || [[$input getMTerm] getName] in {clk rclk wclk}} continue
@@ -125,30 +149,49 @@ foreach entry $macro_pins {
     }
   }
   if {$earliest eq ""} {
-    error "cts: no register drives [$inst getName]"
+    error "cts: no register drives $name"
   }
-  set target [expr {$earliest - $macro_lead}]
+  set target [expr {$earliest - $macro_lead - $macro_buffer_delay}]
 
-  lassign [$iterm getAvgXY] found pin_x pin_y
+  lassign [[lindex $entries 0 0] getAvgXY] found pin_x pin_y
   set best ""
   set best_score 1e18
   foreach candidate [expr {[dict exists $tree_nets $source] ? [dict get $tree_nets $source] : {}}] {
     lassign $candidate net arrival x y
     set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-    set score [expr {abs($arrival - $target) + 3.0 * $distance}]
+    set score [expr {abs($arrival - $target) + 1.5 * $distance}]
     if {$score < $best_score} {
       set best [list $net $arrival $distance]
       set best_score $score
     }
   }
   if {$best eq ""} {
-    error "cts: no net of the clock tree from $source for [$inst getName]/[[$iterm getMTerm] getName]"
+    error "cts: no net of the clock tree from $source for $name"
   }
   lassign $best net arrival distance
-  $iterm connect $net
-  puts [format "cts: %s/%s on %s, %.0f ps against a target of %.0f ps, %.0f um away" [$inst getName] \
-    [[$iterm getMTerm] getName] [$net getName] $arrival $target $distance]
+
+  # The buffer stands 3 um off the pin edge, outside the macro and its halo.
+  set side [expr {[$inst getOrient] eq "MY" ? 1 : -1}]
+  set buffer [odb::dbInst_create $block $buffer_master macro_clock_$buffered]
+  $buffer setLocation [expr {round($pin_x + 3.0 * $side * $dbu)}] [expr {round($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set branch [odb::dbNet_create $block macro_clock_$buffered]
+  $branch setSigType CLOCK
+  [$buffer findITerm Y] connect $branch
+  foreach entry $entries {
+    [lindex $entry 0] connect $branch
+  }
+  incr buffered
+  puts [format "cts: %s on %s, %.0f ps against a target of %.0f ps, %.0f um away" $name [$net getName] $arrival \
+    $target $distance]
 }
+
+# LONG CLOCK WIRES
+# A macro pin or a cluster of flops in the channel beside CH0 can leave a tree net with a long wire; such wires
+# get buffers.
+estimate_parasitics -placement
+repair_clock_nets
 
 # LEGALIZE
 detailed_placement
@@ -162,4 +205,4 @@ report_check_types -max_slew -max_capacitance -violators
 report_worst_slack -max
 report_worst_slack -min
 
-write_db $build/8_cts_tree.odb
+write_db $build/7_cts_tree.odb

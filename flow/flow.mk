@@ -30,7 +30,7 @@ define run_stage
 	@echo "$(or $(2),$(1)): $$(cat $(CDEC_BUILD)/logs/$(or $(2),$(1)).time)"
 endef
 
-.PHONY: FORCE bumps synth scan floorplan pdn global_place place stitch cts global_route route final constraints check-floorplan check-floorplan-fails early flow-ci
+.PHONY: FORCE bumps synth scan floorplan pdn global_place place cts stitch repair global_route route final constraints check-floorplan check-floorplan-fails early flow-ci
 FORCE:
 
 # SYNTHESIS
@@ -82,18 +82,18 @@ $(CDEC_BUILD)/stamps/place: flow/place.tcl flow/cdec.sdc flow/grade.tcl $(STAGE_
 $(CDEC_BUILD)/6_place.odb: $(CDEC_BUILD)/stamps/place
 	$(call run_stage,place)
 
-$(CDEC_BUILD)/stamps/stitch: flow/stitch.tcl $(STAGE_COMMON) $(CDEC_BUILD)/6_place.odb FORCE
+$(CDEC_BUILD)/stamps/cts: flow/cts.tcl flow/cdec.sdc flow/grade.tcl $(STAGE_COMMON) $(CDEC_BUILD)/6_place.odb FORCE
+	$(content_stamp)
+$(CDEC_BUILD)/7_cts_tree.odb: $(CDEC_BUILD)/stamps/cts
+	$(call run_stage,cts)
+
+$(CDEC_BUILD)/stamps/stitch: flow/stitch.tcl $(STAGE_COMMON) $(CDEC_BUILD)/7_cts_tree.odb FORCE
 	$(content_stamp)
 $(CDEC_BUILD)/7_stitch.odb: $(CDEC_BUILD)/stamps/stitch
 	$(call run_stage,stitch)
 
-$(CDEC_BUILD)/stamps/cts: flow/cts.tcl flow/cdec.sdc flow/grade.tcl $(STAGE_COMMON) $(CDEC_BUILD)/7_stitch.odb FORCE
-	$(content_stamp)
-$(CDEC_BUILD)/8_cts_tree.odb: $(CDEC_BUILD)/stamps/cts
-	$(call run_stage,cts)
-
 # Timing repair after the tree runs once at each corner, slow first, each in a session of its own.
-$(CDEC_BUILD)/stamps/repair_slow: flow/repair.tcl flow/cdec.sdc flow/grade.tcl $(STAGE_COMMON) $(CDEC_BUILD)/8_cts_tree.odb FORCE
+$(CDEC_BUILD)/stamps/repair_slow: flow/repair.tcl flow/cdec.sdc flow/grade.tcl $(STAGE_COMMON) $(CDEC_BUILD)/7_stitch.odb FORCE
 	$(content_stamp)
 $(CDEC_BUILD)/8_cts_slow.odb: $(CDEC_BUILD)/stamps/repair_slow
 	$(call run_stage,repair,repair_slow,CDEC_CORNER=slow)
@@ -135,8 +135,9 @@ $(CDEC_BUILD)/11_final.gds: $(CDEC_BUILD)/11_final.odb
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py \
 	  >> $(CDEC_BUILD)/logs/gds.log 2>&1 || (tail -20 $(CDEC_BUILD)/logs/gds.log; exit 1)
 
+cts: $(CDEC_BUILD)/7_cts_tree.odb
 stitch: $(CDEC_BUILD)/7_stitch.odb
-cts: $(CDEC_BUILD)/8_cts.odb
+repair: $(CDEC_BUILD)/8_cts.odb
 global_route: $(CDEC_BUILD)/9_global_route.odb
 route: $(CDEC_BUILD)/10_route.odb
 final: $(CDEC_BUILD)/11_final.odb $(CDEC_BUILD)/11_final.gds

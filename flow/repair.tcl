@@ -1,7 +1,7 @@
 source flow/common.tcl
 set corner $::env(CDEC_CORNER)
 read_kit $corner
-read_db $build/[dict get {slow 8_cts_tree fast 8_cts_slow} $corner].odb
+read_db $build/[dict get {slow 7_stitch fast 8_cts_slow} $corner].odb
 set ::clock_tree_built 1
 read_constraints func
 set_flow_dont_use

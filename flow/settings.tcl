@@ -21,6 +21,6 @@ set supply_layers {M8 M9}
 set router_layers {M2 M7}
 
 # PLACEMENT
-set place_density 0.65
+set place_density 0.60
 set unit_region_utilization 0.75
 

@@ -1,6 +1,6 @@
 source flow/common.tcl
 read_kit slow
-read_db $build/6_place.odb
+read_db $build/7_cts_tree.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -41,34 +41,74 @@ foreach inst [$block getInsts] {
   dict lappend flops $port $inst
 }
 
-# ORDER BY PLACEMENT
-# The scan ports sit on the left edge, so every chain is a hairpin that starts and ends there. A domain's flops
-# are cut by height into one band a chain, of equal counts, and each band into strips that the chain crosses in
-# turn, left to right and back.
+# ORDER BY PLACEMENT AND LEAF
+# The chains are stitched after the clock tree, so that neighbours on a chain share a leaf net as far as possible:
+# a link between two leaves needs hold delay at the fast corner, a link within one leaf hardly any. The scan
+# ports sit on the left edge, so every chain is a hairpin that starts and ends there. The leaf clusters of a
+# domain are cut by the height of their centres into one band a chain, of about equal flop counts, and each band
+# into strips that the chain crosses in turn, left to right and back, a cluster at a time.
 set strips_per_band 4
+
+proc split_by_count {clusters parts} {
+  set total 0
+  foreach cluster $clusters {
+    incr total [llength [lindex $cluster 2]]
+  }
+  set groups {}
+  set group {}
+  set taken 0
+  foreach cluster $clusters {
+    lappend group $cluster
+    incr taken [llength [lindex $cluster 2]]
+    if {[llength $groups] < $parts - 1 && $taken >= $total * ([llength $groups] + 1) / double($parts)} {
+      lappend groups $group
+      set group {}
+    }
+  }
+  lappend groups $group
+  return $groups
+}
+
 proc chain_orders {insts count} {
   global strips_per_band
-  set keyed {}
+  set leaves {}
   foreach inst $insts {
-    lassign [$inst getLocation] x y
-    lappend keyed [list $x $y $inst]
+    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
   }
-  set keyed [lsort -integer -index 1 [lsort -integer -index 0 $keyed]]
-  set total [llength $keyed]
+  set clusters {}
+  dict for {leaf members} $leaves {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    lappend clusters [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}] $members]
+  }
   set orders {}
-  for {set band 0} {$band < $count} {incr band} {
-    set members [lrange $keyed [expr {$band * $total / $count}] [expr {($band + 1) * $total / $count - 1}]]
-    set size [llength $members]
+  foreach band [split_by_count [lsort -integer -index 1 $clusters] $count] {
     set order {}
-    for {set strip 0} {$strip < $strips_per_band} {incr strip} {
-      set part [lrange $members [expr {$strip * $size / $strips_per_band}] [expr {($strip + 1) * $size / $strips_per_band - 1}]]
-      set part [lsort -integer -index 0 $part]
-      if {$strip % 2} {
-        set part [lreverse $part]
+    set strip_index 0
+    foreach strip [split_by_count [lsort -integer -index 1 $band] $strips_per_band] {
+      set strip [lsort -integer -index 0 $strip]
+      if {$strip_index % 2} {
+        set strip [lreverse $strip]
       }
-      foreach entry $part {
-        lappend order [lindex $entry 2]
+      foreach cluster $strip {
+        set keyed {}
+        foreach inst [lindex $cluster 2] {
+          lappend keyed [list [lindex [$inst getLocation] 0] $inst]
+        }
+        set keyed [lsort -integer -index 0 $keyed]
+        if {$strip_index % 2} {
+          set keyed [lreverse $keyed]
+        }
+        foreach entry $keyed {
+          lappend order [lindex $entry 1]
+        }
       }
+      incr strip_index
     }
     lappend orders $order
   }

@@ -221,7 +221,7 @@ module cdec_check_lanes_tb;
     if (errors == 0) begin
       $display("PASS: %0d edge results over %0d cycles", results * LANES, last_cycle);
     end else begin
-      $display("FAIL: %0d errors", errors);
+      $fatal(1, "FAIL: %0d errors", errors);
     end
     $finish;
   end

@@ -291,7 +291,7 @@ module cdec_ldpc_ctrl_tb #(
     if (errors == 0) begin
       $display("PASS: %0d codewords", counts[0]);
     end else begin
-      $display("FAIL: %0d errors", errors);
+      $fatal(1, "FAIL: %0d errors", errors);
     end
     $finish;
   end

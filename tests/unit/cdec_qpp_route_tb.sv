@@ -325,14 +325,14 @@ module cdec_qpp_route_tb #(
     if (errors == 0) begin
       $display("PASS cdec_qpp_route, %0d units: %0d reads and %0d writes checked", UNITS, reads_checked, writes_checked);
     end else begin
-      $display("FAIL cdec_qpp_route, %0d units: %0d errors", UNITS, errors);
+      $fatal(1, "FAIL cdec_qpp_route, %0d units: %0d errors", UNITS, errors);
     end
     $finish;
   end
 
   initial begin
     #4000000;
-    $display("FAIL cdec_qpp_route: watchdog");
+    $fatal(1, "FAIL cdec_qpp_route: watchdog");
     $finish;
   end
 

@@ -84,14 +84,14 @@ module cdec_rf_64x64_tb;
       request.write_address = 6'd5;
       request.write_mask = '1;
       repeat (4) @(negedge clk);
-      $display("FAIL cdec_rf_64x64: a read and a write of word 5 in one cycle went unreported");
+      $fatal(1, "FAIL cdec_rf_64x64: a read and a write of word 5 in one cycle went unreported");
       $finish;
     end
 
     if (errors == 0 && reads > 1000) begin
       $display("PASS cdec_rf_64x64 (%0d reads)", reads);
     end else begin
-      $display("FAIL cdec_rf_64x64 (%0d errors, %0d reads)", errors, reads);
+      $fatal(1, "FAIL cdec_rf_64x64 (%0d errors, %0d reads)", errors, reads);
     end
     $finish;
   end

@@ -78,7 +78,7 @@ module cdec_sram_256x256_tb;
     if (errors == 0 && reads > 1000) begin
       $display("PASS cdec_sram_256x256 (%0d reads)", reads);
     end else begin
-      $display("FAIL cdec_sram_256x256 (%0d errors, %0d reads)", errors, reads);
+      $fatal(1, "FAIL cdec_sram_256x256 (%0d errors, %0d reads)", errors, reads);
     end
     $finish;
   end

@@ -251,14 +251,14 @@ module cdec_turbo_ctrl_tb #(
     if (errors == 0 && case_count[0] > 0) begin
       $display("PASS cdec_turbo_ctrl, %0d units, %0d blocks", UNITS, case_count[0]);
     end else begin
-      $display("FAIL cdec_turbo_ctrl, %0d units: %0d errors", UNITS, errors);
+      $fatal(1, "FAIL cdec_turbo_ctrl, %0d units: %0d errors", UNITS, errors);
     end
     $finish;
   end
 
   initial begin
     #2000000;
-    $display("FAIL cdec_turbo_ctrl: watchdog");
+    $fatal(1, "FAIL cdec_turbo_ctrl: watchdog");
     $finish;
   end
 
