@@ -8,6 +8,10 @@ keeps the case, its severity, the fix that the plan and the specification now
 carry, and the test or run that covers it. Bench runs are the ``+test=`` runs
 of ``tb/cdec_tb.sv``; unit benches are in ``tests/unit/``.
 
+Rows R2-1 to R2-5 come from a second reading of the plan, made after the
+trial netlist was placed. Each case was first run on the design as it then
+stood, and the row says whether it failed there.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 30 8 28 28
@@ -81,8 +85,8 @@ of ``tb/cdec_tb.sv``; unit benches are in ``tests/unit/``.
        ready flop clears only at the next edge, where the demapper counts a
        transfer that the block drops.
      - serious
-     - The handshake outputs are ANDed with the raw reset input, with a
-       written timing exception.
+     - The handshake outputs were ANDed with the raw reset input, with a
+       written timing exception. Replaced by the fix of R2-3.
      - bench assertion that no handshake completes while its reset is low,
        in every run
    * - DR-9
@@ -148,6 +152,18 @@ of ``tb/cdec_tb.sv``; unit benches are in ``tests/unit/``.
        ``reg_ack`` within 17 ``reg_clk`` cycles, exactly one perform, reset
        seen. It passes as built, and an edge-detecting decoder side hangs in
        it.
+   * - R2-2 turned channel memory
+     - CH0 stood R90 in the upper leg. A FinFET memory turned by 90 degrees
+       runs its fins across those of the rest of the die and cannot be
+       built, although placement and the abstract's checks pass.
+     - serious
+     - At the outline of the first synthesis the upper leg is 100.7 um
+       tall, so CH0 stands R0 in its top-right corner, pins toward unit 0,
+       fed by the same macro grid as the other macros. The floorplan stage
+       refuses a turned macro. Moving the descriptor pins spread the input
+       buffer, which then got a region of its own at the notch corner.
+     - ``scripts/check_floorplan.tcl`` (orientation of every macro, fails on a
+       turned one) in CI; ``runs/2026-12-20-upright-ch0.rst``
    * - R2-3 reset gating at the ports
      - ``rst_n`` falls just before a ``clk`` edge. ``llr_ready``, ANDed with
        the raw reset, falls inside the demapper's setup window, and some of
@@ -163,10 +179,10 @@ of ``tb/cdec_tb.sv``; unit benches are in ``tests/unit/``.
        reset-to-port paths is gone.
      - ``tests/unit/cdec_reset_tb.sv`` (failed as built with 30 handshake
        changes between clock edges, 4 of them on ``reg_ack``, and passes
-       now). Bench runs
-       ``reset_decoder`` and ``reset_register`` still check the earlier rule
-       and fail until they follow the specification.
-   * - R2-4
+       now); bench runs ``reset_decoder`` and ``reset_register``, whose port
+       checker fails any change of a handshake output away from a rising
+       edge of its clock (failed on the earlier RTL, passes now)
+   * - R2-4 beats of a rejected block
      - Beats of a rejected block. A descriptor with a reserved N is followed
        by 41 LLR beats. The LLR port has no last-beat marker and the
        descriptor had no beat count, so the block dropped none of them, and

@@ -9,10 +9,10 @@ set_flow_dont_use
 # Signals route on M2 to M7 (M1 holds the cells' own wiring), the tree above the leaf buffers on M5 and M6 only.
 set_routing_layers -signal [join $router_layers -] -clock [join $::grade_clock_layers -]
 
-# The lower layers carry the cells' pin access and the rails, so they keep more of their tracks in reserve.
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.3
-set_global_routing_layer_adjustment {M4-M7} 0.2
+# M2 carries most of the cells' pin access, so it keeps more of its tracks in reserve than the layers above. With
+# M2 at 0.5 and M3 at 0.3 the first global route of 170,000 cells was still removing overflow after 20 minutes.
+set_global_routing_layer_adjustment M2 0.35
+set_global_routing_layer_adjustment {M3-M7} 0.25
 
 # GLOBAL ROUTE
 file mkdir $build/reports
