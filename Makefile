@@ -19,6 +19,7 @@ cases:
 # PHYSICAL FLOW
 -include flow/flow.mk
 include tests/unit/unit.mk
+include scripts/checks.mk
 
 # PLACED CELLS AND SLVT SHARE
 CELLS_DB ?= build/cdec/6_place.odb

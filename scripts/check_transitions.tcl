@@ -1,0 +1,85 @@
+source flow/common.tcl
+set database $::env(CHECK_DB)
+set spef $::env(CHECK_SPEF)
+set corner $::env(CHECK_CORNER)
+set clock_limit [expr {[info exists ::env(CHECK_CLOCK_SLEW)] ? $::env(CHECK_CLOCK_SLEW) : 80}]
+set data_limit [expr {[info exists ::env(CHECK_DATA_SLEW)] ? $::env(CHECK_DATA_SLEW) : 160}]
+
+read_kit $corner
+read_db $database
+read_constraints func
+set_propagated_clock [all_clocks]
+read_spef $spef
+
+# NET KINDS
+# A net is a clock net when any of its pins is in a clock network; all its pins are then held to the clock limit.
+set clock_nets 0
+set data_nets 0
+set checked 0
+set worst [dict create clock {0 none} data {0 none}]
+set violations [dict create clock 0 data 0]
+set examples {}
+
+proc judge_pin {pin kind limit} {
+  global checked worst violations examples
+  if {$pin eq "NULL"} return
+  set name [get_full_name $pin]
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || ![string is double $slew]} return
+  incr checked
+  if {$slew > [lindex [dict get $worst $kind] 0]} {
+    dict set worst $kind [list $slew $name]
+  }
+  if {$slew > $limit} {
+    dict incr violations $kind
+    if {[llength $examples] < 10} {
+      lappend examples [format "%-5s %8.1f ps  %s" $kind $slew $name]
+    }
+  }
+}
+
+foreach net [get_nets -hierarchical *] {
+  set pins [get_pins -quiet -of_objects $net]
+  set ports [get_ports -quiet -of_objects $net]
+  set kind data
+  foreach pin $pins {
+    if {$pin ne "NULL" && [get_property $pin is_clock]} {
+      set kind clock
+      break
+    }
+  }
+  if {$kind eq "clock"} {
+    incr clock_nets
+  } else {
+    incr data_nets
+  }
+  set limit [expr {$kind eq "clock" ? $clock_limit : $data_limit}]
+  foreach object [concat $pins $ports] {
+    judge_pin $object $kind $limit
+  }
+}
+
+# REPORT
+puts "check_transitions: $corner corner, parasitics from $spef"
+puts "check_transitions: $clock_nets clock nets, $data_nets data nets, $checked pins and ports with a slew"
+foreach kind {clock data} {
+  lassign [dict get $worst $kind] slew name
+  set limit [expr {$kind eq "clock" ? $clock_limit : $data_limit}]
+  puts [format "check_transitions: %-5s worst %.1f ps at %s, limit %s ps, %d over" $kind $slew $name $limit \
+    [dict get $violations $kind]]
+}
+foreach line $examples {
+  puts "  $line"
+}
+
+# VERDICT
+if {$clock_nets == 0 || $checked == 0} {
+  puts "check_transitions FAIL: no clock network or no slews found in $database"
+  exit 1
+}
+set total [expr {[dict get $violations clock] + [dict get $violations data]}]
+if {$total} {
+  puts "check_transitions FAIL: $total transition violations at the $corner corner"
+  exit 1
+}
+puts "check_transitions PASS: no transition violations at the $corner corner"
