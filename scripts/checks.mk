@@ -8,9 +8,14 @@ OWN_OPENROAD = env CDEC_BUILD=$(CDEC_BUILD) CDEC_SETTINGS=$(CDEC_SETTINGS) FLOW_
   openroad -no_init -no_splash -threads 2 -exit
 MACRO_MODELS = tb/models/fakeram7_256x256.sv tb/models/fakeregfile_64x64.sv
 
-.PHONY: own-checks scan-shift scan-shift-fails x-check x-check-fails check-hold check-hold-fails \
+.PHONY: final-db final-spef scan-shift-build own-checks scan-shift scan-shift-fails x-check x-check-fails check-hold check-hold-fails \
   check-transitions check-transitions-fails check-clock-layers check-clock-layers-fails \
   check-floorplan-final check-cells-final
+
+# DATABASES
+# The routed database is an input of these checks and is never rebuilt by them; a missing one fails.
+final-db:
+	@test -f $(FINAL_DB) || (echo "no database $(FINAL_DB)"; exit 1)
 
 # ALL OWN CHECKS ON THE FINAL DATABASE
 # Every check runs even after one has failed; the target fails if any did.
@@ -27,27 +32,30 @@ own-checks:
 # SCAN SHIFT, GATE LEVEL
 # Icarus, because the kit's cell models are built on sequential UDPs and four-state values show a broken or
 # floating chain as X. The kit ships its models for RVT only, and the threshold variants share their function, so
-# the netlist copy names every cell by its RVT twin.
-$(OWN_BUILD)/scan/netlist.v: $(SCAN_NETLIST)
-	@mkdir -p $(@D)
-	sed -E 's/\b([A-Za-z0-9]+_ASAP7_75t)_(L|SL)\b/\1_R/g' $< > $@
+# the netlist copy names every cell by its RVT twin, and every scan flop by its delayed wrapper. The netlist and the
+# chain file are inputs, never rebuilt here.
+scan-shift-build:
+	@test -f $(SCAN_NETLIST) || (echo "scan-shift FAIL: no netlist $(SCAN_NETLIST)"; exit 1)
+	@mkdir -p $(OWN_BUILD)/scan
+	sed -E -e 's/\b(SDF[HL]x[1-4])_ASAP7_75t_(L|R|SL)\b/delayed_\1/g' -e 's/\b([A-Za-z0-9]+_ASAP7_75t)_(L|SL)\b/\1_R/g' \
+	  $(SCAN_NETLIST) > $(OWN_BUILD)/scan/netlist.v
+	rm -f $(OWN_BUILD)/scan/scan_shift.vvp
+	iverilog -g2012 -o $(OWN_BUILD)/scan/scan_shift.vvp -s cdec_scan_shift_tb $(wildcard $(KIT_VERILOG)/asap7sc7p5t_*.v) \
+	  $(KIT_VERILOG)/empty.v $(MACRO_MODELS) tests/own/cdec_scan_flops.sv $(OWN_BUILD)/scan/netlist.v \
+	  tests/own/cdec_scan_shift_tb.sv 2>&1 | \
+	  grep -v 'ifnone' || true
+	test -s $(OWN_BUILD)/scan/scan_shift.vvp
 
-$(OWN_BUILD)/scan/scan_shift.vvp: $(OWN_BUILD)/scan/netlist.v tests/own/cdec_scan_shift_tb.sv $(MACRO_MODELS)
-	rm -f $@
-	iverilog -g2012 -o $@ -s cdec_scan_shift_tb $(wildcard $(KIT_VERILOG)/asap7sc7p5t_*.v) $(KIT_VERILOG)/empty.v \
-	  $(MACRO_MODELS) $(OWN_BUILD)/scan/netlist.v tests/own/cdec_scan_shift_tb.sv 2>&1 | grep -v 'ifnone' || true
-	test -s $@
-
-scan-shift: $(OWN_BUILD)/scan/scan_shift.vvp $(SCAN_CHAINS)
-	vvp -n $< +chains=$(SCAN_CHAINS) > $(OWN_BUILD)/scan/scan_shift.log 2>&1; \
+scan-shift: scan-shift-build
+	vvp -n $(OWN_BUILD)/scan/scan_shift.vvp +chains=$(SCAN_CHAINS) > $(OWN_BUILD)/scan/scan_shift.log 2>&1; \
 	  grep '^SCAN-SHIFT' $(OWN_BUILD)/scan/scan_shift.log | grep -v 'SCAN-SHIFT: cycle'
 	grep -q '^SCAN-SHIFT PASS' $(OWN_BUILD)/scan/scan_shift.log
 
 # The same run with one chain a flop shorter in the chain file must fail.
-scan-shift-fails: $(OWN_BUILD)/scan/scan_shift.vvp $(SCAN_CHAINS)
+scan-shift-fails: scan-shift-build
 	awk '$$1 == 3 {last = NR} {line[NR] = $$0} END {for (i = 1; i <= NR; i++) if (i != last) print line[i]}' \
 	  $(SCAN_CHAINS) > $(OWN_BUILD)/scan/short_chain.txt
-	vvp -n $< +chains=$(OWN_BUILD)/scan/short_chain.txt > $(OWN_BUILD)/scan/short_chain.log 2>&1; \
+	vvp -n $(OWN_BUILD)/scan/scan_shift.vvp +chains=$(OWN_BUILD)/scan/short_chain.txt > $(OWN_BUILD)/scan/short_chain.log 2>&1; \
 	  grep '^SCAN-SHIFT' $(OWN_BUILD)/scan/short_chain.log | grep -v 'SCAN-SHIFT: cycle'
 	grep -q '^SCAN-SHIFT FAIL' $(OWN_BUILD)/scan/short_chain.log
 
@@ -70,24 +78,28 @@ x-check-fails: $(OWN_BUILD)/x/x_check.vvp
 	grep -q '^X-CHECK FAIL' $(OWN_BUILD)/x/x_check_fails.log
 
 # HOLD BUFFER AREA
-check-hold: $(FINAL_DB)
+check-hold: final-db
 	env CHECK_DB=$(FINAL_DB) openroad -no_init -no_splash -exit scripts/check_hold.tcl
 
 # The same database against a limit of 0% must fail.
-check-hold-fails: $(FINAL_DB)
+check-hold-fails: final-db
 	if env CHECK_DB=$(FINAL_DB) CHECK_HOLD_LIMIT=0 openroad -no_init -no_splash -exit scripts/check_hold.tcl; \
 	  then echo "check_hold passed a limit of 0%"; exit 1; fi
 
 # TRANSITIONS AT BOTH CORNERS
-# Parasitics are extracted here with the platform's RCX rules, so the check does not depend on a sign-off run.
-$(OWN_BUILD)/final.spef: $(FINAL_DB)
-	@mkdir -p $(@D)
-	env CHECK_DB=$(FINAL_DB) CHECK_SPEF=$@ $(OWN_OPENROAD) scripts/extract_parasitics.tcl > $(OWN_BUILD)/extract.log 2>&1 || \
-	  (tail -20 $(OWN_BUILD)/extract.log; rm -f $@; exit 1)
+# Parasitics are extracted here with the platform's RCX rules, so the check does not depend on a sign-off run. The
+# extraction reruns whenever the database is newer than its SPEF.
+final-spef: final-db
+	@mkdir -p $(OWN_BUILD)
+	if [ ! $(OWN_BUILD)/final.spef -nt $(FINAL_DB) ]; then \
+	  rm -f $(OWN_BUILD)/final.spef; \
+	  env CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(OWN_BUILD)/final.spef $(OWN_OPENROAD) scripts/extract_parasitics.tcl \
+	    > $(OWN_BUILD)/extract.log 2>&1 || (tail -20 $(OWN_BUILD)/extract.log; rm -f $(OWN_BUILD)/final.spef; exit 1); \
+	fi
 
 TRANSITIONS_RUN = env CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(OWN_BUILD)/final.spef $(OWN_OPENROAD) scripts/check_transitions.tcl
 
-check-transitions: $(OWN_BUILD)/final.spef
+check-transitions: final-spef
 	@status=0; \
 	for corner in slow fast; do \
 	  CHECK_CORNER=$$corner $(TRANSITIONS_RUN) > $(OWN_BUILD)/transitions_$$corner.log 2>&1 || status=1; \
@@ -96,17 +108,17 @@ check-transitions: $(OWN_BUILD)/final.spef
 	exit $$status
 
 # The same run with a clock limit of 10 ps must fail.
-check-transitions-fails: $(OWN_BUILD)/final.spef
+check-transitions-fails: final-spef
 	if CHECK_CORNER=fast CHECK_CLOCK_SLEW=10 $(TRANSITIONS_RUN) > $(OWN_BUILD)/transitions_fails.log 2>&1; \
 	  then echo "check_transitions passed a clock limit of 10 ps"; exit 1; fi
 	grep '^check_transitions' $(OWN_BUILD)/transitions_fails.log
 
 # NON-LEAF CLOCK LAYERS
-check-clock-layers: $(FINAL_DB)
+check-clock-layers: final-db
 	env CHECK_DB=$(FINAL_DB) FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -exit scripts/check_clock_layers.tcl
 
 # The same database with M6 as the only allowed layer must fail.
-check-clock-layers-fails: $(FINAL_DB)
+check-clock-layers-fails: final-db
 	if env CHECK_DB=$(FINAL_DB) CHECK_CLOCK_LAYERS=M6 FLOW_HOME=$(FLOW_HOME) \
 	  openroad -no_init -no_splash -exit scripts/check_clock_layers.tcl; \
 	  then echo "check_clock_layers passed with M6 alone"; exit 1; fi
@@ -114,9 +126,9 @@ check-clock-layers-fails: $(FINAL_DB)
 # FLOORPLAN AND CELL COUNT ON THE FINAL DATABASE
 # The existing checks, pointed at the routed database; their failing runs stay check-floorplan-fails and
 # check-cells-fails.
-check-floorplan-final: $(FINAL_DB)
+check-floorplan-final: final-db
 	env CHECK_DB=$(FINAL_DB) CDEC_SETTINGS=$(CDEC_SETTINGS) FLOW_HOME=$(FLOW_HOME) \
 	  openroad -no_init -no_splash -threads 2 -exit scripts/check_floorplan.tcl
 
-check-cells-final: $(FINAL_DB)
+check-cells-final: final-db
 	env CHECK_DB=$(FINAL_DB) openroad -no_init -no_splash -exit scripts/check_cells.tcl
