@@ -11,6 +11,15 @@ read_constraints func
 set_propagated_clock [all_clocks]
 read_spef $spef
 
+# A net that the SPEF misses would be timed without wire load, so every driver must be annotated.
+utl::redirectStringBegin
+report_parasitic_annotation
+set annotation [utl::redirectStringEnd]
+set unannotated 0
+set partial 0
+regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
+regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
+
 # NET KINDS
 # A net is a clock net when any of its pins is in a clock network; all its pins are then held to the clock limit.
 set clock_nets 0
@@ -73,6 +82,10 @@ foreach line $examples {
 }
 
 # VERDICT
+if {$unannotated > 0 || $partial > 0} {
+  puts "check_transitions FAIL: $unannotated drivers without parasitics and $partial partly without in $spef"
+  exit 1
+}
 if {$clock_nets == 0 || $checked == 0} {
   puts "check_transitions FAIL: no clock network or no slews found in $database"
   exit 1

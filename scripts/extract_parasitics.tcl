@@ -1,9 +1,17 @@
 source flow/common.tcl
 read_kit slow
 read_db $::env(CHECK_DB)
+set spef $::env(CHECK_SPEF)
 
 # The platform's RCX rules hold one process corner, which serves the slow and the fast timing corner alike.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $::env(CHECK_SPEF)
+write_spef $spef
 file delete [[ord::get_db_block] getName].totCap
+
+# write_spef only warns when nothing was extracted, as on a database without detailed routing.
+if {![file exists $spef] || [file size $spef] == 0} {
+  puts "extract_parasitics FAIL: no SPEF written for $::env(CHECK_DB)"
+  exit 1
+}
+puts "extract_parasitics: [file size $spef] bytes in $spef"
