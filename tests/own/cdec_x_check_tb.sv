@@ -73,8 +73,7 @@ module cdec_x_check_tb;
   end
 
   // CHECKS
-  // Each domain's outputs are sampled at the falling edge of its own clock, from the first edge in reset on. The
-  // handshake outputs are forced low during reset, and the rest must be known once reset has taken effect.
+  // Each domain's outputs are sampled at the falling edge of its own clock, from the first edge in reset on.
   int clk_cycles = 0;
   int reg_cycles = 0;
   int unknown = 0;
