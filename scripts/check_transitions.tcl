@@ -41,9 +41,7 @@ proc judge_pin {pin kind limit} {
   }
   if {$slew > $limit} {
     dict incr violations $kind
-    if {[llength $examples] < 10} {
-      lappend examples [format "%-5s %8.1f ps  %s" $kind $slew $name]
-    }
+    lappend examples [list $slew $kind $name]
   }
 }
 
@@ -77,8 +75,9 @@ foreach kind {clock data} {
   puts [format "check_transitions: %-5s worst %.1f ps at %s, limit %s ps, %d over" $kind $slew $name $limit \
     [dict get $violations $kind]]
 }
-foreach line $examples {
-  puts "  $line"
+foreach example [lrange [lsort -real -decreasing -index 0 $examples] 0 9] {
+  lassign $example slew kind name
+  puts [format "  %-5s %8.1f ps  %s" $kind $slew $name]
 }
 
 # VERDICT
