@@ -25,17 +25,19 @@ regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
 set clock_nets 0
 set data_nets 0
 set checked 0
+set pins_by_kind [dict create clock 0 data 0]
 set worst [dict create clock {0 none} data {0 none}]
 set violations [dict create clock 0 data 0]
 set examples {}
 
 proc judge_pin {pin kind limit} {
-  global checked worst violations examples
+  global checked pins_by_kind worst violations examples
   if {$pin eq "NULL"} return
   set name [get_full_name $pin]
   set slew [get_property $pin slew_max]
   if {$slew eq "" || ![string is double $slew]} return
   incr checked
+  dict incr pins_by_kind $kind
   if {$slew > [lindex [dict get $worst $kind] 0]} {
     dict set worst $kind [list $slew $name]
   }
@@ -72,8 +74,8 @@ puts "check_transitions: $clock_nets clock nets, $data_nets data nets, $checked 
 foreach kind {clock data} {
   lassign [dict get $worst $kind] slew name
   set limit [expr {$kind eq "clock" ? $clock_limit : $data_limit}]
-  puts [format "check_transitions: %-5s worst %.1f ps at %s, limit %s ps, %d over" $kind $slew $name $limit \
-    [dict get $violations $kind]]
+  puts [format "check_transitions: %-5s %d pins, worst %.1f ps at %s, limit %s ps, %d over" $kind \
+    [dict get $pins_by_kind $kind] $slew $name $limit [dict get $violations $kind]]
 }
 foreach example [lrange [lsort -real -decreasing -index 0 $examples] 0 9] {
   lassign $example slew kind name
