@@ -110,3 +110,138 @@ every bench run and comparing every output in every cycle:
        in flight by then; power only
 
 These are listed, not removed: the design is not changed to kill a mutant.
+
+Own checks
+----------
+
+The targets that the sign-off command does not measure are checked by short
+scripts of our own. ``make own-checks`` runs all of them on the final
+database (``FINAL_DB``, by default ``build/cdec/11_final.odb``), goes on after
+a failure and fails if any of them failed. Each script prints its figure and
+ends in a PASS or FAIL line with a matching exit status. Each has a
+``-fails`` target that runs it once on a bad input and succeeds only if the
+script then fails. A missed target fails its script, and the figure is listed
+in ``signoff/pending`` under a key without a colon. The databases, the
+netlist and the chain file are inputs of these targets and are never rebuilt
+by them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 20 20
+
+   * - target
+     - what it checks
+     - bad input that must fail
+     - figure
+   * - ``scan-shift``
+     - Gate-level shift through all 17 chains of ``build/cdec/11_final.v``
+       (``tests/own/cdec_scan_shift_tb.sv``) with the kit's cell models and
+       the macro models. ``test_mode`` and ``scan_en`` are 1 and both clocks
+       run at 10 ns. Chain lengths come from the chain file of the stitch
+       stage. Every ``scan_out`` must return its chain's own pseudo-random
+       sequence after the chain's length, inverted once for each stage, for
+       at least 96 bits and with no X.
+     - chain 3 one flop short in the chain file (``scan-shift-fails``)
+     - 17 of 17 chains shift (16 on ``clk`` of 1,141 or 1,142 flops, 114
+       on ``reg_clk``; 1,238 cycles). With chain 3 one short, that chain
+       has 49 wrong bits and one X.
+   * - ``x-check``
+     - Four-state RTL run in Icarus (``tests/own/cdec_x_check_tb.sv``) with
+       the macro models and the kit's clock gate. Both resets are asserted
+       for four ``reg_clk`` cycles, then the block idles for 400 ``reg_clk``
+       cycles (3,200 ``clk`` cycles). ``llr_ready``, ``desc_ready``,
+       ``hd_valid``, ``hd_last``, ``hd_status`` and ``reg_ack`` are sampled
+       at every falling edge of their clock from the first edge in reset and
+       must never be X or Z.
+     - ``rst_n`` left floating (``x-check-fails``)
+     - no unknown sample in 3,199 ``clk`` and 400 ``reg_clk`` cycles;
+       with ``rst_n`` floating, 6,454 unknown samples
+   * - ``check-hold``
+     - Area of the cells that hold repair inserted (named ``hold*``)
+       against the area of all standard cells except taps, end caps, fill
+       and decap, under 10%.
+     - a limit of 0% (``check-hold-fails``)
+     - 4.42% (13,201 buffers, 962 um2 of 21,796 um2) after the clock tree
+       and its repair; passes. A limit of 0% fails.
+   * - ``check-transitions``
+     - Slew at every pin and port against 80 ps on clock nets and 160 ps on
+       data nets, at the slow and the fast corner, with the functional
+       constraints and propagated clocks. A net is a clock net when any pin
+       on it is in a clock network. Parasitics are extracted from the
+       routed database with the platform's RCX rules.
+     - a clock limit of 10 ps (``check-transitions-fails``)
+     - not yet run on a routed database (see below)
+   * - ``check-clock-layers``
+     - Wire length by layer of every net above the leaf buffers: the root
+       net of each clock port, and every clock net whose loads are all
+       buffers, inverters or clock gates. Wire on any layer but M5 and M6
+       counts, vias do not. A wire segment below M5 that lies wholly within
+       0.5 um of a pin of its net is taken as part of the via to that pin.
+     - M6 as the only allowed layer (``check-clock-layers-fails``)
+     - not yet run on a routed database (see below)
+   * - ``check-floorplan-final``, ``check-cells-final``
+     - The floorplan, scan and routing-layer check and the cell count check
+       of the placed database, run on the final database.
+     - as on the placed database (``check-floorplan-fails``,
+       ``check-cells-fails``)
+     - 172,550 cells (listed as pending), SLVT 24.9%; floorplan check
+       see below
+
+Notes on these checks:
+
+- The scan shift runs in Icarus. Verilator 5.046 builds the same netlist
+  with the kit's models in about 20 minutes, but its run gave wrong
+  ``scan_out`` bits on every chain where Icarus passed, and it cannot show
+  an X. Icarus takes 5 to 8 minutes for the 1,238 shift cycles.
+- The kit's models have no delays. Behind the clock tree a flop would take
+  its neighbour's new value in the same time step, so the bench delays
+  every scan flop's output by 20 ps (``tests/own/cdec_scan_flops.sv``).
+  Without it the netlist after the clock tree failed on every ``clk``
+  chain. Hold in the shift mode is left to the sign-off timing.
+- ``scan_out`` is tied low in the RTL until the chains are stitched, so the
+  four-state run does not cover it. The scan shift counts X on it at gate
+  level instead.
+- The four-state run also passes with ``reg_rst_n`` floating, because an
+  idle ``reg_ack`` clears without a reset. It shows a missing ``rst_n``
+  only.
+- Hold buffers are found by name. A buffer that hold repair inserted under
+  another name would not be counted.
+- The transition check uses the functional constraints. The shift mode has
+  the same clock tree, but its slews are not reported separately.
+- The floorplan check counts a chain by following ``scan_in`` to an SI pin
+  and on from QN to QN. Once buffers sit between ``scan_in`` and the first
+  flop, it finds no chain and only notes that the chains are not stitched;
+  the scan shift is then the only check of the chains.
+
+Runs so far
+^^^^^^^^^^^
+
+No routed database existed yet when these checks were written, so they were
+run on the latest ones:
+
+- ``scan-shift`` on the netlist of the stitch stage, and on netlists written
+  from the database after the clock tree, before and after its repair. All
+  17 chains pass in each, in 5 to 7 minutes a run. ``scan-shift-fails``
+  fails as it must on the stitch netlist.
+- ``x-check`` and ``x-check-fails`` on the RTL.
+- ``check-hold`` and ``check-hold-fails`` on the database after the clock
+  tree and its repair.
+- ``check-transitions`` on the same database with placement estimates in
+  place of extracted parasitics, as a trial of the script only. At the slow
+  corner the worst clock slew is 81.9 ps (17 pins over 80 ps) and the worst
+  data slew 298.7 ps (446 pins over 160 ps). At the fast corner they are
+  49.1 ps and 232.2 ps (19 pins over). The estimate leaves 2,062 drivers
+  without parasitics, so the script fails on it. These figures are
+  estimates and are not results. With a clock limit of 10 ps, 674 clock
+  pins are over.
+- ``check-clock-layers`` on a placed database with wires added by hand (a
+  run on M5 and one on M6, each with a landing jog on M2), which passes, and
+  on the same database with M6 alone, which fails. On the database after the
+  clock tree it finds 292 nets above the leaf buffers and fails, since none
+  is routed yet.
+- ``check-floorplan-final`` on the database after the clock tree fails three
+  items (utilization 58.2% against 52% within 5%, CH0 placed R0, 66
+  ``desc_*`` pins off the vertical notch edge). That database was built from
+  a newer floorplan than the one this check was written for.
+- Extraction on an unrouted database writes no SPEF and fails, and
+  ``check-transitions`` fails with it.
