@@ -245,3 +245,7 @@ run on the latest ones:
   a newer floorplan than the one this check was written for.
 - Extraction on an unrouted database writes no SPEF and fails, and
   ``check-transitions`` fails with it.
+- ``make own-checks`` on the database after the clock tree and its repair,
+  with the netlist written from it, runs every check in about 10 minutes and
+  fails on ``check-transitions``, ``check-clock-layers`` and
+  ``check-floorplan-final`` for the reasons above. The others pass.
