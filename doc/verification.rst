@@ -246,6 +246,6 @@ run on the latest ones:
 - Extraction on an unrouted database writes no SPEF and fails, and
   ``check-transitions`` fails with it.
 - ``make own-checks`` on the database after the clock tree and its repair,
-  with the netlist written from it, runs every check in about 10 minutes and
+  with the netlist written from it, runs every check in about 8 minutes and
   fails on ``check-transitions``, ``check-clock-layers`` and
   ``check-floorplan-final`` for the reasons above. The others pass.
