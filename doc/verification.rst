@@ -161,8 +161,9 @@ by them.
        against the area of all standard cells except taps, end caps, fill
        and decap, under 10%.
      - a limit of 0% (``check-hold-fails``)
-     - 4.42% (13,201 buffers, 962 um2 of 21,796 um2) after the clock tree
-       and its repair; passes. A limit of 0% fails.
+     - 0.92% (2,607 buffers, 190 um2 of 20,709 um2) after the clock tree
+       and its repair, where an earlier repair had left 4.42%; passes. A
+       limit of 0% fails.
    * - ``check-transitions``
      - Slew at every pin and port against 80 ps on clock nets and 160 ps on
        data nets, at the slow and the fast corner, with the functional
