@@ -33,5 +33,6 @@ check-cells-fails: $(CELLS_DB)
 	  then echo "check_cells passed a missed cell count"; exit 1; fi
 
 # FULL SIGN-OFF FROM A CLEAN BUILD
+# The own checks run even when the sign-off command fails, and either failure fails the target.
 signoff: final
-	$(SIGNOFF) run $(CONFIG)
+	status=0; $(SIGNOFF) run $(CONFIG) || status=1; $(MAKE) own-checks || status=1; exit $$status

@@ -24,7 +24,7 @@ prints them on every run.
    * - notch, horizontal inner edge
      - ``llr_valid``, ``llr_ready``, ``llr_data``
      - M5
-   * - notch, vertical inner edge, below CH0
+   * - notch, vertical inner edge, lowest 40 um
      - ``desc_valid``, ``desc_ready``, ``desc_data``
      - M4
    * - bottom
@@ -64,6 +64,13 @@ each pad. A bump pair must sit over the bank cluster in the L's elbow and
 over each channel memory (CH0 in the upper leg, CH1 at the right end of the
 lower leg), where the macro power is densest (8 mW for each 256 x 256
 memory, 2 mW for each 64 x 64 memory, 20 to 30 mW of logic at 800 MHz).
+
+The bump map that the block is judged with has rows at y = 25, 75, 125 and
+175 um and columns every 25 um from x = 12.5 um, VDD in the even columns and
+VSS in the odd ones, 38 bumps outside the notch. It is generated from the
+grid by ``flow/bumps.tcl`` into the sign-off configuration, as source points
+on the M9 straps under each pad, and a second file with one point a bump
+serves for comparison (``make ir-points``).
 
 Clocks and resets
 -----------------

@@ -578,3 +578,104 @@ answer earlier, since the outcome above is settled on the decoder side.
 
 The held address, data and read word have no reset and no clock gate, since
 the handshake keeps them stable whenever they are sampled.
+
+Physical plan
+-------------
+
+The block is closed flat as one level, ``cdec``. Synthesis keeps the
+hierarchy, so that the floorplan finds each unit's cells by module name, and
+every later stage is a Tcl script of our own that saves a database
+(``flow/``).
+
+Outline
+~~~~~~~
+
+The floorplan stage sizes the outline from the synthesized scan netlist. The
+L must hold the cells and macros at 52% utilization:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value (synthesis of commit a9a9b63)
+   * - standard cells after scan insertion
+     - 18,653 um2
+   * - macros (2 x 256 x 256, 10 x 64 x 64 at two units)
+     - 7,927 um2
+   * - L core at 52%
+     - 51,115 um2
+   * - die, bounding rectangle 1.3 : 1
+     - 290.7 x 223.6 um
+   * - notch, 40% x 45%, top right
+     - 116.3 x 100.7 um from (174.4, 122.9)
+
+The core is inset by 38 sites and 8 rows on every edge, the notch's included.
+The die is the bounding rectangle, and the notch is closed by obstructions on
+every routing and cut layer and has no rows, because global placement charges
+a polygon die's outside area to every placement region.
+
+Macros and regions
+~~~~~~~~~~~~~~~~~~
+
+Every macro stands upright (R0 or MY), since a FinFET memory's fins must run
+with the die's. The upper leg is 100.7 um tall, which leaves room for the
+84 um channel memories unturned.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - place
+     - pins toward
+   * - CH0
+     - top-right corner of the upper leg, 8.6 um from the notch edge
+     - unit 0 (left)
+   * - CH1
+     - bottom-right corner of the lower leg
+     - unit 1 and the input buffer (left)
+   * - B0 to B7
+     - the elbow, 2 x 2 facing pairs on each side of a 24 um channel for the
+       shift network, 12 um between columns
+     - the shift network
+   * - S0, S1 (window stacks)
+     - inside their unit's region
+     - their unit
+
+The units are placed in inclusive regions found by module name: unit 0 in the
+upper leg, unit 1 in the lower leg between the banks and CH1. The input
+buffer has a region of its own in the top of the lower leg, between the banks
+and the notch's inner corner, next to the descriptor pins, below CH0 and
+beside the banks that it loads. The regions steer global placement only, and
+are dissolved before legalization.
+
+Power grid
+~~~~~~~~~~
+
+M1 and M2 rails, M5 and M6 straps on a 5.4 um pitch, M7 straps on 10.8 um, and
+1.6 um M8 and M9 straps on 10.8 um, so that a 16 um bump pad always covers a
+strap of its net. The macros' M4 supply stripes run across the M5 straps and
+take vias at every crossing. The block is fed from bumps in rows 50 um apart
+and columns 25 um apart, alternating VDD and VSS, which puts a pair over each
+channel memory and over the bank cluster (``flow/bumps.tcl``).
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built with the macros off the clock. Clock gates with more than
+16 sinks take ICGx4. Each macro then joins the tree through a buffer of its
+own beside its pins, on the tree net whose arrival at SS comes nearest to a
+lead of 100 ps over the earliest register that drives its inputs. The memory
+views ask for 50 ps of input hold at every corner, and the lead, about 60 ps
+at FF, gives it from the clock instead of from delay cells. The tree above the
+leaf buffers is routed on M5 and M6 only.
+
+Scan
+~~~~
+
+Flip-flops are swapped to SDFH scan flops after synthesis, all but the first
+stages of the synchronizers. The chains are stitched after the clock tree: 16
+chains on ``clk`` and one on ``reg_clk``, each a hairpin from the left edge
+through one horizontal band of the domain's leaf clusters, a cluster at a
+time, so that neighbours on a chain mostly share a leaf net and need no hold
+delay. The ``clk`` chains differ by at most 5% in length. ``scan_en`` is
+spread by a two-level tree of tile buffers.

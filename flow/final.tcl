@@ -3,7 +3,8 @@ read_kit slow
 read_db $build/10_route.odb
 
 # FILL
-filler_placement [lmap cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {string cat $cell _ASAP7_75t_L}]
+# Plain fillers only: decap cells carry metal that can break spacing to wires already routed.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 global_connect
 check_placement -verbose
 

@@ -184,14 +184,13 @@ set cluster_right [um [[[dict get $banks 5] getBBox] xMax]]
 # CH0, U2 and U3 between the banks and CH1. With two units each takes a leg.
 set upper_split [snap [expr {($core_left + $notch_x) / 2}] 0.432]
 set lower_split [snap [expr {($cluster_right + $ch1_x) / 2}] 0.432]
-set ch1_top [um [[[dict get $channel_memories 1] getBBox] yMax]]
-set input_buffer_bottom [expr {$ch1_top + $macro_halo}]
+set input_buffer_bottom [expr {$notch_y - $input_buffer_height}]
 set slots [list \
   [list [list $core_left $notch_y [expr {$upper_split - $macro_halo}] $core_top]] \
   [list [list $upper_split $notch_y $notch_x [expr {$ch0_y - $macro_halo}]] \
         [list $upper_split [expr {$ch0_y - $macro_halo}] [expr {$ch0_x - $macro_halo}] $core_top]] \
-  [list [list [expr {$cluster_right + $macro_halo}] $core_bottom $lower_split $notch_y]] \
-  [list [list $lower_split $core_bottom [expr {$ch1_x - $macro_halo}] $input_buffer_bottom]]]
+  [list [list [expr {$cluster_right + $macro_halo}] $core_bottom $lower_split $input_buffer_bottom]] \
+  [list [list $lower_split $core_bottom [expr {$ch1_x - $macro_halo}] $notch_y]]]
 set unit_slots [dict get {2 {{0 1} {2 3}} 4 {0 1 2 3}} $units]
 
 for {set unit 0} {$unit < $units} {incr unit} {
@@ -239,12 +238,13 @@ for {set unit 0} {$unit < $units} {incr unit} {
 }
 
 # INPUT BUFFER REGION
-# The input buffer takes the strip above CH1 under the LLR pins, at the notch's inner corner, between the LLR and
-# descriptor pins and both channel memories. Placed freely, it stretched along its buses from the pins to the banks
-# and missed timing by 316 ps on its own internal paths.
+# The input buffer stands in the top of the lower leg between the banks and the notch's inner corner, beside the
+# descriptor pins, below CH0 and next to the banks that it loads. Placed freely, it stretched along its buses and
+# missed timing by 316 ps on its own paths. In the strip above CH1 its 500-bit requests to CH0 had to pass the
+# notch corner, and global routing could not clear the overflow there.
 set region [odb::dbRegion_create $block input_buffer]
 $region setRegionType INCLUSIVE
-set box [list $lower_split $input_buffer_bottom $core_right $notch_y]
+set box [list [expr {$cluster_right + $macro_halo}] $input_buffer_bottom $lower_split $notch_y]
 odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
 set group [odb::dbGroup_create $region input_buffer]
 set buffer_area 0.0

@@ -30,7 +30,7 @@ define run_stage
 	@echo "$(or $(2),$(1)): $$(cat $(CDEC_BUILD)/logs/$(or $(2),$(1)).time)"
 endef
 
-.PHONY: FORCE bumps synth scan floorplan pdn global_place place cts stitch repair global_route route final constraints check-floorplan check-floorplan-fails early flow-ci
+.PHONY: FORCE bumps ir-points synth scan floorplan pdn global_place place cts stitch repair global_route route final constraints check-floorplan check-floorplan-fails early flow-ci
 FORCE:
 
 # SYNTHESIS
@@ -110,8 +110,10 @@ $(CDEC_BUILD)/9_global_route.odb: $(CDEC_BUILD)/stamps/global_route
 
 $(CDEC_BUILD)/stamps/route: flow/route.tcl $(STAGE_COMMON) $(CDEC_BUILD)/9_global_route.odb FORCE
 	$(content_stamp)
+# Detailed routing runs on a fixed thread count of its own, since its result depends on it.
+CDEC_ROUTE_THREADS ?= 12
 $(CDEC_BUILD)/10_route.odb: $(CDEC_BUILD)/stamps/route
-	$(call run_stage,route)
+	$(call run_stage,route,route,CDEC_ROUTE_THREADS=$(CDEC_ROUTE_THREADS))
 
 $(CDEC_BUILD)/stamps/final: flow/final.tcl $(STAGE_COMMON) $(CDEC_BUILD)/10_route.odb FORCE
 	$(content_stamp)
@@ -165,6 +167,12 @@ constraints: $(CDEC_BUILD)/logs/constraints.done
 bumps: $(CDEC_BUILD)/4_pdn.odb
 	$(OPENROAD_RUN) flow/bumps.tcl
 
+# The drop with one source point a bump, for comparison with the pad model that sign-off uses.
+ir-points: $(CDEC_BUILD)/11_final.odb
+	sed 's|signoff/cdec.bumps_pads.toml|signoff/cdec.bumps_points.toml|' signoff/cdec.toml > $(CDEC_BUILD)/cdec_points.toml
+	grep -q cdec.bumps_points.toml $(CDEC_BUILD)/cdec_points.toml
+	signoff run $(CDEC_BUILD)/cdec_points.toml --only power,ir --out build/signoff/ir_points
+
 # FLOORPLAN AND SCAN TARGETS
 CHECK_DB ?= $(CDEC_BUILD)/6_place.odb
 CHECK_RUN = env FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -threads $(CDEC_THREADS) -exit scripts/check_floorplan.tcl
@@ -172,11 +180,15 @@ CHECK_RUN = env FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -threads $(C
 check-floorplan: $(CDEC_BUILD)/6_place.odb
 	env CHECK_DB=$(CHECK_DB) CDEC_SETTINGS=$(CDEC_SETTINGS) $(CHECK_RUN)
 
-# The same check on settings whose signal layers reach M8 must fail.
+# The same check on settings whose signal layers reach M8, and on a copy of the database with CH0 turned R90,
+# must fail.
 check-floorplan-fails: $(CDEC_BUILD)/6_place.odb
 	sed 's/^set signal_layers .*/set signal_layers {M1 M8}/' $(CDEC_SETTINGS) > $(CDEC_BUILD)/wrong_layer_settings.tcl
 	if env CHECK_DB=$(CHECK_DB) CDEC_SETTINGS=$(CDEC_BUILD)/wrong_layer_settings.tcl $(CHECK_RUN); \
 	  then echo "check_floorplan passed settings with a wrong layer"; exit 1; fi
+	env CHECK_DB=$(CHECK_DB) TURNED_DB=$(CDEC_BUILD)/turned_ch0.odb openroad -no_init -no_splash -exit scripts/turn_ch0.tcl
+	if env CHECK_DB=$(CDEC_BUILD)/turned_ch0.odb CDEC_SETTINGS=$(CDEC_SETTINGS) $(CHECK_RUN); \
+	  then echo "check_floorplan passed a turned CH0"; exit 1; fi
 
 # EARLY SIGN-OFF
 early: $(CDEC_BUILD)/6_place.odb

@@ -3,6 +3,7 @@ read_kit slow
 read_db $build/9_global_route.odb
 
 # DETAILED ROUTE
+set_thread_count $::env(CDEC_ROUTE_THREADS)
 file mkdir $build/reports
 detailed_route -bottom_routing_layer [lindex $router_layers 0] -top_routing_layer [lindex $router_layers 1] \
   -output_drc $build/reports/route_drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1

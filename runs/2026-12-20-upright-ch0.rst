@@ -47,3 +47,27 @@ second slot trimmed to end below it, and the descriptor pins kept to the lowest
 
 Both at SS with ideal clocks, in ``func``. The slew violations left after
 placement repair are on data nets and are repaired after the clock tree.
+
+Second move: the region at the corner
+-------------------------------------
+
+The strip above CH1 kept the input buffer's own paths short, but its requests
+to CH0 (``input_ch_request``, about 500 bits) had to pass the notch's inner
+corner to reach CH0's pins on its left edge, next to the LLR nets and the
+check-lane inputs. On the placement of commit a9a9b63 (density 0.60) the first
+global route was still removing overflow after 11 extra iterations and 20
+minutes, and a probe with two iterations (``-allow_congestion``) named the
+corner:
+
+::
+
+   violation type: Horizontal congestion
+     srcs: net:check_in\[485\] ... net:input_ch_request\[228\] ... net:llr_data[19] ...
+     comment: capacity:0 usage:24 overflow:24
+     bbox = (221.7300, 140.2200) - (222.3000, 140.7900)
+
+That cell lies in the notch, which has no capacity: the router pushed the
+corner's nets over the obstruction. The region now stands in the top 54 um of
+the lower leg between the banks and the notch corner (61.6 x 54 um, 48%
+filled), below CH0 and beside the banks, and unit 1's first slot ends below
+it.

@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/cdec/1_synth.v"
-odb = "build/cdec/6_final.odb"
-gds = "build/cdec/6_final.gds"
+odb = "build/cdec/11_final.odb"
+gds = "build/cdec/11_final.gds"
 
 [[mode]]
 name = "func"
