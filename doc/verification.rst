@@ -307,7 +307,8 @@ by them.
        for four ``reg_clk`` cycles, then the block idles for 400 ``reg_clk``
        cycles (3,200 ``clk`` cycles). ``llr_ready``, ``desc_ready``,
        ``hd_valid``, ``hd_last``, ``hd_status`` and ``reg_ack`` are sampled
-       at every falling edge of their clock from the first edge in reset and
+       at every falling edge of their clock from the third rising edge in reset
+       (where the ports are closed, after the reset synchronizer) and
        must never be X or Z.
      - ``rst_n`` left floating (``x-check-fails``)
      - no unknown sample in 3,199 ``clk`` and 400 ``reg_clk`` cycles;

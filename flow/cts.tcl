@@ -172,7 +172,7 @@ dict for {name entries} $macro_clock_pins {
 
   # The buffer stands 3 um off the pin edge, outside the macro and its halo.
   set side [expr {[$inst getOrient] eq "MY" ? 1 : -1}]
-  set buffer [odb::dbInst_create $block $buffer_master macro_clock_$buffered]
+  set buffer [odb::dbInst_create $block $buffer_master macro_clock_buffer_$buffered]
   $buffer setLocation [expr {round($pin_x + 3.0 * $side * $dbu)}] [expr {round($pin_y)}]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $net

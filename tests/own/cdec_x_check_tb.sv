@@ -73,7 +73,14 @@ module cdec_x_check_tb;
   end
 
   // CHECKS
-  // Each domain's outputs are sampled at the falling edge of its own clock, from the first edge in reset on.
+  // Each domain's outputs are sampled at the falling edge of its own clock. A reset reaches the logic through a
+  // two-flop synchronizer, so the outputs are judged from the third rising edge of their clock in reset on, where
+  // the specification has the ports closed.
+  int clk_edges = 0;
+  int reg_edges = 0;
+  always @(posedge clk) clk_edges++;
+  always @(posedge reg_clk) reg_edges++;
+
   int clk_cycles = 0;
   int reg_cycles = 0;
   int unknown = 0;
@@ -84,7 +91,7 @@ module cdec_x_check_tb;
     unknown++;
   endtask
 
-  always @(negedge clk) begin
+  always @(negedge clk) if (clk_edges >= 3) begin
     if ($isunknown(llr_ready)) report_unknown("llr_ready", $sformatf("%b", llr_ready));
     if ($isunknown(desc_ready)) report_unknown("desc_ready", $sformatf("%b", desc_ready));
     if ($isunknown(hd_valid)) report_unknown("hd_valid", $sformatf("%b", hd_valid));
@@ -93,7 +100,7 @@ module cdec_x_check_tb;
     if (released) clk_cycles++;
   end
 
-  always @(negedge reg_clk) begin
+  always @(negedge reg_clk) if (reg_edges >= 3) begin
     if ($isunknown(reg_ack)) report_unknown("reg_ack", $sformatf("%b", reg_ack));
     if (released) reg_cycles++;
   end
