@@ -312,15 +312,16 @@ by them.
        must never be X or Z.
      - ``rst_n`` left floating (``x-check-fails``)
      - no unknown sample in 3,199 ``clk`` and 400 ``reg_clk`` cycles;
-       with ``rst_n`` floating, 6,454 unknown samples
+       with ``rst_n`` floating, 16,125 unknown samples (commit 8f0745b)
    * - ``check-hold``
      - Area of the cells that hold repair inserted (named ``hold*``)
        against the area of all standard cells except taps, end caps, fill
        and decap, under 10%.
      - a limit of 0% (``check-hold-fails``)
-     - 0.92% (2,607 buffers, 190 um2 of 20,709 um2) after the clock tree
-       and its repair, where an earlier repair had left 4.42%; passes. A
-       limit of 0% fails.
+     - 0.71% (1,983 buffers, 144.6 um2 of 20,411.9 um2) after the clock
+       tree and its repair of the frozen RTL's placement
+       (``runs/2026-12-20-clock-tree-and-scan.rst``); passes. A limit of 0%
+       fails.
    * - ``check-transitions``
      - Slew at every pin and port against 80 ps on clock nets and 160 ps on
        data nets, at the slow and the fast corner, with the functional
@@ -342,8 +343,9 @@ by them.
        of the placed database, run on the final database.
      - as on the placed database (``check-floorplan-fails``,
        ``check-cells-fails``)
-     - 172,550 cells (listed as pending), SLVT 24.9%; floorplan check
-       see below
+     - after the clock tree and repair of the frozen RTL's placement:
+       153,510 cells (listed as pending), SLVT 27.7%, utilization 55.2%
+       over the L, every floorplan and scan item passes
 
 Notes on these checks:
 
@@ -366,6 +368,11 @@ Notes on these checks:
   another name would not be counted.
 - The transition check uses the functional constraints. The shift mode has
   the same clock tree, but its slews are not reported separately.
+- The floorplan check finds a synchronizer's first stage as the flop whose
+  D cone within the synchronizer holds no other flop. Hold repair once put a
+  buffer between the two stages of ``u_regs/u_request_sync``, outside the
+  module, and the second stage was then taken for a first stage; the walk
+  now passes through buffers.
 - The floorplan check counts a chain by following ``scan_in`` to an SI pin
   and on from QN to QN. Once buffers sit between ``scan_in`` and the first
   flop, it finds no chain and only notes that the chains are not stitched;
@@ -397,10 +404,12 @@ run on the latest ones:
   on the same database with M6 alone, which fails. On the database after the
   clock tree it finds 292 nets above the leaf buffers and fails, since none
   is routed yet.
-- ``check-floorplan-final`` on the database after the clock tree fails three
-  items (utilization 58.2% against 52% within 5%, CH0 placed R0, 66
-  ``desc_*`` pins off the vertical notch edge). That database was built from
-  a newer floorplan than the one this check was written for.
+- ``check-floorplan-final`` on the database after the clock tree first
+  failed three items (utilization 58.2% against 52% within 5%, CH0 placed
+  R0, 66 ``desc_*`` pins off the vertical notch edge), because that branch
+  of the check predated the upright CH0 and the descriptor pin span. On the
+  frozen RTL's database after the tree, with the current check, every item
+  passes (utilization 55.2%).
 - Extraction on an unrouted database writes no SPEF and fails, and
   ``check-transitions`` fails with it.
 - ``make own-checks`` on the database after the clock tree and its repair,

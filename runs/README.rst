@@ -2,9 +2,12 @@ Runs
 ====
 
 One row a run that decided something. Timing is at SS with the grade derates,
-40 ps setup uncertainty and estimated parasitics, before the clock tree
-(ideal clocks), in mode ``func``. Area is the standard-cell area without
-macros, taps and fill.
+40 ps setup uncertainty and estimated parasitics, in mode ``func``: with ideal
+clocks at placement, with the built tree after it. Hold is the worst slack at
+SS and FF after repair. Area is the standard-cell area without macros, taps
+and fill. Runs of 2026-12-20 from 04:00 on were made in
+``/var/cache/cdec-build``, one after another, each restarting at the stage
+that changed.
 
 .. list-table::
    :header-rows: 1
@@ -50,8 +53,75 @@ macros, taps and fill.
      - not routed
      - 19,777
 
+   * - CH0 upright, input buffer free (placement of 04:13)
+     - RTL e76f43c, flow 9909e12 less the region
+     - detailed placement
+     - 148,271 placed
+     - -316.5
+     - -203,418
+     - not timed
+     - not routed
+     - not routed
+     - 19,777
+   * - input buffer region above CH1 (placement of 04:22)
+     - RTL e76f43c, flow 9909e12
+     - detailed placement
+     - 148,271 placed
+     - +42.6
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 19,777
+   * - first clock tree, chains before the tree, density 0.65
+     - RTL e073541, flow dbdd290
+     - global route, stopped with overflow after 20 min
+     - not counted
+     - +1.2 after repair
+     - 0
+     - +5.5 SS, +8.9 FF; 6,408 and 15,421 hold buffers
+     - not cleared
+     - not routed
+     - not measured
+   * - chains after the tree by leaf, gates upsized (same placement)
+     - RTL e073541, flow 1373fd5
+     - timing repair at FF
+     - 169,481 with taps
+     - +8.1 after repair
+     - 0
+     - +5.4 SS, +8.6 FF; 2,273 and 9,246 hold buffers
+     - not routed
+     - not routed
+     - not measured
+   * - density 0.60, input buffer above CH1
+     - RTL a9a9b63, flow 1373fd5 with the reserves of 72801ce
+     - global route, stopped with overflow after 11 extra iterations
+     - 150,079 placed
+     - placed +8.4; +10.4 after repair
+     - 0
+     - +7.9 SS, +6.6 FF; 1,105 and 3,613 hold buffers
+     - not cleared; at the notch corner
+     - not routed
+     - not measured
+   * - input buffer region at the notch corner beside the banks
+     - RTL a9a9b63, flow b926831
+     - global route, still removing overflow after 14 extra iterations
+     - 146,900 placed, 153,510 after repair
+     - placed -66.1; -145.9 after hold repair
+     - placed -127.7; -302.4
+     - +7.1 SS, +8.5 FF; 719 and 3,465 hold buffers
+     - not cleared; input buffer and unit 1
+     - not routed
+     - 20,412
+
 Records:
 
 - ``2026-12-20-synthesis-count.rst``: the count at four units and the choice
   of two.
 - ``2026-12-20-first-placement.rst``: the first placement at two units.
+- ``2026-12-20-upright-ch0.rst``: CH0 upright and the input buffer's region.
+- ``2026-12-20-clock-tree-and-scan.rst``: the clock tree, scan stitching and
+  hold.
+- ``2026-12-20-global-route.rst``: global routing that does not clear its
+  overflow.
+- ``2026-12-20-rtl-freeze.rst``: the RTL freeze and the outline figures.

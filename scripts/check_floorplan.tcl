@@ -230,7 +230,10 @@ proc local_fanin_has_flop {inst prefix} {
     foreach iterm [$net getITerms] {
       if {![$iterm isOutputSignal]} continue
       set driver [$iterm getInst]
-      if {![string equal -length [string length $prefix] $prefix [$driver getName]]} continue
+      # Buffers that repair put between the stages join no module, so the walk passes through them.
+      set inside [string equal -length [string length $prefix] $prefix [$driver getName]]
+      set buffer [regexp {^(BUF|HB)} [[$driver getMaster] getName]]
+      if {!$inside && !$buffer} continue
       if {[[$driver getMaster] isSequential]} {
         return 1
       }

@@ -8,69 +8,63 @@ eight extrinsic banks. It is implemented flat in ASAP7 at 800 MHz to the
 long-life grade (aging derates, 80/160 ps transition limits), with 14 SRAM
 macros, on an L-shaped outline.
 
-![Placed cdec: unit 0 blue, unit 1 green, turbo control red, LDPC control yellow, buffers teal, macros black, notch grey](runs/2026-12-20-placed.png)
+![cdec after the clock tree: unit 0 blue, unit 1 green, turbo control red, LDPC control yellow, buffers teal, macros black, notch grey](runs/2026-12-20-clock-tree.png)
 
-**Not signed off.** The RTL, testbench, reference model, constraints and the
-flow through placement are in place. Scan stitching, the clock tree, routing
-and the full sign-off run are still open (see Status).
+**Not signed off.** The RTL is frozen at commit a9a9b63 (see `runs/2026-12-20-rtl-freeze.rst`). The flow runs
+from synthesis through scan stitching, the clock tree and timing repair at both corners; global routing does not
+clear its overflow yet, so there is no routed database, no GDS and no full `signoff run` (see Status).
 
 ## Targets and measured results
 
-Figures come from commit 1e19b97 (RTL) with the flow of commit 45b40c8,
-placed in run `build/lead/run1` (record `runs/2026-12-20-first-placement.rst`),
-and from the sign-off bench at commit e93512a. A clean clone of commit
-16335a3 run through `.ci/run` with an empty HOME reproduced them exactly
-(148,271 placed cells, WNS +17.84 ps) in 35 minutes. Timing is at placement,
-with ideal clocks and estimated parasitics, so it is an estimate and not a
-sign-off figure.
+Figures come from the RTL of commit a9a9b63 with the flow of commit b926831, run in `/var/cache/cdec-build`
+(records `runs/2026-12-20-upright-ch0.rst`, `runs/2026-12-20-clock-tree-and-scan.rst` and
+`runs/2026-12-20-global-route.rst`), and from `make test` on commit 3be8fce. Timing is at SS with the grade
+derates and estimated parasitics, not a sign-off figure.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| decoder clock | 800 MHz at SS, 0.63 V, 100 C, grade derates, 40 ps setup uncertainty | WNS +17.8 ps, TNS 0 (placed, ideal clocks) | run1, `place.log` |
-| hold at SS and FF | met, 8 ps uncertainty | not run (no clock tree) | |
+| decoder clock | 800 MHz at SS, 0.63 V, 100 C, grade derates, 40 ps setup uncertainty | placed: WNS -66.1 ps, TNS -127.7 ps (ideal clocks); after the tree, setup repair reached +1.4 ps, and after hold repair and legalization the report reads -145.9 ps | `place.log`, `repair_slow.log` |
+| hold at SS and FF | met, 8 ps uncertainty | +7.1 ps at SS, +8.5 ps at FF after repair (placement parasitics) | `repair_slow.log`, `repair_fast.log` |
 | turbo, K = 6144, 6 iterations | 11,000 cycles with four units, scaled to 22,000 at two | 19,679 cycles at two units | bench `workload` |
 | LDPC, N = 1944, rate 1/2, 8 iterations | 4,500 cycles with four units, scaled to 9,000 at two | 7,954 cycles at two units | bench `workload` |
-| placed standard cells | about 50,000 | 148,271 (two SISO units), listed in `signoff/pending` | run1, `scripts/check_cells.tcl` |
-| starting utilization | 52% | 52.0% at the floorplan; 54.2% after placement | run1, `check_floorplan` |
-| SLVT share of cells | at most 35% | 28.9% (42,814 of 148,271) | run1, `scripts/check_cells.tcl` |
-| hold buffers | under 10% of cell area | not run | |
-| static IR drop | within 2% per rail | not run | |
-| transition violations at 80/160 ps | zero | 1 data pin at 226 ps after placement repair; clock not built | run1, `place.log` |
-| non-leaf clock wire on M5 and M6 | all | not run (no clock tree) | |
-| port budgets, uncertainty, derates | as the specification | `signoff run --early`: sdc, constrained, exceptions and taps pass in both modes | clean-clone CI run |
-| bench | every run passes | 11 of 11 runs pass | `signoff run --only lock,design,bench` |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | pass; 29 of 30 and 16 of 20 caught | `signoff run --only coverage,mutants` |
-
+| placed standard cells | about 50,000 | 146,900 placed, 153,510 after the tree and repair; listed in `signoff/pending` | `scripts/check_cells.tcl` |
+| starting utilization | 52% | 52.0% at the floorplan; 54.3% after placement | `floorplan.log`, `check_floorplan` |
+| SLVT share of cells | at most 35% | 27.7% after the tree and repair | `scripts/check_cells.tcl` |
+| hold buffers | under 10% of cell area | 0.71% (1,983 cells named by hold repair, 144.6 um2 of 20,411.9 um2) | `make check-hold` on `8_cts.odb` |
+| scan | 16 `clk` chains within 5%, one `reg_clk` chain | 1,123 to 1,158 flops (3.0% apart), 114 on `reg_clk` | `stitch.log` |
+| static IR drop | within 2% per rail | not run (needs the routed database) | |
+| transition violations at 80/160 ps | zero | not run on a routed database | |
+| non-leaf clock wire on M5 and M6 | all | not run (no routed database) | |
+| bench | every run passes | 11 of 11 runs pass | `make test` |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass (98.3% lines, 96.9% branches); 30 of 30 and 16 of 20 | `make test` |
 
 ## Status
 
 Closed:
 
-- specification, interface, integration notes and the design review table
-  (`doc/`);
-- the bit-exact reference model and the generated bench cases;
-- the full RTL at two SISO units, elaborating at 2 and 4 and failing at 3;
-- the self-checking bench (11 runs), coverage and mutant bars, unit benches
-  (`make unit`);
-- constraints for `func` and `shift` with the grade script, and the flow
-  through detailed placement with the L-shaped floorplan, power grid, unit
-  regions and scan flops, checked by `scripts/check_floorplan.tcl` and
-  `signoff run --early`.
+- specification with the physical plan, interface, integration notes and the design review table with the
+  second reading's rows R2-1 to R2-5 (`doc/`);
+- the bit-exact reference model and the generated bench cases, with the descriptor's beat count;
+- the full RTL at two SISO units, frozen: synchronous reset assertion at the ports, bank read hold on a
+  read-write collision, beat-counted rejection;
+- the self-checking bench (11 runs), coverage and mutant bars in CI, unit benches (`make unit`);
+- constraints for `func` and `shift` with the grade script; the flow through placement on the L with CH0 upright,
+  scan stitching by leaf cluster, the `scan_en` tree, the clock tree with the macros clocked ahead of their
+  registers, and repair at SS and FF;
+- own checks (`make own-checks`): scan shift, four-state reset check, hold share, transitions, clock layers,
+  floorplan and cell count, each seen to fail on a bad input.
 
 Open:
 
-- the throughput goals of the locked limits (11,000 and 4,500 cycles) are
-  four-unit figures; two units meet the scaled targets only, and both goals
-  stand in `signoff/pending`;
-- the cell count is 3 times the planned 50,000 (`runs/2026-12-20-synthesis-count.rst`);
-- scan stitching, clock tree, routing, hold, IR drop, the grade reports and
-  the full `signoff run` (the stages after placement are not written yet, so
-  `make signoff` stops at its first missing stage);
-- the input buffer sits far from the LLR pins; a region near the notch's
-  inner corner is planned;
-- five mutants that change nothing at the ports survive
-  (`doc/verification.rst`).
-
+- global routing: the input buffer's crossbar and the units' recursion wiring overflow at the notch corner and
+  in the lower leg; the first full sign-off run waits for a routed database (`runs/2026-12-20-global-route.rst`);
+- setup after hold repair and legalization (-145.9 ps at SS on placement parasitics);
+- the throughput goals of the locked limits are four-unit figures; two units meet the scaled targets only, and
+  both goals stand in `signoff/pending`;
+- the cell count is three times the planned 50,000;
+- DR-9 (IR drop with pad and point sources), DR-11 (vias on every macro supply stripe) and DR-15 (FF hold at the
+  macro inputs) have figures from the tree stage only;
+- four control mutants that change nothing at the ports survive (`doc/verification.rst`).
 
 ## Building and testing
 
@@ -84,8 +78,11 @@ sign-off and is used as installed.
 | `make test` | the test command: `signoff run signoff/cdec.toml --only lock,design,bench,coverage,mutants`, which checks the lock, design.json, every bench run, coverage and the mutant bars |
 | `make ci` | what CI runs (`.ci/run`): `make test`, then synthesis, scan, floorplan, grid and placement, the constraint checks, the floorplan and scan check, the cell count and SLVT check and `signoff run --early` on the placed database |
 | `make place` | the flow through detailed placement, each stage saving its database under `build/cdec/` |
+| `make repair`, `make global_route`, `make route`, `make final` | clock tree, scan stitching and repair at both corners; global routing; detailed routing; fill, netlist, DEF and GDS |
+| `make own-checks` | the project's own checks on the final database (scan shift, four-state reset check, hold share, transitions, clock layers, floorplan, cell count) |
+| `make bumps`, `make ir-points` | the bump map of the IR-drop check from the grid; the drop with one source point a bump |
 | `make cases` | regenerates `tests/cases/` from the reference model (`--units 2` is what the design runs) |
-| `make signoff` | the full run to GDS and sign-off (open: stages after placement are not written yet) |
+| `make signoff` | the full run to GDS, `signoff run signoff/cdec.toml` and the own checks (open: global routing does not converge yet) |
 
 `build/` may be a link to a cache folder; a stage is redone when the content of
 its inputs changes.
@@ -97,9 +94,9 @@ its inputs changes.
 | `rtl/` | SystemVerilog, one module per file; top `cdec` |
 | `tb/` | the self-checking top-level testbench and the macro simulation models |
 | `model/` | the bit-exact reference model and the case generator |
-| `tests/cases/` | generated bench cases; `tests/unit/` unit benches |
+| `tests/cases/` | generated bench cases; `tests/unit/` unit benches; `tests/own/` the own checks' benches |
 | `flow/` | constraints by mode, the grade script, synthesis settings and the Tcl stages |
-| `scripts/` | the floorplan and scan target check, and the cell count and SLVT check |
+| `scripts/` | the own checks: floorplan and scan targets, cell count and SLVT, hold share, transitions, clock layers, macro report |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | the run table, run records, layout pictures and report excerpts |
