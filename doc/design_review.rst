@@ -109,7 +109,12 @@ stood, and the row says whether it failed there.
        leg.
      - serious
      - CH0's grid from M6 with stacked vias; banks in 2 x 2 facing pairs.
-     - open: via count on every macro supply pin after the grid stage
+       Superseded for CH0 by R2-2: CH0 stands upright on the common macro
+       grid.
+     - ``scripts/macro_report.tcl`` after the tree: every M4 supply stripe
+       of every macro has vias, at least 1 a stripe on banks 0 and 2 (18 and
+       19 stripes), 2 on the other banks and stacks, 6 on CH0 and CH1 (109
+       and 110 stripes, 654 to 770 vias a net)
    * - DR-12
      - Three units overflow a bank (L = K/3) and still give 9 rows a pass.
      - minor
@@ -132,8 +137,14 @@ stood, and the row says whether it failed there.
        is only 29 ps at FF.
      - minor
      - Outline re-derived at the first synthesis; skew sized at FF.
-     - cell count table in ``runs/2026-12-20-synthesis-count.rst``; FF
-       macro hold after the clock tree is open
+     - cell count table in ``runs/2026-12-20-synthesis-count.rst``;
+       ``scripts/macro_report.tcl`` at FF: on the tree of RTL e073541,
+       before any repair, 11 of 12 macros meet their input hold from the
+       clock lead alone (worst -28.6 ps, unit 0's stack); on the frozen
+       RTL after repair every macro input meets it with 8.5 ps or more,
+       the macro clocks arriving at 221 to 274 ps, with 4,185 hold buffers
+       in the whole design (1.50% of cell area). Placement parasitics, not
+       extracted; the routed figure is open
    * - R2-1 reset during register access
      - A decoder-side access has raised the crossing request, and ``rst_n``
        falls before the acknowledge reaches the register side. If the reset

@@ -318,7 +318,7 @@ by them.
        against the area of all standard cells except taps, end caps, fill
        and decap, under 10%.
      - a limit of 0% (``check-hold-fails``)
-     - 0.71% (1,983 buffers, 144.6 um2 of 20,411.9 um2) after the clock
+     - 1.50% (4,185 buffers, 305.4 um2 of 20,411.9 um2) after the clock
        tree and its repair of the frozen RTL's placement
        (``runs/2026-12-20-clock-tree-and-scan.rst``); passes. A limit of 0%
        fails.
@@ -365,7 +365,10 @@ Notes on these checks:
   idle ``reg_ack`` clears without a reset. It shows a missing ``rst_n``
   only.
 - Hold buffers are found by name. A buffer that hold repair inserted under
-  another name would not be counted.
+  another name would not be counted. The check first matched the whole
+  hierarchical name, which missed the buffers placed under a module: it
+  counted 1,983 of the 4,184 that repair reported (0.71% in place of 1.50%).
+  It now matches the last part of the name.
 - The transition check uses the functional constraints. The shift mode has
   the same clock tree, but its slews are not reported separately.
 - The floorplan check finds a synchronizer's first stage as the flop whose

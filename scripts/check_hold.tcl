@@ -1,6 +1,6 @@
 set database $::env(CHECK_DB)
 set hold_limit [expr {[info exists ::env(CHECK_HOLD_LIMIT)] ? $::env(CHECK_HOLD_LIMIT) : 0.10}]
-set hold_prefix hold   ;# repair_timing names the buffers it inserts for hold hold1, hold2 and so on
+set hold_prefix hold   ;# repair_timing names its hold buffers hold1, hold2 and so on, under the module they sit in
 
 read_db $database
 set block [ord::get_db_block]
@@ -19,7 +19,7 @@ foreach inst [$block getInsts] {
       [string match "*DECAP*" [$master getName]] || [string match "FILLER*" [$master getName]]} continue
   set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   set cell_area [expr {$cell_area + $area}]
-  if {[string match ${hold_prefix}* [$inst getName]]} {
+  if {[string match ${hold_prefix}* [lindex [split [$inst getName] /] end]]} {
     set hold_area [expr {$hold_area + $area}]
     incr hold_cells
   }

@@ -83,7 +83,7 @@ foreach inst [$block getInsts] {
   if {[$master isBlock] || [$master getType] ne "CORE"} continue
   set area [expr {[$master getWidth] * [$master getHeight] / double([$block getDbUnitsPerMicron]) ** 2}]
   set cell_area [expr {$cell_area + $area}]
-  if {[string match hold* [$inst getName]]} {
+  if {[string match hold* [lindex [split [$inst getName] /] end]]} {
     incr hold_cells
     set hold_area [expr {$hold_area + $area}]
   }

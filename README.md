@@ -30,7 +30,7 @@ derates and estimated parasitics, not a sign-off figure.
 | placed standard cells | about 50,000 | 146,900 placed, 153,510 after the tree and repair; listed in `signoff/pending` | `scripts/check_cells.tcl` |
 | starting utilization | 52% | 52.0% at the floorplan; 54.3% after placement | `floorplan.log`, `check_floorplan` |
 | SLVT share of cells | at most 35% | 27.7% after the tree and repair | `scripts/check_cells.tcl` |
-| hold buffers | under 10% of cell area | 0.71% (1,983 cells named by hold repair, 144.6 um2 of 20,411.9 um2) | `make check-hold` on `8_cts.odb` |
+| hold buffers | under 10% of cell area | 1.50% (4,185 hold buffers, 305.4 um2 of 20,411.9 um2) | `make check-hold` on `8_cts.odb` |
 | scan | 16 `clk` chains within 5%, one `reg_clk` chain | 1,123 to 1,158 flops (3.0% apart), 114 on `reg_clk` | `stitch.log` |
 | static IR drop | within 2% per rail | not run (needs the routed database) | |
 | transition violations at 80/160 ps | zero | not run on a routed database | |
