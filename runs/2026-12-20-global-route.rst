@@ -51,18 +51,41 @@ beside it:
 Counting the nets named in the overflowing cells of that window, the input
 buffer's own nets come first (83,072 mentions), then unit 1's forward
 recursion (39,023) and its check lanes (15,910). The input buffer packs 32 LLRs
-a beat into 252-bit memory words and 9-slot bank words, a crossbar of 13,600
-cells in 1,600 um2 whose wiring does not fit the area that its cells need.
+a beat into 252-bit memory words and 9-slot bank words through a rotator of 42
+six-bit slots in six stages, whose later stages carry every slot across up to
+32 slots: 13,600 cells in 1,600 um2 whose wiring does not fit the area that
+the cells take.
 
 The layout picture after the tree (``2026-12-20-clock-tree.png``) also shows
 each unit in dense patches with empty rows beside them, at the 0.60 density
 target.
 
-Next: a placement that charges wiring to the area (routability-driven global
-placement) with the input buffer's region enlarged to 80 um of height (33%
-filled), run side by side with the last of these; see the figures below. If a
-floorplan cannot clear the corner, the input buffer's word packing is the part
-of the RTL to change.
+A fourth placement charged wiring to the area (routability-driven global
+placement) and enlarged the input buffer's region to 80 um of height (33%
+filled), in a build of its own (``/var/cache/cdec-rd``, the flow of commit
+ca1ebef with those two settings). Placement and repair came out better (placed
+WNS -21.5 ps; after the tree and repair at SS +5.4 ps, TNS 0, hold -0.08 ps at
+SS and +8.0 ps at FF, 1,283 and 3,807 hold buffers), but the probe of its tree
+database shows the same corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - probe (two rounds)
+     - overflow in the first 20,000 cells
+     - worst 20 um tiles
+   * - input buffer at the corner, 54 um
+     - 119,104
+     - (160, 80) 10,719; (160, 60) 8,116; (160, 120) 7,927
+   * - routability-driven, region 80 um
+     - 110,218
+     - (160, 80) 13,629; (140, 60) 9,462; (160, 60) 8,686
+
+Spreading the cells does not reach the cause: the input buffer's wiring needs
+several times the tracks of the area that its cells take. The next step is the
+input buffer's word packing in the RTL (under the freeze rule, with this record
+as the reason), or an input buffer region several times larger, which the L
+cannot give at 52% utilization without taking it from the units.
 
 Nothing after global routing (detailed routing, fill, GDS, the full
 ``signoff run``, IR drop, the transition and clock-layer checks) has run on this
