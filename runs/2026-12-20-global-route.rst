@@ -63,7 +63,7 @@ target.
 A fourth placement charged wiring to the area (routability-driven global
 placement) and enlarged the input buffer's region to 80 um of height (33%
 filled), in a build of its own (``/var/cache/cdec-rd``, the flow of commit
-ca1ebef with those two settings). Placement and repair came out better (placed
+b926831 with those two settings and the macro buffer names of 8f0745b). Placement and repair came out better (placed
 WNS -21.5 ps; after the tree and repair at SS +5.4 ps, TNS 0, hold -0.08 ps at
 SS and +8.0 ps at FF, 1,283 and 3,807 hold buffers), but the probe of its tree
 database shows the same corner:

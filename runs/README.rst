@@ -113,6 +113,16 @@ that changed.
      - not cleared; input buffer and unit 1
      - not routed
      - 20,412
+   * - routability-driven placement, input buffer region 80 um (``/var/cache/cdec-rd``)
+     - RTL a9a9b63, flow b926831 with those two settings and the macro buffer names of 8f0745b
+     - global route, removing overflow (48 rounds at 07:47)
+     - not counted
+     - placed -21.5; +5.4 after repair
+     - placed -40.2; 0
+     - -0.08 SS, +8.0 FF; 1,283 and 3,807 hold buffers
+     - not cleared; same corner
+     - not routed
+     - not measured
 
 Records:
 
