@@ -95,7 +95,10 @@ stood, and the row says whether it failed there.
      - Bumps modelled as 16 um pads, a bump pair over the bank cluster and
        over each channel memory, dense M8 and M9; bump map in the integration
        notes.
-     - open: sign-off ``ir`` check on the routed database
+     - open: sign-off ``ir`` check on the routed database, with the pad
+       sources of ``signoff/cdec.bumps_pads.toml`` and the point sources of
+       ``make ir-points``. On the database after the clock tree it cannot
+       run, since extraction finds no routed net
    * - DR-10
      - With two units both map to CH0: 440 words against 256.
      - serious
