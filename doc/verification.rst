@@ -298,9 +298,13 @@ by them.
        sequence after the chain's length, inverted once for each stage, for
        at least 96 bits and with no X.
      - chain 3 one flop short in the chain file (``scan-shift-fails``)
-     - 17 of 17 chains shift (16 on ``clk`` of 1,141 or 1,142 flops, 114
-       on ``reg_clk``; 1,238 cycles). With chain 3 one short, that chain
-       has 49 wrong bits and one X.
+     - 17 of 17 chains shift on the stitch netlist of the frozen RTL with
+       the chains stitched after the tree (routability-driven build, 1,256
+       cycles); with chain 3 one flop short in the chain file that chain
+       has 53 wrong bits and one X, and the run fails.
+       Earlier, on chains stitched before the tree (16 of 1,141 or 1,142
+       flops, 114 on ``reg_clk``; 1,238 cycles), 17 of 17 shifted and the
+       short chain gave 49 wrong bits and one X.
    * - ``x-check``
      - Four-state RTL run in Icarus (``tests/own/cdec_x_check_tb.sv``) with
        the macro models and the kit's clock gate. Both resets are asserted

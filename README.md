@@ -31,7 +31,7 @@ derates and estimated parasitics, not a sign-off figure.
 | starting utilization | 52% | 52.0% at the floorplan; 54.3% after placement | `floorplan.log`, `check_floorplan` |
 | SLVT share of cells | at most 35% | 27.7% after the tree and repair | `scripts/check_cells.tcl` |
 | hold buffers | under 10% of cell area | 1.50% (4,185 hold buffers, 305.4 um2 of 20,411.9 um2) | `make check-hold` on `8_cts.odb` |
-| scan | 16 `clk` chains within 5%, one `reg_clk` chain | 1,123 to 1,158 flops (3.0% apart), 114 on `reg_clk` | `stitch.log` |
+| scan | 16 `clk` chains within 5%, one `reg_clk` chain, shifting | 1,123 to 1,158 flops (3.0% apart), 114 on `reg_clk`; 17 of 17 chains shift at gate level | `stitch.log`; `make scan-shift` on the routability-driven build's stitch netlist |
 | static IR drop | within 2% per rail | not run (needs the routed database) | |
 | transition violations at 80/160 ps | zero | not run on a routed database | |
 | non-leaf clock wire on M5 and M6 | all | not run (no routed database) | |
