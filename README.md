@@ -5,8 +5,8 @@ baseband. It decodes LTE turbo blocks (K up to 6144, QPP interleaver) by
 radix-4 max-log-MAP over sliding windows, and 802.11 LDPC codewords (N = 648,
 1296 and 1944, rates 1/2 to 5/6) by layered min-sum, on SISO units that share
 eight extrinsic banks. It is implemented flat in ASAP7 at 800 MHz to the
-long-life grade (aging derates, 80/160 ps transition limits), with 14 SRAM
-macros, on an L-shaped outline.
+long-life grade (aging derates, 80/160 ps transition limits), with 12 SRAM
+macros at two SISO units (14 at four), on an L-shaped outline.
 
 ![cdec after the clock tree: unit 0 blue, unit 1 green, turbo control red, LDPC control yellow, buffers teal, macros black, notch grey](runs/2026-12-20-clock-tree.png)
 
@@ -19,7 +19,8 @@ clear its overflow yet, so there is no routed database, no GDS and no full `sign
 Figures come from the RTL of commit a9a9b63 with the flow of commit b926831, run in `/var/cache/cdec-build`
 (records `runs/2026-12-20-upright-ch0.rst`, `runs/2026-12-20-clock-tree-and-scan.rst` and
 `runs/2026-12-20-global-route.rst`), and from `make test` on commit 3be8fce. Timing is at SS with the grade
-derates and estimated parasitics, not a sign-off figure.
+derates and estimated parasitics, not a sign-off figure. A clean clone of commit ca1ebef run through `.ci/run`
+with an empty HOME passed in 31 minutes, placing the same 146,900 cells.
 
 | target | specification | measured | from |
 |---|---|---|---|
@@ -58,7 +59,8 @@ Open:
 
 - global routing: the input buffer's crossbar and the units' recursion wiring overflow at the notch corner and
   in the lower leg; the first full sign-off run waits for a routed database (`runs/2026-12-20-global-route.rst`);
-- setup after hold repair and legalization (-145.9 ps at SS on placement parasitics);
+- setup after hold repair and legalization (-145.9 ps at SS on placement parasitics; +5.4 ps with
+  routability-driven placement, which the flow does not use yet);
 - the throughput goals of the locked limits are four-unit figures; two units meet the scaled targets only, and
   both goals stand in `signoff/pending`;
 - the cell count is three times the planned 50,000;
