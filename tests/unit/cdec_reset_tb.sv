@@ -7,8 +7,9 @@ module cdec_reset_tb;
   localparam int MAX_REPORTS = 40;
 
   // A turbo block of K = 40 (f1 = 3, f2 = 10), one iteration, in five LLR beats
-  localparam logic [63:0] DESCRIPTOR = (64'd10 << 36) | (64'd3 << 27) | (64'd40 << 14) | (64'd1 << 2);
-  localparam int LLR_BEATS = 5;
+  localparam int LLR_BEATS = 5;   // ceil((3 K + 12) / 32) at K = 40
+  localparam logic [63:0] DESCRIPTOR = (64'(LLR_BEATS) << 46) | (64'd10 << 36) | (64'd3 << 27) | (64'd40 << 14) |
+    (64'd1 << 2);
   localparam logic [15:0] SCRATCH = 16'h0004;
   localparam logic [15:0] DEC_SCRATCH = 16'h0100;
 
