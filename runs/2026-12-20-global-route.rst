@@ -81,6 +81,11 @@ database shows the same corner:
      - 110,218
      - (160, 80) 13,629; (140, 60) 9,462; (160, 60) 8,686
 
+Its own global route went through two sets of overflow rounds (52, then 27)
+and was in a third after 75 minutes when the session's work was landed. A
+probe of the same database with the reserves lowered to 20% on M2 and 10%
+above was still in its twelfth round after 30 minutes.
+
 Spreading the cells does not reach the cause: the input buffer's wiring needs
 several times the tracks of the area that its cells take. The next step is the
 input buffer's word packing in the RTL (under the freeze rule, with this record
