@@ -174,8 +174,8 @@ stood, and the row says whether it failed there.
      - At the outline of the first synthesis the upper leg is 100.7 um
        tall, so CH0 stands R0 in its top-right corner, pins toward unit 0,
        fed by the same macro grid as the other macros. The floorplan stage
-       refuses a turned macro. Moving the descriptor pins spread the input
-       buffer, which then got a region of its own at the notch corner.
+       refuses a turned macro. The descriptor pins moved with it, to the
+       notch's vertical edge beside CH0's channel.
      - ``scripts/check_floorplan.tcl`` (orientation of every macro, fails on a
        turned one) in CI; ``runs/2026-12-20-upright-ch0.rst``
    * - R2-3 reset gating at the ports

@@ -583,8 +583,8 @@ Physical plan
 -------------
 
 The block is closed flat as one level, ``cdec``. Synthesis keeps the
-hierarchy, so that the floorplan finds each unit's cells by module name, and
-every later stage is a Tcl script of our own that saves a database
+hierarchy, so that the floorplan finds each unit's window stack by its
+instance name, and every later stage is a Tcl script of our own that saves a database
 (``flow/``).
 
 Outline
@@ -614,8 +614,8 @@ The die is the bounding rectangle, and the notch is closed by obstructions on
 every routing and cut layer and has no rows, because global placement charges
 a polygon die's outside area to every placement region.
 
-Macros and regions
-~~~~~~~~~~~~~~~~~~
+Macros and placement
+~~~~~~~~~~~~~~~~~~~~
 
 Every macro stands upright (R0 or MY), since a FinFET memory's fins must run
 with the die's. The upper leg is 100.7 um tall, which leaves room for the
@@ -638,15 +638,16 @@ with the die's. The upper leg is 100.7 um tall, which leaves room for the
        shift network, 12 um between columns
      - the shift network
    * - S0, S1 (window stacks)
-     - inside their unit's region
+     - S0 at the top edge of the upper leg's left half, S1 at the bottom edge
+       between the banks and CH1
      - their unit
 
-The units are placed in inclusive regions found by module name: unit 0 in the
-upper leg, unit 1 in the lower leg between the banks and CH1. The input
-buffer has a region of its own in the top of the lower leg, between the banks
-and the notch's inner corner, next to the descriptor pins, below CH0 and
-beside the banks that it loads. The regions steer global placement only, and
-are dissolved before legalization.
+The standard cells place freely, by wire length, to 10% density overflow.
+Placed in regions of their own (each unit in a leg, the input buffer at the
+notch's inner corner), the cells packed into dense patches and global routing
+never removed its overflow around the notch corner. Placed freely, the same
+netlist routes globally without overflow at 23% of the tracks, and the units
+still gather around their own stacks and channel memories.
 
 Power grid
 ~~~~~~~~~~

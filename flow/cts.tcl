@@ -71,20 +71,26 @@ foreach inst [$block getInsts] {
 puts "cts: $resized clock gates resized to ICGx4"
 
 # TREE
-# Clock wire is estimated on M5, where the tree above the leaves is routed.
+# Clock wire is estimated on M5, where the tree above the leaves is routed. The builder does not read the grade's
+# 80 ps clock transition limit: with its defaults, BUFx16f leaf buffers loaded the branches above them, and 173
+# tree pins of the free placement were over 80 ps at SS, up to 211 ps. Leaf buffers of BUFx8 and a buffer every
+# 40 um along the branches brought every tree pin under it.
 set_wire_rc -clock -layer M5
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -root_buf BUFx16f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-  -sink_clustering_size 20 -sink_clustering_max_diameter 40
+  -sink_clustering_size 20 -sink_clustering_max_diameter 40 -sink_clustering_buffer BUFx8_ASAP7_75t_L \
+  -distance_between_buffers 40
 estimate_parasitics -placement
 
 # MACROS ON THE REGISTER TREE
 # Each macro joins the net of its own clock tree whose arrival comes nearest to a lead of 100 ps at the slow corner
-# ahead of the earliest register that drives its inputs, with 1.5 ps charged for each micrometre from the net's
-# driver. The memory views ask for 50 ps of input hold, and the lead, about 60 ps at the fast corner where the
-# buffers are 1.7 times faster, covers it from the clock instead of from delay cells.
+# ahead of the earliest register that drives its inputs. The memory views ask for 50 ps of input hold, and the
+# lead, about 60 ps at the fast corner where the buffers are 1.7 times faster, covers it from the clock instead of
+# from delay cells. A net later than the target costs twice its lateness, since each picosecond of it comes back
+# as hold delay on every macro input, and each micrometre from the net's driver costs 0.5 ps, about the delay of
+# a branch on M5 into the macro's buffer.
 set macro_lead 100.0
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -124,8 +130,8 @@ proc launch_register {iterm} {
   return ""
 }
 
-# Each macro gets a buffer of its own beside its clock pins, so that the branch to the chosen net, up to a few
-# tens of micrometres, loads one buffer input and not the macro's pins. The target allows for that buffer.
+# Each macro gets a buffer of its own beside its clock pins, so that the branch to the chosen net loads one buffer
+# input and not the macro's pins. The target allows for that buffer.
 set macro_buffer_delay 25.0
 set dbu [$block getDbUnitsPerMicron]
 set macro_clock_pins {}
@@ -159,7 +165,8 @@ dict for {name entries} $macro_clock_pins {
   foreach candidate [expr {[dict exists $tree_nets $source] ? [dict get $tree_nets $source] : {}}] {
     lassign $candidate net arrival x y
     set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-    set score [expr {abs($arrival - $target) + 1.5 * $distance}]
+    set lateness [expr {$arrival - $target}]
+    set score [expr {($lateness > 0 ? 2.0 * $lateness : -$lateness) + 0.5 * $distance}]
     if {$score < $best_score} {
       set best [list $net $arrival $distance]
       set best_score $score
@@ -188,10 +195,10 @@ dict for {name entries} $macro_clock_pins {
 }
 
 # LONG CLOCK WIRES
-# A macro pin or a cluster of flops in the channel beside CH0 can leave a tree net with a long wire; such wires
-# get buffers.
+# A macro's branch can run over 150 um to its tree net, and the clock ports and gates drive their roots from afar;
+# wires over 40 um get buffers.
 estimate_parasitics -placement
-repair_clock_nets
+repair_clock_nets -max_wire_length 40
 
 # LEGALIZE
 detailed_placement

@@ -179,87 +179,31 @@ dict for {index inst} $banks {
 set cluster_left [um [[[dict get $banks 0] getBBox] xMin]]
 set cluster_right [um [[[dict get $banks 5] getBBox] xMax]]
 
-# UNIT REGIONS
+# UNIT STACKS
 # Four slots follow the data flow: U0 in the left half of the upper leg, U1 in its right half under and beside
-# CH0, U2 and U3 between the banks and CH1. With two units each takes a leg.
+# CH0, U2 and U3 between the banks and CH1. With two units each takes a leg. Each unit's window stack stands in
+# its first slot, at the top edge in the upper leg and at the bottom edge in the lower leg. The units' cells
+# place freely: in regions of their own they left global routing with overflow that it could not remove.
 set upper_split [snap [expr {($core_left + $notch_x) / 2}] 0.432]
 set lower_split [snap [expr {($cluster_right + $ch1_x) / 2}] 0.432]
-set input_buffer_bottom [expr {$notch_y - $input_buffer_height}]
 set slots [list \
-  [list [list $core_left $notch_y [expr {$upper_split - $macro_halo}] $core_top]] \
-  [list [list $upper_split $notch_y $notch_x [expr {$ch0_y - $macro_halo}]] \
-        [list $upper_split [expr {$ch0_y - $macro_halo}] [expr {$ch0_x - $macro_halo}] $core_top]] \
-  [list [list [expr {$cluster_right + $macro_halo}] $core_bottom $lower_split $input_buffer_bottom]] \
-  [list [list $lower_split $core_bottom [expr {$ch1_x - $macro_halo}] $notch_y]]]
-set unit_slots [dict get {2 {{0 1} {2 3}} 4 {0 1 2 3}} $units]
+  [list $core_left $notch_y [expr {$upper_split - $macro_halo}] $core_top] \
+  [list $upper_split $notch_y $notch_x [expr {$ch0_y - $macro_halo}]] \
+  [list [expr {$cluster_right + $macro_halo}] $core_bottom $lower_split $notch_y] \
+  [list $lower_split $core_bottom [expr {$ch1_x - $macro_halo}] $notch_y]]
+set unit_slots [dict get {2 {0 2} 4 {0 1 2 3}} $units]
 
 for {set unit 0} {$unit < $units} {incr unit} {
-  set region [odb::dbRegion_create $block unit$unit]
-  $region setRegionType INCLUSIVE
-  set region_area 0.0
-  foreach slot [lindex $unit_slots $unit] {
-    foreach box [lindex $slots $slot] {
-      lassign $box x1 y1 x2 y2
-      odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
-      set region_area [expr {$region_area + ($x2 - $x1) * ($y2 - $y1)}]
-    }
-  }
-
-  set group [odb::dbGroup_create $region unit$unit]
-  dict for {path module} $::cdec_modules {
-    if {$module ne "cdec_siso"} continue
-    if {![regexp {^g_unit\[([0-9]+)\]} [string map {\\ {}} $path] -> index] || $index != $unit} continue
-    foreach inst [$block getInsts] {
-      if {[string equal -length [string length $path/] $path/ [$inst getName]] && ![[$inst getMaster] isBlock]} {
-        $group addInst $inst
-      }
-    }
-  }
-  set unit_area 0.0
-  foreach inst [$group getInsts] {
-    set unit_area [expr {$unit_area + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
-  }
-  puts [format "floorplan: region unit%d holds %d cells, %.0f um2 in %.0f um2 (%.0f%%)" $unit [llength [$group getInsts]] \
-    $unit_area $region_area [expr {100 * $unit_area / $region_area}]]
-  if {$unit_area > $unit_region_utilization * $region_area} {
-    error "floorplan: unit$unit fills its region beyond [expr {100 * $unit_region_utilization}]%"
-  }
-
-  # Each unit's stack sits in its first slot: at the top edge in the upper leg, at the bottom edge in the lower leg.
-  lassign [lindex $slots [lindex $unit_slots $unit 0] 0] x1 y1 x2 y2
+  set slot [lindex $unit_slots $unit]
+  lassign [lindex $slots $slot] x1 y1 x2 y2
   set stack_x [expr {($x1 + $x2 - $bank_width) / 2}]
-  if {[lindex $unit_slots $unit 0] == 0} {
+  if {$slot == 0} {
     place_macro_at [dict get $stacks $unit] $stack_x [expr {$core_top - $bank_height}] R0
-  } elseif {[lindex $unit_slots $unit 0] == 1} {
+  } elseif {$slot == 1} {
     place_macro_at [dict get $stacks $unit] [expr {$x1 + $macro_halo}] [expr {$y1 + $macro_halo}] MY
   } else {
     place_macro_at [dict get $stacks $unit] $stack_x $core_bottom R0
   }
-}
-
-# INPUT BUFFER REGION
-# The input buffer stands in the top of the lower leg between the banks and the notch's inner corner, beside the
-# descriptor pins, below CH0 and next to the banks that it loads. Placed freely, it stretched along its buses and
-# missed timing by 316 ps on its own paths. In the strip above CH1 its 500-bit requests to CH0 had to pass the
-# notch corner, and global routing could not clear the overflow there.
-set region [odb::dbRegion_create $block input_buffer]
-$region setRegionType INCLUSIVE
-set box [list [expr {$cluster_right + $macro_halo}] $input_buffer_bottom $lower_split $notch_y]
-odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
-set group [odb::dbGroup_create $region input_buffer]
-set buffer_area 0.0
-foreach inst [$block getInsts] {
-  if {[string match u_in_buf/* [$inst getName]] && ![[$inst getMaster] isBlock]} {
-    $group addInst $inst
-    set buffer_area [expr {$buffer_area + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
-  }
-}
-lassign $box x1 y1 x2 y2
-set region_area [expr {($x2 - $x1) * ($y2 - $y1)}]
-puts [format "floorplan: region input_buffer holds %d cells, %.0f um2 in %.0f um2 (%.0f%%)" [llength [$group getInsts]] \
-  $buffer_area $region_area [expr {100 * $buffer_area / $region_area}]]
-if {$buffer_area > $unit_region_utilization * $region_area} {
-  error "floorplan: the input buffer fills its region beyond [expr {100 * $unit_region_utilization}]%"
 }
 
 # PINS

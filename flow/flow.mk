@@ -30,7 +30,7 @@ define run_stage
 	@echo "$(or $(2),$(1)): $$(cat $(CDEC_BUILD)/logs/$(or $(2),$(1)).time)"
 endef
 
-.PHONY: FORCE bumps ir-points synth scan floorplan pdn global_place place cts stitch repair global_route route final constraints check-floorplan check-floorplan-fails early flow-ci
+.PHONY: FORCE picture bumps ir-points synth scan floorplan pdn global_place place cts stitch repair global_route route final constraints check-floorplan check-floorplan-fails early flow-ci
 FORCE:
 
 # SYNTHESIS
@@ -195,3 +195,12 @@ early: $(CDEC_BUILD)/6_place.odb
 	signoff run signoff/cdec.toml --early $(CDEC_BUILD)/6_place.odb
 
 flow-ci: place check-floorplan early
+
+# LAYOUT PICTURE
+# Cells coloured by unit or block, macros black, the notch grey.
+PICTURE_DB ?= $(CDEC_BUILD)/11_final.odb
+picture: $(PICTURE_DB)
+	env CDEC_BUILD=$(CDEC_BUILD) CDEC_SETTINGS=$(CDEC_SETTINGS) FLOW_HOME=$(FLOW_HOME) PICTURE_DB=$(PICTURE_DB) \
+	  PICTURE_BOXES=$(CDEC_BUILD)/layout_boxes.txt openroad -no_init -no_splash -exit scripts/layout_picture.tcl \
+	  > $(CDEC_BUILD)/logs/picture.log 2>&1 || (tail -20 $(CDEC_BUILD)/logs/picture.log; exit 1)
+	$(PYTHON_EXE) scripts/layout_picture.py $(CDEC_BUILD)/layout_boxes.txt $(CDEC_BUILD)/layout.png

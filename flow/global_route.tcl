@@ -30,7 +30,7 @@ unset_case_analysis [get_ports scan_en]
 # left out here; only the paths between scan flops that it opens are meant.
 set_false_path -from [get_ports scan_en]
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin 10
 detailed_placement

@@ -8,24 +8,12 @@ set_flow_dont_use
 # with its case analysis in place the resizer treats the net as a constant and leaves it unbuffered.
 unset_case_analysis [get_ports {scan_en test_mode}]
 
-# UNIT REGIONS
-# The regions steer global placement only. OpenDP legalizes a group by annealing, which runs for over a quarter of
-# an hour on each 40,000-cell unit, so the groups are dissolved and the unit cells legalized where they lie.
-foreach region [[ord::get_db_block] getRegions] {
-  foreach group [$region getGroups] {
-    odb::dbGroup_destroy $group
-  }
-  odb::dbRegion_destroy $region
-}
-
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_design
 
 # DETAILED PLACEMENT
-# Global placement stops at 20% overflow, which leaves a few cells deep over CH0, more than the stock 27 um search
-# window from a free site.
-detailed_placement -max_displacement {100 60}
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 

@@ -18,7 +18,8 @@ estimate_parasitics -placement
 # Each corner runs in a session of its own, since the grade's derates differ by corner and OpenSTA applies a
 # derate to every corner that a session holds.
 if {$corner eq "slow"} {
-  repair_design
+  # The margin covers the growth of wire load from the estimates to the routed design.
+  repair_design -slew_margin 20 -cap_margin 10
   repair_timing -setup -repair_tns 100 -max_passes 20
   repair_timing -hold -hold_margin 10
 } else {

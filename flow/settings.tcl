@@ -9,7 +9,6 @@ set macro_halo 2.16
 set bank_channel 12.0
 set shift_net_width 24.0
 set descriptor_channel 8.64
-set input_buffer_height 54.0
 set descriptor_pin_span 40.0
 
 # PINS
@@ -23,5 +22,4 @@ set router_layers {M2 M7}
 
 # PLACEMENT
 set place_density 0.60
-set unit_region_utilization 0.75
 

@@ -22,6 +22,8 @@ regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
 
 # NET KINDS
 # A net is a clock net when any of its pins is in a clock network; all its pins are then held to the clock limit.
+# is_clock marks only the register and gate clock pins, so the nets between tree buffers are found by the clocks
+# that reach their pins.
 set clock_nets 0
 set data_nets 0
 set checked 0
@@ -52,7 +54,7 @@ foreach net [get_nets -hierarchical *] {
   set ports [get_ports -quiet -of_objects $net]
   set kind data
   foreach pin $pins {
-    if {$pin ne "NULL" && [get_property $pin is_clock]} {
+    if {$pin ne "NULL" && ([get_property $pin is_clock] || [llength [get_property $pin clocks]])} {
       set kind clock
       break
     }
