@@ -200,7 +200,6 @@ flow-ci: place check-floorplan early
 # Cells coloured by unit or block, macros black, the notch grey.
 PICTURE_DB ?= $(CDEC_BUILD)/11_final.odb
 picture: $(PICTURE_DB)
-	env CDEC_BUILD=$(CDEC_BUILD) CDEC_SETTINGS=$(CDEC_SETTINGS) FLOW_HOME=$(FLOW_HOME) PICTURE_DB=$(PICTURE_DB) \
-	  PICTURE_BOXES=$(CDEC_BUILD)/layout_boxes.txt openroad -no_init -no_splash -exit scripts/layout_picture.tcl \
-	  > $(CDEC_BUILD)/logs/picture.log 2>&1 || (tail -20 $(CDEC_BUILD)/logs/picture.log; exit 1)
-	$(PYTHON_EXE) scripts/layout_picture.py $(CDEC_BUILD)/layout_boxes.txt $(CDEC_BUILD)/layout.png
+	env PICTURE_DB=$(PICTURE_DB) PICTURE_LIST=$(CDEC_BUILD)/layout_boxes.txt openroad -no_init -no_splash -exit \
+	  flow/picture.tcl > $(CDEC_BUILD)/logs/picture.log 2>&1 || (tail -20 $(CDEC_BUILD)/logs/picture.log; exit 1)
+	$(PYTHON_EXE) flow/picture.py $(CDEC_BUILD)/layout_boxes.txt $(CDEC_BUILD)/layout.png

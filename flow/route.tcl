@@ -5,8 +5,8 @@ read_db $build/9_global_route.odb
 # DETAILED ROUTE
 set_thread_count $::env(CDEC_ROUTE_THREADS)
 file mkdir $build/reports
-detailed_route -bottom_routing_layer [lindex $router_layers 0] -top_routing_layer [lindex $router_layers 1] \
-  -output_drc $build/reports/route_drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1
+set_routing_layers -signal [join $router_layers -]
+detailed_route -output_drc $build/reports/route_drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1
 
 # ANTENNAS
 check_antennas -report_file $build/reports/antenna.rpt

@@ -123,6 +123,16 @@ that changed.
      - not cleared; same corner
      - not routed
      - not measured
+   * - free placement, tree for 80 ps, through global route
+     - RTL a9a9b63, flow c9be01e
+     - global route, no overflow after 12 extra rounds
+     - 146,201 placed
+     - placed +29.6; +2.3 after repair; +7.0 at global route
+     - 0
+     - +6.97 SS, +8.9 FF; 1,374 and 2,697 hold buffers
+     - 0 (26.1% of the tracks)
+     - not routed
+     - not measured
 
 Records:
 
@@ -135,3 +145,5 @@ Records:
 - ``2026-12-20-global-route.rst``: global routing that does not clear its
   overflow.
 - ``2026-12-20-rtl-freeze.rst``: the RTL freeze and the outline figures.
+- ``2026-12-20-free-placement.rst``: placement without regions, which clears
+  global routing, and the clock tree built for 80 ps.
