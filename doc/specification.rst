@@ -663,9 +663,13 @@ Clock tree
 ~~~~~~~~~~
 
 The tree is built with the macros off the clock. Clock gates with more than
-16 sinks take ICGx4. Each macro then joins the tree through a buffer of its
-own beside its pins, on the tree net whose arrival at SS comes nearest to a
-lead of 100 ps over the earliest register that drives its inputs. The memory
+16 sinks take ICGx4. Leaf buffers are BUFx8, branches take a buffer every
+40 um, and clock wires over 40 um are buffered, which holds every pin of the
+tree under the grade's 80 ps at SS. Each macro then joins the tree through a
+buffer of its own beside its pins, on the tree net whose arrival at SS comes
+nearest to a lead of 100 ps over the earliest register that drives its
+inputs; lateness counts double, since it returns as hold delay on every
+macro input. The memory
 views ask for 50 ps of input hold at every corner, and the lead, about 60 ps
 at FF, gives it from the clock instead of from delay cells. The tree above the
 leaf buffers is routed on M5 and M6 only.
@@ -680,3 +684,14 @@ through one horizontal band of the domain's leaf clusters, a cluster at a
 time, so that neighbours on a chain mostly share a leaf net and need no hold
 delay. The ``clk`` chains differ by at most 5% in length. ``scan_en`` is
 spread by a two-level tree of tile buffers.
+
+Repair and routing
+~~~~~~~~~~~~~~~~~~
+
+Timing is repaired after the tree at SS (design rules, setup, then hold) and
+at FF (hold), each in a session of its own because the grade's derates differ
+by corner. Global routing keeps 35% of M2 and 25% of M3 to M7 in reserve, and
+repairs again on its estimates. Detailed routing runs on six threads, since
+at 153,000 cells its memory, not its time, bounds the stage. Fill cells are
+plain fillers, because decap cells carry metal that can break spacing to
+routed wires.

@@ -110,8 +110,9 @@ $(CDEC_BUILD)/9_global_route.odb: $(CDEC_BUILD)/stamps/global_route
 
 $(CDEC_BUILD)/stamps/route: flow/route.tcl $(STAGE_COMMON) $(CDEC_BUILD)/9_global_route.odb FORCE
 	$(content_stamp)
-# Detailed routing runs on a fixed thread count of its own, since its result depends on it.
-CDEC_ROUTE_THREADS ?= 12
+# Detailed routing runs on a fixed thread count of its own, since its result depends on it. At 153,000 cells and 12
+# threads it took all 48 GB of memory and was stopped in its second round.
+CDEC_ROUTE_THREADS ?= 6
 $(CDEC_BUILD)/10_route.odb: $(CDEC_BUILD)/stamps/route
 	$(call run_stage,route,route,CDEC_ROUTE_THREADS=$(CDEC_ROUTE_THREADS))
 

@@ -1,5 +1,6 @@
 source flow/common.tcl
-read_kit slow
+# The database carries the technology and the cell abstracts, and the router needs no timing views; leaving them
+# out saves memory, which bounds this stage.
 read_db $build/9_global_route.odb
 
 # DETAILED ROUTE

@@ -10,7 +10,7 @@ MACRO_MODELS = tb/models/fakeram7_256x256.sv tb/models/fakeregfile_64x64.sv
 
 .PHONY: final-db final-spef scan-shift-build own-checks scan-shift scan-shift-fails x-check x-check-fails check-hold check-hold-fails \
   check-transitions check-transitions-fails check-clock-layers check-clock-layers-fails \
-  check-floorplan-final check-cells-final
+  check-floorplan-final check-cells-final macro-report
 
 # DATABASES
 # The routed database is an input of these checks and is never rebuilt by them; a missing one fails.
@@ -132,3 +132,10 @@ check-floorplan-final: final-db
 
 check-cells-final: final-db
 	env CHECK_DB=$(FINAL_DB) openroad -no_init -no_splash -exit scripts/check_cells.tcl
+
+# MACRO SUPPLY VIAS AND INPUT HOLD AT FF
+# Figures for the review rows on macro supply pins and macro input hold, on the final database with its extraction.
+macro-report: final-spef
+	env CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(OWN_BUILD)/final.spef $(OWN_OPENROAD) scripts/macro_report.tcl \
+	  > $(OWN_BUILD)/macro_report.log 2>&1 || (tail -20 $(OWN_BUILD)/macro_report.log; exit 1)
+	grep '^macro_report' $(OWN_BUILD)/macro_report.log
