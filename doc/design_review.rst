@@ -144,10 +144,11 @@ stood, and the row says whether it failed there.
        ``scripts/macro_report.tcl`` at FF: on the tree of RTL e073541,
        before any repair, 11 of 12 macros meet their input hold from the
        clock lead alone (worst -28.6 ps, unit 0's stack); on the frozen
-       RTL after repair every macro input meets it with 8.5 ps or more,
-       the macro clocks arriving at 221 to 274 ps, with 4,185 hold buffers
-       in the whole design (1.50% of cell area). Placement parasitics, not
-       extracted; the routed figure is open
+       RTL with free placement, after repair and global routing (commit
+       d048a39), every macro input meets it with 3.0 ps or more (banks 5
+       and 7), the macro clocks arriving at 206 to 276 ps, with 4,123 hold
+       cells in the whole design (1.48% of cell area). Placement
+       parasitics, not extracted; the routed figure is open
    * - R2-1 reset during register access
      - A decoder-side access has raised the crossing request, and ``rst_n``
        falls before the acknowledge reaches the register side. If the reset

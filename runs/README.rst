@@ -133,6 +133,16 @@ that changed.
      - 0 (26.1% of the tracks)
      - not routed
      - not measured
+   * - detailed route of the free placement, six threads
+     - RTL a9a9b63, flow d048a39
+     - detailed route, round 4 of up to 64 at the session's end; no database written
+     - 154,632
+     - +7.0 at global route
+     - 0
+     - +8.7 SS at global route
+     - 0
+     - 6,732 after round 3 (48,594 after round 1)
+     - 20,377
 
 Records:
 
@@ -147,3 +157,5 @@ Records:
 - ``2026-12-20-rtl-freeze.rst``: the RTL freeze and the outline figures.
 - ``2026-12-20-free-placement.rst``: placement without regions, which clears
   global routing, and the clock tree built for 80 ps.
+- ``2026-12-20-detailed-route.rst``: detailed routing out of memory at 12
+  threads, and its first rounds at six.

@@ -8,33 +8,35 @@ eight extrinsic banks. It is implemented flat in ASAP7 at 800 MHz to the
 long-life grade (aging derates, 80/160 ps transition limits), with 12 SRAM
 macros at two SISO units (14 at four), on an L-shaped outline.
 
-![cdec after the clock tree: unit 0 blue, unit 1 green, turbo control red, LDPC control yellow, buffers teal, macros black, notch grey](runs/2026-12-20-clock-tree.png)
+![cdec placed: unit 0 blue, unit 1 green, turbo control red, LDPC control yellow, buffers teal, macros black, notch grey](runs/2026-12-20-free-placement.png)
 
 **Not signed off.** The RTL is frozen at commit a9a9b63 (see `runs/2026-12-20-rtl-freeze.rst`). The flow runs
-from synthesis through scan stitching, the clock tree and timing repair at both corners; global routing does not
-clear its overflow yet, so there is no routed database, no GDS and no full `signoff run` (see Status).
+from synthesis through placement, scan stitching, the clock tree, repair at both corners and global routing
+without overflow. Detailed routing of the 154,600 cells needs about 47 GB and more than the rest of the flow
+together, and has not yet finished in one session, so there is no routed database, no GDS and no full
+`signoff run` yet (see Status).
 
 ## Targets and measured results
 
-Figures come from the RTL of commit a9a9b63 with the flow of commit b926831, run in `/var/cache/cdec-build`
-(records `runs/2026-12-20-upright-ch0.rst`, `runs/2026-12-20-clock-tree-and-scan.rst` and
-`runs/2026-12-20-global-route.rst`), and from `make test` on commit 3be8fce. Timing is at SS with the grade
-derates and estimated parasitics, not a sign-off figure. A clean clone of commit ca1ebef run through `.ci/run`
-with an empty HOME passed in 31 minutes, placing the same 146,900 cells.
+Figures come from the RTL of commit a9a9b63 with the flow of commit d048a39, run stage after stage in
+`/var/cache/cdec-build` (record `runs/2026-12-20-free-placement.rst`), and from `make test` on commit 3be8fce.
+Timing is at SS with the grade derates and global-route parasitics, not a sign-off figure. A clean clone of
+commit ca1ebef run through `.ci/run` with an empty HOME passed in 31 minutes.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| decoder clock | 800 MHz at SS, 0.63 V, 100 C, grade derates, 40 ps setup uncertainty | placed: WNS -66.1 ps, TNS -127.7 ps (ideal clocks); after the tree, setup repair reached +1.4 ps, and after hold repair and legalization the report reads -145.9 ps | `place.log`, `repair_slow.log` |
-| hold at SS and FF | met, 8 ps uncertainty | +7.1 ps at SS, +8.5 ps at FF after repair (placement parasitics) | `repair_slow.log`, `repair_fast.log` |
+| decoder clock | 800 MHz at SS, 0.63 V, 100 C, grade derates, 40 ps setup uncertainty | placed: WNS +29.6 ps (ideal clocks); after the tree and repair +2.3 ps; at global route +7.0 ps, TNS 0 | `place.log`, `repair_slow.log`, `global_route.log` |
+| hold at SS and FF | met, 8 ps uncertainty | +8.7 ps at SS at global route, +8.9 ps at FF after repair | `global_route.log`, `repair_fast.log` |
 | turbo, K = 6144, 6 iterations | 11,000 cycles with four units, scaled to 22,000 at two | 19,679 cycles at two units | bench `workload` |
 | LDPC, N = 1944, rate 1/2, 8 iterations | 4,500 cycles with four units, scaled to 9,000 at two | 7,954 cycles at two units | bench `workload` |
-| placed standard cells | about 50,000 | 146,900 placed, 153,510 after the tree and repair; listed in `signoff/pending` | `scripts/check_cells.tcl` |
-| starting utilization | 52% | 52.0% at the floorplan; 54.3% after placement | `floorplan.log`, `check_floorplan` |
-| SLVT share of cells | at most 35% | 27.7% after the tree and repair | `scripts/check_cells.tcl` |
-| hold buffers | under 10% of cell area | 1.50% (4,185 hold buffers, 305.4 um2 of 20,411.9 um2) | `make check-hold` on `8_cts.odb` |
-| scan | 16 `clk` chains within 5%, one `reg_clk` chain, shifting | 1,123 to 1,158 flops (3.0% apart), 114 on `reg_clk`; 17 of 17 chains shift at gate level | `stitch.log`; `make scan-shift` on the routability-driven build's stitch netlist |
+| placed standard cells | about 50,000 | 146,201 placed, 154,632 after the tree, repair and global route; listed in `signoff/pending` | `scripts/check_cells.tcl` |
+| starting utilization | 52% | 52.0% at the floorplan | `floorplan.log` |
+| SLVT share of cells | at most 35% | 27.7% at global route | `scripts/check_cells.tcl` |
+| hold buffers | under 10% of cell area | 1.48% (4,123 hold buffers, 300.9 um2 of 20,377.2 um2) | `scripts/check_hold.tcl` on `9_global_route.odb` |
+| scan | 16 `clk` chains within 5%, one `reg_clk` chain, shifting | 1,123 to 1,160 flops (3.19% apart), 114 on `reg_clk` | `stitch.log`; the gate-level shift waits for the final netlist |
+| clock transitions | 80 ps | every clock pin under 80 ps at SS on placement parasitics after repair; not yet on a routed database | `runs/2026-12-20-free-placement.rst` |
 | static IR drop | within 2% per rail | not run (needs the routed database) | |
-| transition violations at 80/160 ps | zero | not run on a routed database | |
+| transition violations at 80/160 ps | zero | 8 data pins on one net over 160 ps at global route; not run on a routed database | `global_route.log` |
 | non-leaf clock wire on M5 and M6 | all | not run (no routed database) | |
 | bench | every run passes | 11 of 11 runs pass | `make test` |
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass (98.3% lines, 96.9% branches); 30 of 30 and 16 of 20 | `make test` |
@@ -49,23 +51,24 @@ Closed:
 - the full RTL at two SISO units, frozen: synchronous reset assertion at the ports, bank read hold on a
   read-write collision, beat-counted rejection;
 - the self-checking bench (11 runs), coverage and mutant bars in CI, unit benches (`make unit`);
-- constraints for `func` and `shift` with the grade script; the flow through placement on the L with CH0 upright,
-  scan stitching by leaf cluster, the `scan_en` tree, the clock tree with the macros clocked ahead of their
-  registers, and repair at SS and FF;
+- constraints for `func` and `shift` with the grade script; the flow on the L with CH0 upright, free placement,
+  scan stitching by leaf cluster, the `scan_en` tree, a clock tree built for the 80 ps limit with the macros
+  clocked ahead of their registers, repair at SS and FF, and global routing without overflow;
 - own checks (`make own-checks`): scan shift, four-state reset check, hold share, transitions, clock layers,
   floorplan and cell count, each seen to fail on a bad input.
 
 Open:
 
-- global routing: the input buffer's crossbar and the units' recursion wiring overflow at the notch corner and
-  in the lower leg; the first full sign-off run waits for a routed database (`runs/2026-12-20-global-route.rst`);
-- setup after hold repair and legalization (-145.9 ps at SS on placement parasitics; +5.4 ps with
-  routability-driven placement, which the flow does not use yet);
+- detailed routing: at 12 threads it ran out of the machine's 48 GB in its second round; at six threads it
+  needs about 47 GB and swap, and its first three rounds took over two hours (48,594, 8,458 and 6,732
+  violations left, `runs/2026-12-20-detailed-route.rst`); the routed database, GDS, the full sign-off run and the own checks on the final database follow
+  it;
 - the throughput goals of the locked limits are four-unit figures; two units meet the scaled targets only, and
   both goals stand in `signoff/pending`;
-- the cell count is three times the planned 50,000;
-- DR-9 (IR drop with pad and point sources), DR-11 (vias on every macro supply stripe) and DR-15 (FF hold at the
-  macro inputs) have figures from the tree stage only;
+- the cell count is three times the planned 50,000, which is also what makes detailed routing so heavy;
+- one data net of unit 1 (an INVx1 with seven loads) stays over the 160 ps slew limit after repair;
+- DR-9 (IR drop with pad and point sources) waits for the routed database; DR-11 and DR-15 have figures from
+  global routing on placement parasitics;
 - four control mutants that change nothing at the ports survive (`doc/verification.rst`).
 
 ## Building and testing
@@ -80,11 +83,12 @@ sign-off and is used as installed.
 | `make test` | the test command: `signoff run signoff/cdec.toml --only lock,design,bench,coverage,mutants`, which checks the lock, design.json, every bench run, coverage and the mutant bars |
 | `make ci` | what CI runs (`.ci/run`): `make test`, then synthesis, scan, floorplan, grid and placement, the constraint checks, the floorplan and scan check, the cell count and SLVT check and `signoff run --early` on the placed database |
 | `make place` | the flow through detailed placement, each stage saving its database under `build/cdec/` |
-| `make repair`, `make global_route`, `make route`, `make final` | clock tree, scan stitching and repair at both corners; global routing; detailed routing; fill, netlist, DEF and GDS |
-| `make own-checks` | the project's own checks on the final database (scan shift, four-state reset check, hold share, transitions, clock layers, floorplan, cell count) |
+| `make repair`, `make global_route`, `make route`, `make final` | clock tree, scan stitching and repair at both corners; global routing; detailed routing (six threads, about 47 GB: give a 48 GB machine swap); fill, netlist, DEF and GDS |
+| `make picture` | the layout picture of a database (`PICTURE_DB`, default the final one) |
+| `make own-checks` | the project's own checks on the final database (scan shift, four-state reset check, hold share, transitions, clock layers, floorplan, cell count, macro report) |
 | `make bumps`, `make ir-points` | the bump map of the IR-drop check from the grid; the drop with one source point a bump |
 | `make cases` | regenerates `tests/cases/` from the reference model (`--units 2` is what the design runs) |
-| `make signoff` | the full run to GDS, `signoff run signoff/cdec.toml` and the own checks (open: global routing does not converge yet) |
+| `make signoff` | the full run to GDS, `signoff run signoff/cdec.toml` and the own checks (not yet run to its end) |
 
 `build/` may be a link to a cache folder; a stage is redone when the content of
 its inputs changes.
