@@ -41,15 +41,15 @@ by hand. The rounds so far:
      -
      - 5
      - 1.1
-   * - 0
+   * - first
      - 48,594
      - 42
      - 42.5, peak 44.2
-   * - 1
+   * - second
      - 8,458
      - 49
      - 44.8, peak 46.7
-   * - 2
+   * - third
      - 6,732
      - 33
      - 43.0
@@ -67,7 +67,7 @@ keep-outs on M2 and spacing on M3, where the cells' pins are reached:
    Short                0    465     12    230      0     97      0      1      0      0      1
    eolKeepOut           0   3711      0    477      0    294      0     18      0     18      0
 
-After the second round the violations fall slowly, about 5% a round, and the
+After the second round the violations fall by about a fifth a round, and the
 router was still in its fourth round when the session's work was landed, so
 it had written no database. Nothing after detailed routing (fill, GDS, the
 full ``signoff run``, the own checks on the final database, IR drop) has run.

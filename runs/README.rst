@@ -135,13 +135,13 @@ that changed.
      - not measured
    * - detailed route of the free placement, six threads
      - RTL a9a9b63, flow d048a39
-     - detailed route, round 4 of up to 64 at the session's end; no database written
+     - detailed route, in its fourth round of up to 64 at the session's end; no database written
      - 154,632
      - +7.0 at global route
      - 0
      - +8.7 SS at global route
      - 0
-     - 6,732 after round 3 (48,594 after round 1)
+     - 6,732 after the third round (48,594 after the first)
      - 20,377
 
 Records:
