@@ -3,8 +3,9 @@ read_kit slow
 read_db $build/10_route.odb
 
 # FILL
-# Plain fillers only: decap cells carry metal that can break spacing to wires already routed.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Plain fillers only: decap cells carry metal that can break spacing to wires already routed. Each threshold
+# flavour has its own, since a gap takes the implant of the cells beside it.
+filler_placement [concat {*}[lmap vt {L R SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
 global_connect
 check_placement -verbose
 
