@@ -15,9 +15,11 @@ foreach obstruction [$block getObstructions] {
 }
 
 # GROUPS BY HIERARCHY
+# Fill cells are left out, so that the routed design shows its logic.
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} continue
   if {[$master isBlock]} {
     set group macro
   } elseif {[string match "g_unit*" $name]} {

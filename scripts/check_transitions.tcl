@@ -11,14 +11,38 @@ read_constraints func
 set_propagated_clock [all_clocks]
 read_spef $spef
 
-# A net that the SPEF misses would be timed without wire load, so every driver must be annotated.
+# A net that the SPEF misses would be timed without wire load, so every driver with a load must be annotated.
+# Drivers without a load (the tree's dummy loads, unread inputs) and tie cells, which abut their loads, have no
+# wire to extract.
 utl::redirectStringBegin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [utl::redirectStringEnd]
 set unannotated 0
+set unloaded 0
 set partial 0
-regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
 regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
+set listing [lindex [regexp -inline {Found \d+ unannotated drivers\.(.*?)Found \d+ partially} $annotation] 1]
+foreach name [split [string trim $listing] "\n"] {
+  set name [string trim $name]
+  if {$name eq ""} continue
+  set driver [get_pins -quiet $name]
+  if {$driver eq ""} {
+    set driver [get_ports -quiet $name]
+  }
+  if {$driver eq ""} {
+    error "check_transitions: unannotated driver $name not found"
+  }
+  set net [get_nets -quiet -of_objects $driver]
+  set loads [expr {$net eq "" ? {} : [get_pins -quiet -of_objects $net -filter "direction==input"]}]
+  set tie [expr {[get_pins -quiet $name] ne "" && [string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]}]
+  if {[llength $loads] == 0 || $tie} {
+    incr unloaded
+  } else {
+    incr unannotated
+    puts "check_transitions: no parasitics for $name"
+  }
+}
+puts "check_transitions: $unloaded drivers without a load or tie cells left unannotated"
 
 # NET KINDS
 # A net is a clock net when any of its pins is in a clock network; all its pins are then held to the clock limit.

@@ -28,3 +28,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+
+[[allow]]
+what = "unread_input"
+names = ["desc_data[56]", "desc_data[57]", "desc_data[58]", "desc_data[59]", "desc_data[60]", "desc_data[61]", "desc_data[62]", "desc_data[63]", "reg_addr[0]", "reg_addr[1]"]
+reason = "the interface ignores descriptor bits 63:56 (reserved) and register address bits 1:0 (word-aligned byte address)"
