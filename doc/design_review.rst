@@ -95,10 +95,12 @@ stood, and the row says whether it failed there.
      - Bumps modelled as 16 um pads, a bump pair over the bank cluster and
        over each channel memory, dense M8 and M9; bump map in the integration
        notes.
-     - open: sign-off ``ir`` check on the routed database, with the pad
-       sources of ``signoff/cdec.bumps_pads.toml`` and the point sources of
-       ``make ir-points``. On the database after the clock tree it cannot
-       run, since extraction finds no routed net
+     - open: sign-off ``ir`` check on the routed database of commit
+       9cb27d6 at the workload's 125.4 mW (macros at their stated power):
+       with one point source a bump (``make ir-points``) the drop is 5.03%
+       on VDD at bank 2 and 4.69% on VSS at bank 0, against 2%. The run with
+       the pad sources of ``signoff/cdec.bumps_pads.toml`` had not ended
+       (``runs/2026-12-20-first-signoff.rst``)
    * - DR-10
      - With two units both map to CH0: 440 words against 256.
      - serious
@@ -114,7 +116,8 @@ stood, and the row says whether it failed there.
      - CH0's grid from M6 with stacked vias; banks in 2 x 2 facing pairs.
        Superseded for CH0 by R2-2: CH0 stands upright on the common macro
        grid.
-     - ``scripts/macro_report.tcl`` after the tree: every M4 supply stripe
+     - ``scripts/macro_report.tcl`` after the tree and on the final
+       database of commit 9cb27d6: every M4 supply stripe
        of every macro has vias, at least 1 a stripe on banks 0 and 2 (18 and
        19 stripes), 2 on the other banks and stacks, 6 on CH0 and CH1 (109
        and 110 stripes, 654 to 770 vias a net)
@@ -145,10 +148,12 @@ stood, and the row says whether it failed there.
        before any repair, 11 of 12 macros meet their input hold from the
        clock lead alone (worst -28.6 ps, unit 0's stack); on the frozen
        RTL with free placement, after repair and global routing (commit
-       d048a39), every macro input meets it with 3.0 ps or more (banks 5
-       and 7), the macro clocks arriving at 206 to 276 ps, with 4,123 hold
-       cells in the whole design (1.48% of cell area). Placement
-       parasitics, not extracted; the routed figure is open
+       d048a39), every macro input meets it with 3.0 ps or more on
+       placement parasitics, with 4,123 hold cells in the whole design
+       (1.48% of cell area). Extracted from the routed database (commit
+       9cb27d6), banks 0, 1, 4 and 5 and unit 0's stack miss by 2.2 to
+       12.5 ps, the macro clocks arriving at 184 to 231 ps; open for the
+       ECO stage
    * - R2-1 reset during register access
      - A decoder-side access has raised the crossing request, and ``rst_n``
        falls before the acknowledge reaches the register side. If the reset

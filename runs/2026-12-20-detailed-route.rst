@@ -28,7 +28,7 @@ Second attempt: six threads
 
 The stage now reads the database alone (the router needs no timing views),
 runs six threads (commit d048a39), and the machine was given 32 GB of swap
-by hand. The rounds so far:
+by hand. The first rounds:
 
 .. list-table::
    :header-rows: 1
@@ -67,16 +67,15 @@ keep-outs on M2 and spacing on M3, where the cells' pins are reached:
    Short                0    465     12    230      0     97      0      1      0      0      1
    eolKeepOut           0   3711      0    477      0    294      0     18      0     18      0
 
-After the second round the violations fall by about a fifth a round, and the
-router was still in its fourth round when the session's work was landed, so
-it had written no database. Nothing after detailed routing (fill, GDS, the
-full ``signoff run``, the own checks on the final database, IR drop) has run.
+The third round ended with 6,732 violations, and the next three with 220, 12
+and 0; the stage took 2 h 36 min in all (``2026-12-20-first-signoff.rst``).
 
 What the next run should change
 -------------------------------
 
 - Memory, not the thread count, bounds the stage: 12 threads with swap
-  should halve its time against six. The machine needs the swap set up by
+  may shorten it, since the first round took 16 minutes at 12 threads and
+  42 at six. The machine needs the swap set up by
   hand before the stage.
 - The first rounds leave most of their violations on M2 and M3 at the cells'
   pins, where global routing used 43.5% of M2 and 35.7% of M3. The placement

@@ -133,15 +133,15 @@ that changed.
      - 0 (26.1% of the tracks)
      - not routed
      - not measured
-   * - detailed route of the free placement, six threads
-     - RTL a9a9b63, flow d048a39
-     - detailed route, in its fourth round of up to 64 at the session's end; no database written
-     - 154,632
-     - +7.0 at global route
+   * - detailed route of the free placement, six threads, then fill and GDS
+     - RTL a9a9b63, flow d048a39 (route), 9cb27d6 (fill)
+     - final database and GDS; first sign-off run started
+     - 154,632 (without fill)
+     - +7.0 at global route; routed not yet timed by sign-off
+     - 0 at global route
+     - +8.7 SS at global route; five macros short at FF extracted, up to 12.5 ps
      - 0
-     - +8.7 SS at global route
-     - 0
-     - 6,732 after the third round (48,594 after the first)
+     - 0 (48,594 after the first of six rounds)
      - 20,377
 
 Records:
@@ -159,3 +159,5 @@ Records:
   global routing, and the clock tree built for 80 ps.
 - ``2026-12-20-detailed-route.rst``: detailed routing out of memory at 12
   threads, and its first rounds at six.
+- ``2026-12-20-first-signoff.rst``: the routed database, the first sign-off
+  run's items and the own checks on the final database.

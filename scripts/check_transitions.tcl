@@ -25,16 +25,17 @@ set listing [lindex [regexp -inline {Found \d+ unannotated drivers\.(.*?)Found \
 foreach name [split [string trim $listing] "\n"] {
   set name [string trim $name]
   if {$name eq ""} continue
-  set driver [get_pins -quiet $name]
-  if {$driver eq ""} {
-    set driver [get_ports -quiet $name]
-  }
-  if {$driver eq ""} {
+  set tie 0
+  if {[get_ports -quiet $name] ne ""} {
+    set net [get_nets -quiet $name]
+  } elseif {[get_pins -quiet $name] ne ""} {
+    set driver [get_pins $name]
+    set net [get_nets -quiet -of_objects $driver]
+    set tie [string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]
+  } else {
     error "check_transitions: unannotated driver $name not found"
   }
-  set net [get_nets -quiet -of_objects $driver]
   set loads [expr {$net eq "" ? {} : [get_pins -quiet -of_objects $net -filter "direction==input"]}]
-  set tie [expr {[get_pins -quiet $name] ne "" && [string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]}]
   if {[llength $loads] == 0 || $tie} {
     incr unloaded
   } else {

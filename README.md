@@ -8,20 +8,21 @@ eight extrinsic banks. It is implemented flat in ASAP7 at 800 MHz to the
 long-life grade (aging derates, 80/160 ps transition limits), with 12 SRAM
 macros at two SISO units (14 at four), on an L-shaped outline.
 
-![cdec placed: unit 0 blue, unit 1 green, turbo control red, LDPC control yellow, buffers teal, macros black, notch grey](runs/2026-12-20-free-placement.png)
+![cdec routed: unit 0 blue, unit 1 green, turbo control red, LDPC control yellow, buffers teal, macros black, notch grey](runs/2026-12-20-routed.png)
 
 **Not signed off.** The RTL is frozen at commit a9a9b63 (see `runs/2026-12-20-rtl-freeze.rst`). The flow runs
-from synthesis through placement, scan stitching, the clock tree, repair at both corners and global routing
-without overflow. Detailed routing of the 154,600 cells needs about 47 GB and more than the rest of the flow
-together, and has not yet finished in one session, so there is no routed database, no GDS and no full
-`signoff run` yet (see Status).
+from synthesis to a routed database with no routing violation and its GDS (commit 9cb27d6). The first
+`signoff run` on it had judged only part of its checks when this state was recorded, and several of those
+fail; every known miss stands in `signoff/pending` (see Status and `runs/2026-12-20-first-signoff.rst`).
 
 ## Targets and measured results
 
-Figures come from the RTL of commit a9a9b63 with the flow of commit d048a39, run stage after stage in
-`/var/cache/cdec-build` (record `runs/2026-12-20-free-placement.rst`), and from `make test` on commit 3be8fce.
-Timing is at SS with the grade derates and global-route parasitics, not a sign-off figure. A clean clone of
-commit ca1ebef run through `.ci/run` with an empty HOME passed in 31 minutes.
+Figures come from the RTL of commit a9a9b63 with the flow of commit d048a39 through global routing
+(record `runs/2026-12-20-free-placement.rst`) and of commit 9cb27d6 from detailed routing on (records
+`runs/2026-12-20-detailed-route.rst` and `runs/2026-12-20-first-signoff.rst`), run stage after stage in
+`/var/cache/cdec-build`, and from `make test` on commit 3be8fce. Timing is at SS with the grade derates and
+global-route parasitics, not a sign-off figure. A clean clone of commit ca1ebef run through `.ci/run` with an
+empty HOME passed in 31 minutes.
 
 | target | specification | measured | from |
 |---|---|---|---|
@@ -33,11 +34,11 @@ commit ca1ebef run through `.ci/run` with an empty HOME passed in 31 minutes.
 | starting utilization | 52% | 52.0% at the floorplan | `floorplan.log` |
 | SLVT share of cells | at most 35% | 27.7% at global route | `scripts/check_cells.tcl` |
 | hold buffers | under 10% of cell area | 1.48% (4,123 hold buffers, 300.9 um2 of 20,377.2 um2) | `scripts/check_hold.tcl` on `9_global_route.odb` |
-| scan | 16 `clk` chains within 5%, one `reg_clk` chain, shifting | 1,123 to 1,160 flops (3.19% apart), 114 on `reg_clk` | `stitch.log`; the gate-level shift waits for the final netlist |
-| clock transitions | 80 ps | every clock pin under 80 ps at SS on placement parasitics after repair; not yet on a routed database | `runs/2026-12-20-free-placement.rst` |
-| static IR drop | within 2% per rail | not run (needs the routed database) | |
-| transition violations at 80/160 ps | zero | 8 data pins on one net over 160 ps at global route; not run on a routed database | `global_route.log` |
-| non-leaf clock wire on M5 and M6 | all | not run (no routed database) | |
+| scan | 16 `clk` chains within 5%, one `reg_clk` chain, shifting | 1,123 to 1,160 flops (3.19% apart), 114 on `reg_clk`; 17 of 17 chains shift in the final netlist | `stitch.log`, `make scan-shift` |
+| clock transitions | 80 ps | routed, extracted: 10 clock pins over 80 ps at SS (worst 89.8 ps), none at FF | `make check-transitions` |
+| static IR drop | within 2% per rail | one point source a bump: 5.03% on VDD, 4.69% on VSS at 125.4 mW (banks 2 and 0); pad sources not finished | `make ir-points` |
+| transition violations at 80/160 ps | zero | routed, extracted, SS: 10 clock and 16 data pins over; FF: none | `make check-transitions` |
+| non-leaf clock wire on M5 and M6 | all | 380.6 um of 10,594 um off M5 and M6 in 149 of 373 nets | `make check-clock-layers` |
 | bench | every run passes | 11 of 11 runs pass | `make test` |
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass (98.3% lines, 96.9% branches); 30 of 30 and 16 of 20 | `make test` |
 
@@ -53,22 +54,26 @@ Closed:
 - the self-checking bench (11 runs), coverage and mutant bars in CI, unit benches (`make unit`);
 - constraints for `func` and `shift` with the grade script; the flow on the L with CH0 upright, free placement,
   scan stitching by leaf cluster, the `scan_en` tree, a clock tree built for the 80 ps limit with the macros
-  clocked ahead of their registers, repair at SS and FF, and global routing without overflow;
-- own checks (`make own-checks`): scan shift, four-state reset check, hold share, transitions, clock layers,
-  floorplan and cell count, each seen to fail on a bad input.
+  clocked ahead of their registers, repair at SS and FF, global routing without overflow, detailed routing
+  with no violation, fill, netlists, DEF and GDS;
+- of the first sign-off run: lock, size, design, bench, coverage, mutants, equiv, grid, power and (with the
+  ignored inputs listed) structure pass;
+- own checks on the final database: scan shift (17 of 17 chains), four-state reset check, hold share, floorplan
+  and cell count pass, each seen to fail on a bad input.
 
-Open:
+Open (each in `signoff/pending` with its figure):
 
-- detailed routing: at 12 threads it ran out of the machine's 48 GB in its second round; at six threads it
-  needs about 47 GB and swap, and its first three rounds took over two hours (48,594, 8,458 and 6,732
-  violations left, `runs/2026-12-20-detailed-route.rst`); the routed database, GDS, the full sign-off run and the own checks on the final database follow
-  it;
-- the throughput goals of the locked limits are four-unit figures; two units meet the scaled targets only, and
-  both goals stand in `signoff/pending`;
-- the cell count is three times the planned 50,000, which is also what makes detailed routing so heavy;
-- one data net of unit 1 (an INVx1 with seven loads) stays over the 160 ps slew limit after repair;
-- DR-9 (IR drop with pad and point sources) waits for the routed database; DR-11 and DR-15 have figures from
-  global routing on placement parasitics;
+- the rest of the first sign-off run (timing in both modes at both corners, placement, macros, routing,
+  crossings, IR drop with pad sources, DRC, LVS, goals) had not finished; those items are not judged yet;
+- gatesim: every run stops from the all-ones start on the bank model's collision check in the first reset cycle;
+  the random starts pass;
+- rtl: 2 registers differ and 2,984 are unmatched against the RTL, while equiv against synthesis passes;
+- transitions at SS (10 clock, 16 data pins), non-leaf clock wire off M5 and M6 (380.6 um), macro input hold at
+  FF (five macros short by up to 12.5 ps), all for an ECO stage on the routed database;
+- IR drop: 5.03% with point sources, against 2%;
+- the throughput goals of the locked limits are four-unit figures; two units meet the scaled targets only;
+- the cell count is three times the planned 50,000, which also makes detailed routing take 2.5 hours and 47 GB
+  (the machine needs swap for it);
 - four control mutants that change nothing at the ports survive (`doc/verification.rst`).
 
 ## Building and testing
@@ -89,6 +94,7 @@ sign-off and is used as installed.
 | `make bumps`, `make ir-points` | the bump map of the IR-drop check from the grid; the drop with one source point a bump |
 | `make cases` | regenerates `tests/cases/` from the reference model (`--units 2` is what the design runs) |
 | `make signoff` | the full run to GDS, `signoff run signoff/cdec.toml` and the own checks (not yet run to its end) |
+| `make macro-report` | supply vias on every macro stripe and FF input hold at every macro, on the final database |
 
 `build/` may be a link to a cache folder; a stage is redone when the content of
 its inputs changes.
