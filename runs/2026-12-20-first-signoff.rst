@@ -70,8 +70,30 @@ with its own ``--out``):
    * - frozen, rebuilt, antenna
      - N/A
      - nothing frozen; no rebuilt view listed; the kit has no antenna rules
+   * - slack (reports read before the item was judged)
+     - fails
+     - ``func`` setup met: WNS +47.8 ps at SS, +285.5 ps at FF. Hold:
+       -13.9 ps at SS (``llr_data[191]`` into the input buffer's beat
+       buffer; ``scan_in[3]`` into the first flop of the ``reg_clk`` chain,
+       -10.6 ps), -12.5 ps at FF (bank 5's write mask; banks 4 and 5).
+       ``shift``: setup -3.115 ns at FF and -3.202 ns at TT from ``rst_n``
+       to the decoder reset synchronizer, where the reset inputs' 1.25 ns
+       maximum delay meets the shift ports' 4 ns input budget
+   * - electrical (the same reports)
+     - fails
+     - 17 slew violations at SS, worst 174.1 ps against 160 ps at
+       ``_09350_/A``
 
-The run's timing (both modes at SS and FF), placement, macros, routing,
+::
+
+   Startpoint: llr_data[191] (input port clocked by clk)
+   Endpoint: u_in_buf/fifo_data[191]$_DFFE_PP_
+                                           -0.0139   slack (VIOLATED)
+   Startpoint: rst_n (input port clocked by clk)
+   Endpoint: u_regs/u_decoder_reset_sync/first_stage$_SDFF_PP0_
+                                           -3.1154   slack (VIOLATED)
+
+The run's ``func`` TT and ``shift`` SS timing, placement, macros, routing,
 crossings, IR drop with the pad sources, DRC, LVS, goals and record items had
 not finished; they are not judged here.
 

@@ -21,13 +21,13 @@ Figures come from the RTL of commit a9a9b63 with the flow of commit d048a39 thro
 (record `runs/2026-12-20-free-placement.rst`) and of commit 9cb27d6 from detailed routing on (records
 `runs/2026-12-20-detailed-route.rst` and `runs/2026-12-20-first-signoff.rst`), run stage after stage in
 `/var/cache/cdec-build`, and from `make test` on commit 3be8fce. Timing is at SS with the grade derates and
-global-route parasitics, not a sign-off figure. A clean clone of commit ca1ebef run through `.ci/run` with an
+global-route parasitics where it says so, and the routed figures come from the first sign-off run's reports. A clean clone of commit ca1ebef run through `.ci/run` with an
 empty HOME passed in 31 minutes.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| decoder clock | 800 MHz at SS, 0.63 V, 100 C, grade derates, 40 ps setup uncertainty | placed: WNS +29.6 ps (ideal clocks); after the tree and repair +2.3 ps; at global route +7.0 ps, TNS 0 | `place.log`, `repair_slow.log`, `global_route.log` |
-| hold at SS and FF | met, 8 ps uncertainty | +8.7 ps at SS at global route, +8.9 ps at FF after repair | `global_route.log`, `repair_fast.log` |
+| decoder clock | 800 MHz at SS, 0.63 V, 100 C, grade derates, 40 ps setup uncertainty | routed, sign-off STA in `func`: setup WNS +47.8 ps at SS, +285.5 ps at FF (placed +29.6 ps, global route +7.0 ps on estimates) | first `signoff run`, `timing/func/SS/setup.rpt` |
+| hold at SS and FF | met, 8 ps uncertainty | routed, sign-off STA: -13.9 ps at SS (an LLR input and a scan input), -12.5 ps at FF (bank inputs); shift mode also misses setup by 3.115 ns on `rst_n` | first `signoff run`, `timing/*/hold.rpt` |
 | turbo, K = 6144, 6 iterations | 11,000 cycles with four units, scaled to 22,000 at two | 19,679 cycles at two units | bench `workload` |
 | LDPC, N = 1944, rate 1/2, 8 iterations | 4,500 cycles with four units, scaled to 9,000 at two | 7,954 cycles at two units | bench `workload` |
 | placed standard cells | about 50,000 | 146,201 placed, 154,632 after the tree, repair and global route; listed in `signoff/pending` | `scripts/check_cells.tcl` |
@@ -68,8 +68,10 @@ Open (each in `signoff/pending` with its figure):
 - gatesim: every run stops from the all-ones start on the bank model's collision check in the first reset cycle;
   the random starts pass;
 - rtl: 2 registers differ and 2,984 are unmatched against the RTL, while equiv against synthesis passes;
-- transitions at SS (10 clock, 16 data pins), non-leaf clock wire off M5 and M6 (380.6 um), macro input hold at
-  FF (five macros short by up to 12.5 ps), all for an ECO stage on the routed database;
+- hold at SS and FF (worst -13.9 ps), transitions at SS (10 clock, 16 data pins), non-leaf clock wire off M5
+  and M6 (380.6 um), macro input hold at FF (five macros short by up to 12.5 ps), all for an ECO stage on the
+  routed database; shift-mode setup on `rst_n` (-3.115 ns), where the reset inputs' 1.25 ns maximum delay meets
+  the shift ports' 4 ns budget;
 - IR drop: 5.03% with point sources, against 2%;
 - the throughput goals of the locked limits are four-unit figures; two units meet the scaled targets only;
 - the cell count is three times the planned 50,000, which also makes detailed routing take 2.5 hours and 47 GB
