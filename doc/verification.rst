@@ -322,18 +322,20 @@ by them.
        against the area of all standard cells except taps, end caps, fill
        and decap, under 10%.
      - a limit of 0% (``check-hold-fails``)
-     - 1.50% (4,185 buffers, 305.4 um2 of 20,411.9 um2) after the clock
-       tree and its repair of the frozen RTL's placement
-       (``runs/2026-12-20-clock-tree-and-scan.rst``); passes. A limit of 0%
-       fails.
+     - 1.48% (4,123 buffers, 300.9 um2 of 20,377.2 um2) on the final
+       database of commit 9cb27d6 (``runs/2026-12-20-first-signoff.rst``);
+       passes. A limit of 0% fails.
    * - ``check-transitions``
      - Slew at every pin and port against 80 ps on clock nets and 160 ps on
        data nets, at the slow and the fast corner, with the functional
        constraints and propagated clocks. A net is a clock net when any pin
-       on it is in a clock network. Parasitics are extracted from the
-       routed database with the platform's RCX rules.
+       on it is in a clock network, found by the clocks that reach its
+       pins. Parasitics are extracted from the routed database with the
+       platform's RCX rules, and every driver with a load must have them.
      - a clock limit of 10 ps (``check-transitions-fails``)
-     - not yet run on a routed database (see below)
+     - final database of commit 9cb27d6: at SS 10 clock pins over 80 ps
+       (worst 89.8 ps at a macro clock buffer's output) and 16 data pins
+       over 160 ps (worst 174.1 ps); fails. FF passes
    * - ``check-clock-layers``
      - Wire length by layer of every net above the leaf buffers: the root
        net of each clock port, and every clock net whose loads are all
@@ -341,15 +343,22 @@ by them.
        counts, vias do not. A wire segment below M5 that lies wholly within
        0.5 um of a pin of its net is taken as part of the via to that pin.
      - M6 as the only allowed layer (``check-clock-layers-fails``)
-     - not yet run on a routed database (see below)
+     - final database of commit 9cb27d6: 380.6 um of 10,594 um off M5 and
+       M6 (M2 99.0, M3 207.3, M4 491.8 and M7 2.4 um, less 419.9 um of
+       landing jogs) in 149 of 373 nets; fails
    * - ``check-floorplan-final``, ``check-cells-final``
      - The floorplan, scan and routing-layer check and the cell count check
        of the placed database, run on the final database.
      - as on the placed database (``check-floorplan-fails``,
        ``check-cells-fails``)
-     - after the clock tree and repair of the frozen RTL's placement:
-       153,510 cells (listed as pending), SLVT 27.7%, utilization 55.2%
-       over the L, every floorplan and scan item passes
+     - final database of commit 9cb27d6: 154,632 cells without fill
+       (listed as pending), every floorplan and scan item passes
+   * - ``macro-report``
+     - Vias on every M4 supply stripe of every macro, and the hold slack at
+       every macro input at FF with the extracted parasitics.
+     - none: it gives figures and judges none
+     - final database of commit 9cb27d6: every stripe has vias; banks 0,
+       1, 4 and 5 and unit 0's stack miss hold by 2.2 to 12.5 ps
 
 Notes on these checks:
 
@@ -375,6 +384,14 @@ Notes on these checks:
   It now matches the last part of the name.
 - The transition check uses the functional constraints. The shift mode has
   the same clock tree, but its slews are not reported separately.
+- The transition check first counted 692 unannotated drivers on the final
+  database as a failure: 271 dummy clock loads and 10 unread inputs, which
+  drive nothing, and tie cells that abut their loads. Drivers without a
+  load and tie cells are now counted apart. That branch has not yet been
+  seen to fail on a SPEF that lacks a loaded net.
+- Until the first routed database, the check judged the nets between tree
+  buffers at the data limit, because OpenSTA's ``is_clock`` marks only
+  register and gate clock pins.
 - The floorplan check finds a synchronizer's first stage as the flop whose
   D cone within the synchronizer holds no other flop. Hold repair once put a
   buffer between the two stages of ``u_regs/u_request_sync``, outside the
@@ -388,8 +405,12 @@ Notes on these checks:
 Runs so far
 ^^^^^^^^^^^
 
-No routed database existed yet when these checks were written, so they were
-run on the latest ones:
+On the final database of commit 9cb27d6 ``make own-checks`` passes the scan
+shift (17 of 17 chains on the final netlist), the four-state run, the hold
+share, the floorplan and the cell count, and fails the transitions and the
+clock layers, with the figures above (``runs/2026-12-20-first-signoff.rst``).
+
+Before the first routed database, the checks were run on the latest ones:
 
 - ``scan-shift`` on the netlist of the stitch stage, and on netlists written
   from the database after the clock tree, before and after its repair. All
