@@ -77,8 +77,9 @@ with its own ``--out``):
        buffer; ``scan_in[3]`` into the first flop of the ``reg_clk`` chain,
        -10.6 ps), -12.5 ps at FF (bank 5's write mask; banks 4 and 5).
        ``shift``: setup -3.115 ns at FF and -3.202 ns at TT from ``rst_n``
-       to the decoder reset synchronizer, where the reset inputs' 1.25 ns
-       maximum delay meets the shift ports' 4 ns input budget
+       to the register side's synchronizer of the decoder reset: in
+       ``shift``, ``rst_n`` carries the ports' 4 ns input delay on ``clk``,
+       and the 1.25 ns ``clk`` to ``reg_clk`` crossing bound then applies
    * - electrical (the same reports)
      - fails
      - 17 slew violations at SS, worst 174.1 ps against 160 ps at
