@@ -70,33 +70,45 @@ with its own ``--out``):
    * - frozen, rebuilt, antenna
      - N/A
      - nothing frozen; no rebuilt view listed; the kit has no antenna rules
-   * - slack (reports read before the item was judged)
-     - fails
-     - ``func`` setup met: WNS +47.8 ps at SS, +285.5 ps at FF. Hold:
-       -13.9 ps at SS (``llr_data[191]`` into the input buffer's beat
-       buffer; ``scan_in[3]`` into the first flop of the ``reg_clk`` chain,
-       -10.6 ps), -12.5 ps at FF (bank 5's write mask; banks 4 and 5).
-       ``shift``: setup -3.115 ns at FF and -3.202 ns at TT from ``rst_n``
-       to the register side's synchronizer of the decoder reset: in
-       ``shift``, ``rst_n`` carries the ports' 4 ns input delay on ``clk``,
-       and the 1.25 ns ``clk`` to ``reg_clk`` crossing bound then applies
-   * - electrical (the same reports)
-     - fails
-     - 17 slew violations at SS, worst 174.1 ps against 160 ps at
-       ``_09350_/A``
+   * - slack
+     - fail (28 of 36 items)
+     - ``func`` setup met: WNS +47.8 ps at SS, +285.5 ps at FF. ``func``
+       hold: 4 endpoints at SS (worst -13.9 ps, ``llr_data[191]`` into the
+       input buffer's beat buffer), 249 at FF (worst -12.5 ps at bank 5's
+       write mask, -0.976 ns in all). ``shift`` setup -3.394 ns at SS,
+       -3.202 ns at TT and -3.115 ns at FF, one endpoint: ``rst_n`` to the
+       register side's synchronizer of the decoder reset; in ``shift``,
+       ``rst_n`` carries the ports' 4 ns input delay on ``clk``, and the
+       1.25 ns ``clk`` to ``reg_clk`` crossing bound then applies. ``shift``
+       hold -30.9 ps at SS (5 endpoints), 250 endpoints at FF
+   * - electrical
+     - fail (11 of 13)
+     - 16 slew violations at SS in each mode, worst 174.1 ps against 160 ps
+       at ``_09350_/A``
+   * - corners, parasitics
+     - pass
+     - one set of RC rules serves the slow and the fast corner
+   * - lvs
+     - pass
+     - the GDS's metal and vias traced to the cells' pins; the memories are
+       black boxes
+   * - placement, macros (part run)
+     - pass
+     -
+   * - crossings (part run)
+     - fail
+     - 550 crossings with no ``[[crossing]]`` entry; the configuration lists
+       none yet
 
 ::
 
-   Startpoint: llr_data[191] (input port clocked by clk)
-   Endpoint: u_in_buf/fifo_data[191]$_DFFE_PP_
-                                           -0.0139   slack (VIOLATED)
-   Startpoint: rst_n (input port clocked by clk)
-   Endpoint: u_regs/u_decoder_reset_sync/first_stage$_SDFF_PP0_
-                                           -3.1154   slack (VIOLATED)
+   fail hold/func/FF: -0.012473 ns (at least 0), g_bank[5].u_bank/write_mask[62]$_DFF_P_/QN to g_bank[5].u_bank/u_mem/wmask_in[62]; 249 of 38616 endpoints miss, by 0.9764 ns in all
+   fail setup/shift/SS: -3.3938 ns (at least 0), rst_n to u_regs/u_decoder_reset_sync/first_stage$_SDFF_PP0_/D; 1 of 38620 endpoints miss, by 3.394 ns in all
+   fail slew/func/SS: 16 pins over; worst _09350_/A 0.1741 ns (at most 0.16), g_unit[1].u_siso/u_extrinsic/_07019_/A 0.1731 ns (at most 0.16)
 
-The run's ``func`` TT and ``shift`` SS timing, placement, macros, routing,
-crossings, IR drop with the pad sources, DRC, LVS, goals and record items had
-not finished; they are not judged here.
+The run's clocks, sdc, constrained, exceptions, routing, IR drop with the pad
+sources, DRC, goals and record items had not ended when the work was landed;
+they are not judged here.
 
 IR drop with one source point a bump (``make ir-points``) failed at 125.4 mW:
 

@@ -27,7 +27,7 @@ empty HOME passed in 31 minutes.
 | target | specification | measured | from |
 |---|---|---|---|
 | decoder clock | 800 MHz at SS, 0.63 V, 100 C, grade derates, 40 ps setup uncertainty | routed, sign-off STA in `func`: setup WNS +47.8 ps at SS, +285.5 ps at FF (placed +29.6 ps, global route +7.0 ps on estimates) | first `signoff run`, `timing/func/SS/setup.rpt` |
-| hold at SS and FF | met, 8 ps uncertainty | routed, sign-off STA: -13.9 ps at SS (an LLR input and a scan input), -12.5 ps at FF (bank inputs); shift mode also misses setup by 3.115 ns on `rst_n` | first `signoff run`, `timing/*/hold.rpt` |
+| hold at SS and FF | met, 8 ps uncertainty | routed, sign-off STA in `func`: -13.9 ps at SS (4 endpoints), -12.5 ps at FF (249 endpoints, bank inputs); `shift` misses setup by 3.394 ns on `rst_n` | first `signoff run`, `timing/*/hold.rpt` |
 | turbo, K = 6144, 6 iterations | 11,000 cycles with four units, scaled to 22,000 at two | 19,679 cycles at two units | bench `workload` |
 | LDPC, N = 1944, rate 1/2, 8 iterations | 4,500 cycles with four units, scaled to 9,000 at two | 7,954 cycles at two units | bench `workload` |
 | placed standard cells | about 50,000 | 146,201 placed, 154,632 after the tree, repair and global route; listed in `signoff/pending` | `scripts/check_cells.tcl` |
@@ -56,15 +56,16 @@ Closed:
   scan stitching by leaf cluster, the `scan_en` tree, a clock tree built for the 80 ps limit with the macros
   clocked ahead of their registers, repair at SS and FF, global routing without overflow, detailed routing
   with no violation, fill, netlists, DEF and GDS;
-- of the first sign-off run: lock, size, design, bench, coverage, mutants, equiv, grid, power and (with the
-  ignored inputs listed) structure pass;
+- of the first sign-off run: lock, size, design, bench, coverage, mutants, equiv, grid, power, corners,
+  parasitics, lvs, placement, macros and (with the ignored inputs listed) structure pass;
 - own checks on the final database: scan shift (17 of 17 chains), four-state reset check, hold share, floorplan
   and cell count pass, each seen to fail on a bad input.
 
 Open (each in `signoff/pending` with its figure):
 
-- the rest of the first sign-off run (timing in both modes at both corners, placement, macros, routing,
-  crossings, IR drop with pad sources, DRC, LVS, goals) had not finished; those items are not judged yet;
+- the rest of the first sign-off run (clocks, sdc, constrained, exceptions, routing, IR drop with pad sources,
+  DRC, goals, record) had not finished; those items are not judged yet;
+- crossings: the configuration lists none of the 550 crossings yet;
 - gatesim: every run stops from the all-ones start on the bank model's collision check in the first reset cycle;
   the random starts pass;
 - rtl: 2 registers differ and 2,984 are unmatched against the RTL, while equiv against synthesis passes;
