@@ -71,7 +71,7 @@ Open (each in `signoff/pending` with its figure):
 - rtl: 2 registers differ and 2,984 are unmatched against the RTL, while equiv against synthesis passes;
 - hold at SS and FF (worst -13.9 ps), transitions at SS (10 clock, 16 data pins), non-leaf clock wire off M5
   and M6 (380.6 um), macro input hold at FF (five macros short by up to 12.5 ps), all for an ECO stage on the
-  routed database; shift-mode setup on `rst_n` (-3.115 ns), where the shift ports' 4 ns input delay on `clk`
+  routed database; shift-mode setup on `rst_n` (-3.394 ns at SS), where the shift ports' 4 ns input delay on `clk`
   meets the 1.25 ns `clk` to `reg_clk` crossing bound at the register side's reset synchronizer;
 - IR drop: 5.03% with point sources, against 2%;
 - the throughput goals of the locked limits are four-unit figures; two units meet the scaled targets only;
