@@ -92,6 +92,10 @@ with its own ``--out``):
      - pass
      - the GDS's metal and vias traced to the cells' pins; the memories are
        black boxes
+   * - drc
+     - pass
+     - the flow's deck on 138 of the die's 690 windows; 96,519 markers in 18
+       rules that stock blocks break too are not judged
    * - placement, macros (part run)
      - pass
      -
@@ -107,7 +111,7 @@ with its own ``--out``):
    fail slew/func/SS: 16 pins over; worst _09350_/A 0.1741 ns (at most 0.16), g_unit[1].u_siso/u_extrinsic/_07019_/A 0.1731 ns (at most 0.16)
 
 The run's clocks, sdc, constrained, exceptions, routing, IR drop with the pad
-sources, DRC, goals and record items had not ended when the work was landed;
+sources, goals and record items had not ended when the work was landed;
 they are not judged here.
 
 IR drop with one source point a bump (``make ir-points``) failed at 125.4 mW:
