@@ -89,26 +89,13 @@ if {$sdc_mode eq "func"} {
   set_output_delay {*}$reg_outside -max 4000 $reg_scan_output
   set_output_delay {*}$reg_outside -min 0 $reg_scan_output
 
-  # RESETS
-  # rst_n is asynchronous to clk. With test_mode low it reaches only the first stage of its reset synchronizer,
-  # which is there to resolve a fall or rise inside its sampling window, so it is bounded like the clock-domain
-  # crossings, to one clk period with no hold check.
-  set_input_delay {*}$clk_outside 0 [get_ports rst_n]
-  set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
-  set_false_path -hold -from [get_ports rst_n]
-
-  # reg_rst_n is asynchronous to reg_clk in the same way and reaches only the first stage of its own synchronizer.
-  set_input_delay {*}$reg_outside 0 [get_ports reg_rst_n]
-  set_max_delay 1250 -ignore_clock_latency -from [get_ports reg_rst_n]
-  set_false_path -hold -from [get_ports reg_rst_n]
-
 } else {
 
   # EVERY PORT IN SHIFT
   # Chains 0 to 15 shift on clk and chain 16 on reg_clk.
-  set shift_clk_inputs [concat $llr_inputs $desc_inputs $clk_static_inputs [get_ports rst_n] $clk_scan_inputs]
+  set shift_clk_inputs [concat $llr_inputs $desc_inputs $clk_static_inputs $clk_scan_inputs]
   set shift_clk_outputs [concat $hd_outputs $ready_outputs $clk_scan_outputs]
-  set shift_reg_inputs [concat $reg_inputs [get_ports reg_rst_n] $reg_scan_input]
+  set shift_reg_inputs [concat $reg_inputs $reg_scan_input]
   set shift_reg_outputs [concat $reg_outputs $reg_scan_output]
   set_input_delay {*}$clk_outside -max 4000 $shift_clk_inputs
   set_input_delay {*}$clk_outside -min 0 $shift_clk_inputs
@@ -120,10 +107,25 @@ if {$sdc_mode eq "func"} {
   set_output_delay {*}$reg_outside -min 0 $shift_reg_outputs
 }
 
+# RESETS
+# rst_n is asynchronous to clk. With test_mode low it reaches only the first stage of its reset synchronizer,
+# which is there to resolve a fall or rise inside its sampling window, so it is bounded like the clock-domain
+# crossings, to one clk period with no hold check. In shift the synchronizers are bypassed and the chains' muxes
+# block the reset logic, so the same bound holds there.
+set clk_period [get_property [get_clocks clk] period]
+set_input_delay {*}$clk_outside 0 [get_ports rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# reg_rst_n is asynchronous to reg_clk in the same way and reaches only the first stage of its own synchronizer.
+set_input_delay {*}$reg_outside 0 [get_ports reg_rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports reg_rst_n]
+set_false_path -hold -from [get_ports reg_rst_n]
+
 # CLOCK DOMAIN CROSSINGS
 # clk and reg_clk are asynchronous. Every path between them ends in a two-flop synchronizer or in held data that a
-# synchronized request qualifies, so each direction is bounded to one clk period and has no hold check.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+# synchronized request qualifies, so each direction is bounded to one clk period of the mode and has no hold check.
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
