@@ -233,7 +233,10 @@ presented in cycle t is visible to a read presented in cycle t+1.
 A read and a write of one word of a 64 x 64 macro must never be presented in
 the same cycle, because the macro does not define the read data then, even
 when the write mask leaves the word being read untouched. The simulation
-model returns X for such a read and stops the run with an error. The turbo
+model returns X for such a read and stops the run with an error, from the
+ninth clock edge on. Until the reset has cleared them, by the fourth edge, the
+request registers hold their power-up values, and a collision can only spoil
+words that no block has written yet. The turbo
 control holds its read when the extrinsic banks would see it, and the LDPC
 schedule cannot produce it (see the pipeline sections below). The window
 stacks cannot see it either, since the backward pass reads one half of a

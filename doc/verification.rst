@@ -197,7 +197,8 @@ Weaknesses
   ``reg_clk`` edge of a decoder reset. Shorter resets rely on the check that
   an access started in reset ends after the release.
 - A read and a write of one word are caught only in the 64 x 64 bank model,
-  which stops at the first one, and the requirements of ``turbo_small`` and
+  which stops at the first one and judges none of the first eight clock
+  edges, and the requirements of ``turbo_small`` and
   ``ldpc_all`` check that the cases hold the codes, not that such a cycle
   arises.
 
@@ -230,7 +231,11 @@ report the same step.
 The model of the 64 x 64 macros returns X and stops the run with an error
 when a read and a write of one word meet in a cycle, so every bench run and
 every unit bench checks that rule on the extrinsic banks and the window
-stacks. ``make unit`` shows once that the model stops such a run.
+stacks. ``make unit`` shows once that the model stops such a run. The check
+starts at the ninth clock edge, because the bench asserts ``rst_n`` before
+the first and the reset clears the request registers by the fourth. Sign-off's
+gate simulation starts every flop at one, and each bank then sees a read and
+a write of word 63 at the first edges; those are not judged.
 
 Mutants
 -------

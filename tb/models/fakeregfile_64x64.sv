@@ -29,12 +29,29 @@ module fakeregfile_64x64 (
   // The kit does not define the read data when a read meets a write of the
   // same word, so the model returns X and stops the run. Both ports run on
   // one clock in this design, so the write port's inputs are sampled here at
-  // the read edge.
+  // the read edge. The check starts at the ninth edge: the bench asserts the
+  // decoder reset before the first, which clears the request registers by
+  // the fourth. Until then they hold their power-up values, and a collision
+  // only spoils words that no block has written yet.
+  int unsigned edges;
+
+  initial begin
+    edges = 0;
+  end
+
+  always @(posedge rclk) begin
+    if (edges < 8) begin
+      edges <= edges + 1;
+    end
+  end
+
   always @(posedge rclk) begin
     if (ren_in === 1'b1 && (^raddr_in !== 1'bx)) begin
       if (wen_in === 1'b1 && waddr_in === raddr_in) begin
-        $display("ERROR at %0t: %m read and write of word %0d in one cycle", $time, raddr_in);
-        $error("read and write of one word in one cycle");
+        if (edges == 8) begin
+          $display("ERROR at %0t: %m read and write of word %0d in one cycle", $time, raddr_in);
+          $error("read and write of one word in one cycle");
+        end
         rdata_out <= 'x;
       end else begin
         rdata_out <= mem[raddr_in];
