@@ -30,7 +30,7 @@ define run_stage
 	@echo "$(or $(2),$(1)): $$(cat $(CDEC_BUILD)/logs/$(or $(2),$(1)).time)"
 endef
 
-.PHONY: FORCE picture bumps ir-points synth scan floorplan pdn global_place place cts stitch repair global_route route final constraints check-floorplan check-floorplan-fails early flow-ci
+.PHONY: FORCE picture bumps ir-points synth scan floorplan pdn global_place place cts stitch repair global_route route eco final constraints check-floorplan check-floorplan-fails early flow-ci
 FORCE:
 
 # SYNTHESIS
@@ -116,7 +116,25 @@ CDEC_ROUTE_THREADS ?= 6
 $(CDEC_BUILD)/10_route.odb: $(CDEC_BUILD)/stamps/route
 	$(call run_stage,route,route,CDEC_ROUTE_THREADS=$(CDEC_ROUTE_THREADS))
 
-$(CDEC_BUILD)/stamps/final: flow/final.tcl $(STAGE_COMMON) $(CDEC_BUILD)/10_route.odb FORCE
+# ECO ON THE ROUTED DATABASE
+# Slew and hold are repaired on the extracted wires, at each corner in a session of its own, and the changed nets are
+# routed again.
+$(CDEC_BUILD)/stamps/eco_slow: flow/eco.tcl flow/cdec.sdc flow/grade.tcl $(STAGE_COMMON) $(CDEC_BUILD)/10_route.odb FORCE
+	$(content_stamp)
+$(CDEC_BUILD)/10_eco_slow.odb: $(CDEC_BUILD)/stamps/eco_slow
+	$(call run_stage,eco,eco_slow,CDEC_CORNER=slow)
+
+$(CDEC_BUILD)/stamps/eco_fast: flow/eco.tcl flow/cdec.sdc flow/grade.tcl $(STAGE_COMMON) $(CDEC_BUILD)/10_eco_slow.odb FORCE
+	$(content_stamp)
+$(CDEC_BUILD)/10_eco_repair.odb: $(CDEC_BUILD)/stamps/eco_fast
+	$(call run_stage,eco,eco_fast,CDEC_CORNER=fast)
+
+$(CDEC_BUILD)/stamps/eco_route: flow/eco_route.tcl $(STAGE_COMMON) $(CDEC_BUILD)/10_eco_repair.odb FORCE
+	$(content_stamp)
+$(CDEC_BUILD)/10_eco.odb: $(CDEC_BUILD)/stamps/eco_route
+	$(call run_stage,eco_route,eco_route,CDEC_ROUTE_THREADS=$(CDEC_ROUTE_THREADS))
+
+$(CDEC_BUILD)/stamps/final: flow/final.tcl $(STAGE_COMMON) $(CDEC_BUILD)/10_eco.odb FORCE
 	$(content_stamp)
 $(CDEC_BUILD)/11_final.odb: $(CDEC_BUILD)/stamps/final
 	$(call run_stage,final)
@@ -143,6 +161,7 @@ stitch: $(CDEC_BUILD)/7_stitch.odb
 repair: $(CDEC_BUILD)/8_cts.odb
 global_route: $(CDEC_BUILD)/9_global_route.odb
 route: $(CDEC_BUILD)/10_route.odb
+eco: $(CDEC_BUILD)/10_eco.odb
 final: $(CDEC_BUILD)/11_final.odb $(CDEC_BUILD)/11_final.gds
 
 scan: $(CDEC_BUILD)/2_scan.odb

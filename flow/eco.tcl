@@ -1,0 +1,245 @@
+source flow/common.tcl
+set corner $::env(CDEC_CORNER)
+read_kit $corner
+read_db $build/[dict get {slow 10_route fast 10_eco_slow} $corner].odb
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# PARASITICS
+# Routed nets are extracted. The technology LEF gives the cuts no resistance, so they take the platform's via
+# values (kilohms in its RC script). Nets that the slow session changed have no wires yet, and the fast session
+# times them without wire load.
+set rc_script [open $platform_dir/setRC.tcl]
+foreach line [split [read $rc_script] "\n"] {
+  if {[regexp {^set_layer_rc -via (\S+) -resistance (\S+)} $line -> cut kilohms]} {
+    [[ord::get_db_tech] findLayer $cut] setResistance [expr {$kilohms * 1000.0}]
+  }
+}
+close $rc_script
+# The extraction reaches the timer only through a SPEF. The port budgets count from the register whose clock
+# arrival is nearest the mean, which the SDC finds as it is read, so the wires are loaded before the SDC and read
+# again after it, as sign-off does.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+file delete [$block getName].totCap
+file mkdir $build/reports
+write_spef $build/reports/eco_$corner.spef
+read_spef $build/reports/eco_$corner.spef
+
+set ::clock_tree_built 1
+read_constraints func
+read_spef $build/reports/eco_$corner.spef
+set_flow_dont_use
+
+# scan_en stays free as in the repairs after the tree, so that shift paths keep their hold repair.
+unset_case_analysis [get_ports scan_en]
+# The enable itself is constant in both modes that sign-off times, so its paths to SE and to the clock gates are
+# left out here; only the paths between scan flops that it opens are meant.
+set_false_path -from [get_ports scan_en]
+report_parasitic_annotation
+
+# LAYERS
+# The same as at global routing, so that rerouted tree nets keep to M5 and M6.
+set_routing_layers -signal [join $router_layers -] -clock [join $::grade_clock_layers -]
+set_global_routing_layer_adjustment M2 0.35
+set_global_routing_layer_adjustment {M3-M7} 0.25
+
+proc report_state {label} {
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  puts "eco $::corner $label: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count]\
+    capacitance violations"
+}
+report_state "on the routed database"
+
+# SNAPSHOT
+# A net whose pins are added, moved or resized below loses its wires, and the router connects it again.
+proc net_signature {net} {
+  set terms {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend terms [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] \
+      [$inst getOrient]]
+  }
+  return [lsort $terms]
+}
+
+set signatures [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  dict set signatures [$net getName] [net_signature $net]
+}
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+global_route -start_incremental
+
+if {$corner eq "slow"} {
+
+  # CLOCK NET TRANSITIONS
+  # repair_design leaves the tree alone. A tree net over the clock limit, less a 4 ps margin, gets a stronger
+  # driver of the same kind and threshold flavour, one step at a time.
+  set clock_limit 76.0
+  set buffer_steps {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+  set gate_steps {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+  proc clock_net_slew {net} {
+    set worst 0.0
+    foreach pin [get_pins -quiet -of_objects $net] {
+      set slew [get_property $pin slew_max]
+      if {$slew ne "" && [string is double $slew] && $slew > $worst} {
+        set worst $slew
+      }
+    }
+    return $worst
+  }
+  proc next_size {cell steps} {
+    if {![regexp {^([A-Za-z0-9]+)_ASAP7_75t_([A-Z]+)$} $cell -> size flavour]} {
+      return ""
+    }
+    set index [lsearch -exact $steps $size]
+    if {$index < 0 || $index + 1 >= [llength $steps]} {
+      return ""
+    }
+    return [lindex $steps [expr {$index + 1}]]_ASAP7_75t_$flavour
+  }
+
+  set clock_nets {}
+  foreach net [get_nets -hierarchical *] {
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} continue
+    if {![llength [get_property $driver clocks]]} continue
+    set cell [get_property [get_cells -of_objects $driver] ref_name]
+    if {![regexp {^(BUF|ICG)} $cell]} continue
+    lappend clock_nets $net
+  }
+  for {set round 1} {$round <= 3} {incr round} {
+    set resized 0
+    foreach net $clock_nets {
+      set slew [clock_net_slew $net]
+      if {$slew <= $clock_limit} continue
+      set driver [get_pins -of_objects $net -filter "direction==output"]
+      set inst [get_cells -of_objects $driver]
+      set cell [get_property $inst ref_name]
+      set steps [expr {[string match ICG* $cell] ? $gate_steps : $buffer_steps}]
+      set bigger [next_size $cell $steps]
+      if {$bigger eq ""} {
+        puts [format "eco: clock net %s at %.1f ps, %s has no larger size" [get_full_name $net] $slew $cell]
+        continue
+      }
+      replace_cell $inst [get_lib_cells $bigger]
+      puts [format "eco: clock net %s at %.1f ps, %s from %s to %s" [get_full_name $net] $slew \
+        [get_full_name $inst] $cell $bigger]
+      incr resized
+    }
+    puts "eco: round $round, $resized clock drivers resized"
+    if {$resized == 0} break
+  }
+
+  # DATA TRANSITIONS AND HOLD
+  repair_design -slew_margin 10 -cap_margin 10
+
+  # repair_design judges slew on its own wire estimate and left a few extracted nets over the limit (an INVx1
+  # driving seven loads over 19 um). Their drivers get the next drive strength of their own cell, one step a
+  # round, against the limit less 8 ps.
+  proc next_drive {cell} {
+    if {![regexp {^(.+)x(\d+)(f?)_ASAP7_75t_([A-Z]+)$} $cell -> base size suffix flavour]} {
+      return ""
+    }
+    set best ""
+    set best_size 0
+    foreach candidate [get_lib_cells -quiet "${base}x*_ASAP7_75t_${flavour}"] {
+      set name [get_property $candidate name]
+      if {![regexp "^[string map {. \\.} $base]x(\\d+)(f?)_ASAP7_75t_${flavour}\$" $name -> other other_suffix]} continue
+      if {$other <= $size} continue
+      if {$best eq "" || $other < $best_size} {
+        set best $name
+        set best_size $other
+      }
+    }
+    return $best
+  }
+  set_max_transition 152 [current_design]
+  for {set round 1} {$round <= 3} {incr round} {
+    utl::redirectStringBegin
+    report_check_types -max_slew -violators
+    set listing [utl::redirectStringEnd]
+    set drivers [dict create]
+    foreach line [split $listing "\n"] {
+      if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+      set pin [get_pins -quiet $name]
+      if {$pin eq "" || [llength [get_property $pin clocks]]} continue
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+      if {[llength $driver] != 1} continue
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+    set resized 0
+    foreach name [dict keys $drivers] {
+      set inst [get_cells $name]
+      set cell [get_property $inst ref_name]
+      set stronger [next_drive $cell]
+      if {$stronger eq ""} {
+        puts "eco: $name ($cell) has no stronger drive"
+        continue
+      }
+      replace_cell $inst [get_lib_cells $stronger]
+      puts "eco: $name from $cell to $stronger"
+      incr resized
+    }
+    puts "eco: round $round, [dict size $drivers] data nets over 152 ps, $resized drivers resized"
+    if {$resized == 0} break
+  }
+  set_max_transition 160 [current_design]
+
+  repair_timing -hold -hold_margin 5
+
+} else {
+
+  # HOLD AT THE FAST CORNER
+  # Most misses here are the memories' 50 ps input hold, which the extracted wires left a few ps short.
+  repair_timing -hold -hold_margin 5
+}
+
+# LEGALIZE
+# Only new and resized cells may move; every other cell keeps its routed place.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# REROUTE
+set changed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {[dict exists $signatures $name] && [dict get $signatures $name] eq [net_signature $net]} continue
+  incr changed
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+set added [expr {[llength [$block getInsts]] - [dict size $masters]}]
+puts "eco $corner: $added cells added, $changed nets to route again"
+global_route -end_incremental -congestion_report_file $build/reports/congestion_eco_$corner.rpt
+
+# REPORT
+# The changed nets have no wires yet and are timed without wire load, the rest on their extraction.
+report_state "after the repair"
+set_case_analysis 0 [get_ports scan_en]
+report_checks -path_delay min -format full_clock_expanded
+report_checks -path_delay max -format full_clock_expanded -fields {slew capacitance fanout}
+
+write_db $build/[dict get {slow 10_eco_slow fast 10_eco_repair} $corner].odb
