@@ -110,22 +110,25 @@ if {$sdc_mode eq "func"} {
 # RESETS
 # rst_n is asynchronous to clk. With test_mode low it reaches only the first stage of its reset synchronizer,
 # which is there to resolve a fall or rise inside its sampling window, so it is bounded like the clock-domain
-# crossings, to one clk period with no hold check. In shift the synchronizers are bypassed and the chains' muxes
-# block the reset logic, so the same bound holds there.
-set clk_period [get_property [get_clocks clk] period]
-set_input_delay {*}$clk_outside 0 [get_ports rst_n]
-set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
-
-# reg_rst_n is asynchronous to reg_clk in the same way and reaches only the first stage of its own synchronizer.
-set_input_delay {*}$reg_outside 0 [get_ports reg_rst_n]
-set_max_delay $clk_period -ignore_clock_latency -from [get_ports reg_rst_n]
-set_false_path -hold -from [get_ports reg_rst_n]
+# crossings, to one clk period with no hold check. reg_rst_n is asynchronous to reg_clk in the same way and reaches
+# only the first stage of its own synchronizer.
+if {$sdc_mode eq "func"} {
+  set_input_delay {*}$clk_outside 0 [get_ports rst_n]
+  set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
+  set_false_path -hold -from [get_ports rst_n]
+  set_input_delay {*}$reg_outside 0 [get_ports reg_rst_n]
+  set_max_delay 1250 -ignore_clock_latency -from [get_ports reg_rst_n]
+  set_false_path -hold -from [get_ports reg_rst_n]
+} else {
+  # The tester holds both resets inactive while it shifts. With test_mode high they would otherwise bypass their
+  # synchronizers and reach the handshake outputs and the other domain's synchronizer combinationally.
+  set_case_analysis 1 [get_ports {rst_n reg_rst_n}]
+}
 
 # CLOCK DOMAIN CROSSINGS
 # clk and reg_clk are asynchronous. Every path between them ends in a two-flop synchronizer or in held data that a
-# synchronized request qualifies, so each direction is bounded to one clk period of the mode and has no hold check.
-set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+# synchronized request qualifies, so each direction is bounded to one functional clk period and has no hold check.
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
-set_max_delay $clk_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]

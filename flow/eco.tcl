@@ -6,29 +6,17 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
 # PARASITICS
-# Routed nets are extracted. The technology LEF gives the cuts no resistance, so they take the platform's via
-# values (kilohms in its RC script). Nets that the slow session changed have no wires yet, and the fast session
-# times them without wire load.
-set rc_script [open $platform_dir/setRC.tcl]
-foreach line [split [read $rc_script] "\n"] {
-  if {[regexp {^set_layer_rc -via (\S+) -resistance (\S+)} $line -> cut kilohms]} {
-    [[ord::get_db_tech] findLayer $cut] setResistance [expr {$kilohms * 1000.0}]
-  }
-}
-close $rc_script
-# The extraction reaches the timer only through a SPEF. The port budgets count from the register whose clock
-# arrival is nearest the mean, which the SDC finds as it is read, so the wires are loaded before the SDC and read
-# again after it, as sign-off does.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-file delete [$block getName].totCap
-file mkdir $build/reports
-write_spef $build/reports/eco_$corner.spef
-read_spef $build/reports/eco_$corner.spef
+# The routed wires come extracted from a session of their own (scripts/extract_parasitics.tcl). OpenRCX re-encodes
+# the wires of the database that it extracts, and saved with the repairs those wires gave the router over two
+# million violations. Nets that the slow session changed have no wires yet, and the fast session times them without wire
+# load. The port budgets count from the register whose clock arrival is nearest the mean, which the SDC finds as it
+# is read, so the wires are loaded before the SDC and read again after it, as sign-off does.
+set spef $build/[dict get {slow 10_route fast 10_eco_slow} $corner].spef
+read_spef $spef
 
 set ::clock_tree_built 1
 read_constraints func
-read_spef $build/reports/eco_$corner.spef
+read_spef $spef
 set_flow_dont_use
 
 # scan_en stays free as in the repairs after the tree, so that shift paths keep their hold repair.

@@ -118,13 +118,32 @@ $(CDEC_BUILD)/10_route.odb: $(CDEC_BUILD)/stamps/route
 
 # ECO ON THE ROUTED DATABASE
 # Slew and hold are repaired on the extracted wires, at each corner in a session of its own, and the changed nets are
-# routed again.
-$(CDEC_BUILD)/stamps/eco_slow: flow/eco.tcl flow/cdec.sdc flow/grade.tcl $(STAGE_COMMON) $(CDEC_BUILD)/10_route.odb FORCE
+# routed again. Fill does not read its database yet (see the ECO record).
+# Each session reads the wires as a SPEF from an extraction of its own, which leaves the database untouched.
+define extract_stage
+	@mkdir -p $(CDEC_BUILD)/logs
+	env CHECK_DB=$(CDEC_BUILD)/$(1).odb CHECK_SPEF=$(CDEC_BUILD)/$(1).spef $(OPENROAD_RUN) scripts/extract_parasitics.tcl \
+	  > $(CDEC_BUILD)/logs/extract_$(1).log 2>&1 || (tail -20 $(CDEC_BUILD)/logs/extract_$(1).log; exit 1)
+endef
+
+$(CDEC_BUILD)/stamps/extract_route: scripts/extract_parasitics.tcl $(STAGE_COMMON) $(CDEC_BUILD)/10_route.odb FORCE
+	$(content_stamp)
+$(CDEC_BUILD)/10_route.spef: $(CDEC_BUILD)/stamps/extract_route
+	$(call extract_stage,10_route)
+
+$(CDEC_BUILD)/stamps/eco_slow: flow/eco.tcl flow/cdec.sdc flow/grade.tcl $(STAGE_COMMON) $(CDEC_BUILD)/10_route.odb \
+  $(CDEC_BUILD)/10_route.spef FORCE
 	$(content_stamp)
 $(CDEC_BUILD)/10_eco_slow.odb: $(CDEC_BUILD)/stamps/eco_slow
 	$(call run_stage,eco,eco_slow,CDEC_CORNER=slow)
 
-$(CDEC_BUILD)/stamps/eco_fast: flow/eco.tcl flow/cdec.sdc flow/grade.tcl $(STAGE_COMMON) $(CDEC_BUILD)/10_eco_slow.odb FORCE
+$(CDEC_BUILD)/stamps/extract_eco_slow: scripts/extract_parasitics.tcl $(STAGE_COMMON) $(CDEC_BUILD)/10_eco_slow.odb FORCE
+	$(content_stamp)
+$(CDEC_BUILD)/10_eco_slow.spef: $(CDEC_BUILD)/stamps/extract_eco_slow
+	$(call extract_stage,10_eco_slow)
+
+$(CDEC_BUILD)/stamps/eco_fast: flow/eco.tcl flow/cdec.sdc flow/grade.tcl $(STAGE_COMMON) $(CDEC_BUILD)/10_eco_slow.odb \
+  $(CDEC_BUILD)/10_eco_slow.spef FORCE
 	$(content_stamp)
 $(CDEC_BUILD)/10_eco_repair.odb: $(CDEC_BUILD)/stamps/eco_fast
 	$(call run_stage,eco,eco_fast,CDEC_CORNER=fast)
@@ -134,7 +153,7 @@ $(CDEC_BUILD)/stamps/eco_route: flow/eco_route.tcl $(STAGE_COMMON) $(CDEC_BUILD)
 $(CDEC_BUILD)/10_eco.odb: $(CDEC_BUILD)/stamps/eco_route
 	$(call run_stage,eco_route,eco_route,CDEC_ROUTE_THREADS=$(CDEC_ROUTE_THREADS))
 
-$(CDEC_BUILD)/stamps/final: flow/final.tcl $(STAGE_COMMON) $(CDEC_BUILD)/10_eco.odb FORCE
+$(CDEC_BUILD)/stamps/final: flow/final.tcl $(STAGE_COMMON) $(CDEC_BUILD)/10_route.odb FORCE
 	$(content_stamp)
 $(CDEC_BUILD)/11_final.odb: $(CDEC_BUILD)/stamps/final
 	$(call run_stage,final)
