@@ -97,10 +97,12 @@ stood, and the row says whether it failed there.
        notes.
      - open: sign-off ``ir`` check on the routed database of commit
        9cb27d6 at the workload's 125.4 mW (macros at their stated power):
-       with one point source a bump (``make ir-points``) the drop is 5.03%
-       on VDD at bank 2 and 4.69% on VSS at bank 0, against 2%. The run with
-       the pad sources of ``signoff/cdec.bumps_pads.toml`` had not ended
-       (``runs/2026-12-20-first-signoff.rst``)
+       with the pad sources of ``signoff/cdec.bumps_pads.toml`` (136 points
+       on VDD, 112 on VSS) the drop is 3.14% on VDD and 3.02% on VSS, both
+       at bank 2 (``runs/2026-12-20-full-signoff.rst``); with one point
+       source a bump (``make ir-points``) it is 5.03% on VDD at bank 2 and
+       4.69% on VSS at bank 0 (``runs/2026-12-20-first-signoff.rst``),
+       against 2%
    * - DR-10
      - With two units both map to CH0: 440 words against 256.
      - serious

@@ -414,6 +414,10 @@ On the final database of commit 9cb27d6 ``make own-checks`` passes the scan
 shift (17 of 17 chains on the final netlist), the four-state run, the hold
 share, the floorplan and the cell count, and fails the transitions and the
 clock layers, with the figures above (``runs/2026-12-20-first-signoff.rst``).
+Run again on the same database with the extraction's via resistances (commit
+3e1a301), it gives the same verdicts and figures: 10 clock and 16 data pins
+over their limits at SS, 380.6 um of non-leaf clock wire off M5 and M6, and
+the same macro input hold at FF (``runs/2026-12-20-full-signoff.rst``).
 
 Before the first routed database, the checks were run on the latest ones:
 

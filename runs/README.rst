@@ -143,6 +143,26 @@ that changed.
      - 0
      - 0 (48,594 after the first of six rounds)
      - 20,377
+   * - full sign-off run on the routed database (``build/signoff/cdec``)
+     - RTL a9a9b63, routing and fill of 9cb27d6, constraints and lists of TBD
+     - every sign-off check ended; verdict TBD
+     - 154,632 (without fill)
+     - +47.8 SS, +285.5 FF (extracted)
+     - 0
+     - -13.9 SS (4 endpoints), -12.5 FF (249)
+     - 0
+     - 0 routing; drc passes on 138 of 690 windows
+     - 20,377
+   * - ECO on the routed database, repair sessions (``10_eco_repair.odb``)
+     - flow TBD
+     - repaired, detailed route TBD
+     - 154,732 (100 added)
+     - +46.98 SS after the SS session (changed nets without wires)
+     - 0
+     - +5.96 SS, +5.03 FF (changed nets without wires)
+     - 0
+     - TBD
+     - not measured
 
 Records:
 
@@ -161,3 +181,7 @@ Records:
   threads, and its first rounds at six.
 - ``2026-12-20-first-signoff.rst``: the routed database, the first sign-off
   run's items and the own checks on the final database.
+- ``2026-12-20-full-signoff.rst``: the first sign-off run in which every
+  check ended, after the constraint, crossing and bank-model changes.
+- ``2026-12-20-eco.rst``: the ECO stage on the routed database, its
+  extraction and its routing.

@@ -11,34 +11,39 @@ macros at two SISO units (14 at four), on an L-shaped outline.
 ![cdec routed: unit 0 blue, unit 1 green, turbo control red, LDPC control yellow, buffers teal, macros black, notch grey](runs/2026-12-20-routed.png)
 
 **Not signed off.** The RTL is frozen at commit a9a9b63 (see `runs/2026-12-20-rtl-freeze.rst`). The flow runs
-from synthesis to a routed database with no routing violation and its GDS (commit 9cb27d6). The first
-`signoff run` on it had judged only part of its checks when this state was recorded, and several of those
-fail; every known miss stands in `signoff/pending` (see Status and `runs/2026-12-20-first-signoff.rst`).
+from synthesis to a routed database with no routing violation and its GDS (routing and fill by the flow of commit
+9cb27d6). The first `signoff run` in which every check ended judged that database on commit TBD
+(`runs/2026-12-20-full-signoff.rst`): SIGNOFF TBD. What fails is hold by up to 13.9 ps, 16 data pins over the slew
+limit, the rtl comparison, the IR drop and the locked four-unit goals; every miss stands in `signoff/pending`. An ECO
+stage that repairs hold and slew on the routed wires is written and its repair sessions have run; its detailed
+route has not yet run to the end, so fill still reads the routed database (`runs/2026-12-20-eco.rst`).
 
 ## Targets and measured results
 
 Figures come from the RTL of commit a9a9b63 with the flow of commit d048a39 through global routing
 (record `runs/2026-12-20-free-placement.rst`) and of commit 9cb27d6 from detailed routing on (records
 `runs/2026-12-20-detailed-route.rst` and `runs/2026-12-20-first-signoff.rst`), run stage after stage in
-`/var/cache/cdec-build`, and from `make test` on commit 3be8fce. Timing is at SS with the grade derates and
-global-route parasitics where it says so, and the routed figures come from the first sign-off run's reports. A clean clone of commit ca1ebef run through `.ci/run` with an
-empty HOME passed in 31 minutes.
+`/var/cache/cdec-build`, and from the full sign-off run of commit TBD on that database
+(`runs/2026-12-20-full-signoff.rst`). A clean clone of commit 880b035 run through `.ci/run` with an empty HOME
+passed in 22 minutes.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| decoder clock | 800 MHz at SS, 0.63 V, 100 C, grade derates, 40 ps setup uncertainty | routed, sign-off STA in `func`: setup WNS +47.8 ps at SS, +285.5 ps at FF (placed +29.6 ps, global route +7.0 ps on estimates) | first `signoff run`, `timing/func/SS/setup.rpt` |
-| hold at SS and FF | met, 8 ps uncertainty | routed, sign-off STA in `func`: -13.9 ps at SS (4 endpoints), -12.5 ps at FF (249 endpoints, bank inputs); `shift` misses setup by 3.394 ns on `rst_n` | first `signoff run`, `timing/*/hold.rpt` |
+| decoder clock | 800 MHz at SS, 0.63 V, 100 C, grade derates, 40 ps setup uncertainty | routed, sign-off STA in `func`: setup WNS +47.8 ps at SS, +285.5 ps at FF (placed +29.6 ps, global route +7.0 ps on estimates); `shift` met | full `signoff run`, `timing/*/setup.rpt` |
+| hold at SS and FF | met, 8 ps uncertainty | routed, sign-off STA: -13.9 ps at SS (4 endpoints, `llr_data[191]` into the input buffer), -12.5 ps at FF (249 endpoints, bank inputs), the same in both modes | full `signoff run`, `timing/*/hold.rpt` |
 | turbo, K = 6144, 6 iterations | 11,000 cycles with four units, scaled to 22,000 at two | 19,679 cycles at two units | bench `workload` |
 | LDPC, N = 1944, rate 1/2, 8 iterations | 4,500 cycles with four units, scaled to 9,000 at two | 7,954 cycles at two units | bench `workload` |
 | placed standard cells | about 50,000 | 146,201 placed, 154,632 after the tree, repair and global route; listed in `signoff/pending` | `scripts/check_cells.tcl` |
 | starting utilization | 52% | 52.0% at the floorplan | `floorplan.log` |
 | SLVT share of cells | at most 35% | 27.7% at global route | `scripts/check_cells.tcl` |
-| hold buffers | under 10% of cell area | 1.48% (4,123 hold buffers, 300.9 um2 of 20,377.2 um2) | `scripts/check_hold.tcl` on `9_global_route.odb` |
+| hold buffers | under 10% of cell area | 1.48% (4,123 hold buffers, 300.9 um2 of 20,272.1 um2) on the final database | `scripts/check_hold.tcl`, `make macro-report` |
 | scan | 16 `clk` chains within 5%, one `reg_clk` chain, shifting | 1,123 to 1,160 flops (3.19% apart), 114 on `reg_clk`; 17 of 17 chains shift in the final netlist | `stitch.log`, `make scan-shift` |
-| clock transitions | 80 ps | routed, extracted: 10 clock pins over 80 ps at SS (worst 89.8 ps), none at FF | `make check-transitions` |
-| static IR drop | within 2% per rail | one point source a bump: 5.03% on VDD, 4.69% on VSS at 125.4 mW (banks 2 and 0); pad sources not finished | `make ir-points` |
-| transition violations at 80/160 ps | zero | routed, extracted, SS: 10 clock and 16 data pins over; FF: none | `make check-transitions` |
+| clock transitions | 80 ps | routed, extracted: 10 clock pins over 80 ps at SS (worst 89.8 ps, the macro clock buffers), none at FF | `make check-transitions` |
+| static IR drop | within 2% per rail | TBD | full `signoff run`, `ir` |
+| transition violations at 80/160 ps | zero | routed, extracted, SS: 10 clock and 16 data pins over (worst 174.1 ps); FF: none | `make check-transitions`, sign-off `electrical` |
 | non-leaf clock wire on M5 and M6 | all | 380.6 um of 10,594 um off M5 and M6 in 149 of 373 nets | `make check-clock-layers` |
+| clock-domain crossings | every crossing listed with its scheme | 7 of 7 items pass | full `signoff run`, `crossings` |
+| gate-level simulation | every run passes | 22 of 22 runs on both netlists, random and all-ones starts | full `signoff run`, `gatesim` |
 | bench | every run passes | 11 of 11 runs pass | `make test` |
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass (98.3% lines, 96.9% branches); 30 of 30 and 16 of 20 | `make test` |
 
@@ -52,29 +57,25 @@ Closed:
 - the full RTL at two SISO units, frozen: synchronous reset assertion at the ports, bank read hold on a
   read-write collision, beat-counted rejection;
 - the self-checking bench (11 runs), coverage and mutant bars in CI, unit benches (`make unit`);
-- constraints for `func` and `shift` with the grade script; the flow on the L with CH0 upright, free placement,
-  scan stitching by leaf cluster, the `scan_en` tree, a clock tree built for the 80 ps limit with the macros
-  clocked ahead of their registers, repair at SS and FF, global routing without overflow, detailed routing
-  with no violation, fill, netlists, DEF and GDS;
-- of the first sign-off run: lock, size, design, bench, coverage, mutants, equiv, grid, power, corners,
-  parasitics, lvs, drc (138 of 690 windows), placement, macros and (with the ignored inputs listed) structure
-  pass;
+- constraints for `func` and `shift` with the grade script (resets held inactive in `shift`); the flow on the L with
+  CH0 upright, free placement, scan stitching by leaf cluster, the `scan_en` tree, a clock tree built for the 80 ps
+  limit with the macros clocked ahead of their registers, repair at SS and FF, global routing without overflow,
+  detailed routing with no violation, fill, netlists, DEF and GDS;
+- of the full sign-off run: lock, size, design, bench, coverage, mutants, structure, equiv, gatesim, crossings,
+  grid, placement, lvs, drc (138 of 690 windows), macros, corners, parasitics, power, clocks, constrained and
+  exceptions pass; TBD;
 - own checks on the final database: scan shift (17 of 17 chains), four-state reset check, hold share, floorplan
   and cell count pass, each seen to fail on a bad input.
 
 Open (each in `signoff/pending` with its figure):
 
-- the rest of the first sign-off run (clocks, sdc, constrained, exceptions, routing, IR drop with pad sources,
-  goals, record) had not finished; those items are not judged yet;
-- crossings: the configuration lists none of the 550 crossings yet;
-- gatesim: every run stops from the all-ones start on the bank model's collision check in the first reset cycle;
-  the random starts pass;
-- rtl: 2 registers differ and 2,984 are unmatched against the RTL, while equiv against synthesis passes;
-- hold at SS and FF (worst -13.9 ps), transitions at SS (10 clock, 16 data pins), non-leaf clock wire off M5
-  and M6 (380.6 um), macro input hold at FF (five macros short by up to 12.5 ps), all for an ECO stage on the
-  routed database; shift-mode setup on `rst_n` (-3.394 ns at SS), where the shift ports' 4 ns input delay on `clk`
-  meets the 1.25 ns `clk` to `reg_clk` crossing bound at the register side's reset synchronizer;
-- IR drop: 5.03% with point sources, against 2%;
+- hold at SS and FF (worst -13.9 ps) and 16 data pins over 160 ps at SS (sign-off `slack` and `electrical`), 10
+  clock pins over 80 ps at SS, and five macros short of their input hold at FF by up to 12.5 ps: the ECO stage
+  (`make eco`) repairs them on the extracted wires, and its detailed route is the next run;
+- non-leaf clock wire off M5 and M6 (380.6 um in 149 nets);
+- rtl: registers that synthesis merged and renamed are not paired with the RTL's, while equiv against synthesis
+  passes;
+- IR drop: TBD;
 - the throughput goals of the locked limits are four-unit figures; two units meet the scaled targets only;
 - the cell count is three times the planned 50,000, which also makes detailed routing take 2.5 hours and 47 GB
   (the machine needs swap for it);
@@ -93,11 +94,12 @@ sign-off and is used as installed.
 | `make ci` | what CI runs (`.ci/run`): `make test`, then synthesis, scan, floorplan, grid and placement, the constraint checks, the floorplan and scan check, the cell count and SLVT check and `signoff run --early` on the placed database |
 | `make place` | the flow through detailed placement, each stage saving its database under `build/cdec/` |
 | `make repair`, `make global_route`, `make route`, `make final` | clock tree, scan stitching and repair at both corners; global routing; detailed routing (six threads, about 47 GB: give a 48 GB machine swap); fill, netlist, DEF and GDS |
+| `make eco` | the ECO stage on the routed database: extraction, repair at SS and at FF, detailed routing of the changed nets (`10_eco.odb`, not yet read by fill) |
 | `make picture` | the layout picture of a database (`PICTURE_DB`, default the final one) |
 | `make own-checks` | the project's own checks on the final database (scan shift, four-state reset check, hold share, transitions, clock layers, floorplan, cell count, macro report) |
 | `make bumps`, `make ir-points` | the bump map of the IR-drop check from the grid; the drop with one source point a bump |
 | `make cases` | regenerates `tests/cases/` from the reference model (`--units 2` is what the design runs) |
-| `make signoff` | the full run to GDS, `signoff run signoff/cdec.toml` and the own checks (not yet run to its end) |
+| `make signoff` | the full run to GDS, `signoff run signoff/cdec.toml` and the own checks |
 | `make macro-report` | supply vias on every macro stripe and FF input hold at every macro, on the final database |
 
 `build/` may be a link to a cache folder; a stage is redone when the content of
