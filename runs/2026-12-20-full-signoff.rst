@@ -109,8 +109,9 @@ After the run
   --only gatesim`` passes 22 of 22 items (309 s).
 - sdc. The tester holds both resets inactive while it shifts, so in
   ``shift`` they are now set by case analysis, and every crossing bound is
-  1.25 ns again (commit d82ef24). ``make constraints`` passes in both modes.
-  TBD
+  1.25 ns again (commit d82ef24). ``make constraints`` passes in both modes,
+  and ``make early`` on the placed database passes sdc (23 of 23 items,
+  longest ``set_max_delay`` 1.25 ns), constrained and exceptions.
 - Own checks on the same database, with the via resistances now set in the
   extraction: the same verdicts and figures as in the first sign-off run
   (transitions at SS: 10 clock and 16 data pins over; clock layers 380.6 um

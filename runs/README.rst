@@ -144,8 +144,8 @@ that changed.
      - 0 (48,594 after the first of six rounds)
      - 20,377
    * - full sign-off run on the routed database (``build/signoff/cdec``)
-     - RTL a9a9b63, routing and fill of 9cb27d6, constraints and lists of TBD
-     - every sign-off check ended; verdict TBD
+     - RTL a9a9b63, routing and fill of 9cb27d6, constraints and lists of 3e1a301
+     - every sign-off check ended; SIGNOFF FAIL, 21 checks passed
      - 154,632 (without fill)
      - +47.8 SS, +285.5 FF (extracted)
      - 0
@@ -153,15 +153,25 @@ that changed.
      - 0
      - 0 routing; drc passes on 138 of 690 windows
      - 20,377
+   * - ECO with extraction in the repair sessions, two routing attempts
+     - flow 3e1a301 less the guide clearing, then with it
+     - detailed route of the changed nets, stopped at 30% of its first round
+     - 154,732 (100 added)
+     - not timed after routing
+     - not timed
+     - not timed
+     - 0
+     - 2,097,762 and 2,097,795 at 30%; the extraction had re-encoded the wires
+     - not measured
    * - ECO on the routed database, repair sessions (``10_eco_repair.odb``)
-     - flow TBD
-     - repaired, detailed route TBD
+     - flow d82ef24
+     - repaired at SS and FF; detailed route not yet run
      - 154,732 (100 added)
      - +46.98 SS after the SS session (changed nets without wires)
      - 0
      - +5.96 SS, +5.03 FF (changed nets without wires)
      - 0
-     - TBD
+     - not routed
      - not measured
 
 Records:

@@ -12,9 +12,11 @@ macros at two SISO units (14 at four), on an L-shaped outline.
 
 **Not signed off.** The RTL is frozen at commit a9a9b63 (see `runs/2026-12-20-rtl-freeze.rst`). The flow runs
 from synthesis to a routed database with no routing violation and its GDS (routing and fill by the flow of commit
-9cb27d6). The first `signoff run` in which every check ended judged that database on commit TBD
-(`runs/2026-12-20-full-signoff.rst`): SIGNOFF TBD. What fails is hold by up to 13.9 ps, 16 data pins over the slew
-limit, the rtl comparison, the IR drop and the locked four-unit goals; every miss stands in `signoff/pending`. An ECO
+9cb27d6). The first `signoff run` in which every check ended judged that database with the constraints and lists
+of commit 3e1a301 (`runs/2026-12-20-full-signoff.rst`): SIGNOFF FAIL, with 21 checks passed. What fails is hold by
+up to 13.9 ps, 16 data pins over the slew limit, the rtl comparison, the IR drop (3.14%) and the locked four-unit
+goals; the shift mode's crossing bound, which failed sdc, has been fixed since. Every miss stands in
+`signoff/pending`. An ECO
 stage that repairs hold and slew on the routed wires is written and its repair sessions have run; its detailed
 route has not yet run to the end, so fill still reads the routed database (`runs/2026-12-20-eco.rst`).
 
@@ -23,7 +25,7 @@ route has not yet run to the end, so fill still reads the routed database (`runs
 Figures come from the RTL of commit a9a9b63 with the flow of commit d048a39 through global routing
 (record `runs/2026-12-20-free-placement.rst`) and of commit 9cb27d6 from detailed routing on (records
 `runs/2026-12-20-detailed-route.rst` and `runs/2026-12-20-first-signoff.rst`), run stage after stage in
-`/var/cache/cdec-build`, and from the full sign-off run of commit TBD on that database
+`/var/cache/cdec-build`, and from the full sign-off run of commit 3e1a301 on that database
 (`runs/2026-12-20-full-signoff.rst`). A clean clone of commit 880b035 run through `.ci/run` with an empty HOME
 passed in 22 minutes.
 
@@ -39,7 +41,7 @@ passed in 22 minutes.
 | hold buffers | under 10% of cell area | 1.48% (4,123 hold buffers, 300.9 um2 of 20,272.1 um2) on the final database | `scripts/check_hold.tcl`, `make macro-report` |
 | scan | 16 `clk` chains within 5%, one `reg_clk` chain, shifting | 1,123 to 1,160 flops (3.19% apart), 114 on `reg_clk`; 17 of 17 chains shift in the final netlist | `stitch.log`, `make scan-shift` |
 | clock transitions | 80 ps | routed, extracted: 10 clock pins over 80 ps at SS (worst 89.8 ps, the macro clock buffers), none at FF | `make check-transitions` |
-| static IR drop | within 2% per rail | TBD | full `signoff run`, `ir` |
+| static IR drop | within 2% per rail | 3.14% on VDD, 3.02% on VSS at bank 2, bump pads as sources, 125.4 mW (one point a bump: 5.03% and 4.69%) | full `signoff run`, `ir`; `make ir-points` |
 | transition violations at 80/160 ps | zero | routed, extracted, SS: 10 clock and 16 data pins over (worst 174.1 ps); FF: none | `make check-transitions`, sign-off `electrical` |
 | non-leaf clock wire on M5 and M6 | all | 380.6 um of 10,594 um off M5 and M6 in 149 of 373 nets | `make check-clock-layers` |
 | clock-domain crossings | every crossing listed with its scheme | 7 of 7 items pass | full `signoff run`, `crossings` |
@@ -62,8 +64,8 @@ Closed:
   limit with the macros clocked ahead of their registers, repair at SS and FF, global routing without overflow,
   detailed routing with no violation, fill, netlists, DEF and GDS;
 - of the full sign-off run: lock, size, design, bench, coverage, mutants, structure, equiv, gatesim, crossings,
-  grid, placement, lvs, drc (138 of 690 windows), macros, corners, parasitics, power, clocks, constrained and
-  exceptions pass; TBD;
+  grid, placement, lvs, drc (138 of 690 windows), macros, corners, parasitics, power, clocks, constrained,
+  exceptions and routing pass;
 - own checks on the final database: scan shift (17 of 17 chains), four-state reset check, hold share, floorplan
   and cell count pass, each seen to fail on a bad input.
 
@@ -75,7 +77,10 @@ Open (each in `signoff/pending` with its figure):
 - non-leaf clock wire off M5 and M6 (380.6 um in 149 nets);
 - rtl: registers that synthesis merged and renamed are not paired with the RTL's, while equiv against synthesis
   passes;
-- IR drop: TBD;
+- IR drop: 3.14% on VDD and 3.02% on VSS with the bump pads as sources, both at bank 2, against 2%;
+- sdc: the run failed on the shift mode's 10 ns crossing bound against the specification's 1.25 ns; in shift the
+  resets are now held inactive by case analysis and every bound is 1.25 ns, which `make early` passes; the routed
+  database has not yet been judged with it;
 - the throughput goals of the locked limits are four-unit figures; two units meet the scaled targets only;
 - the cell count is three times the planned 50,000, which also makes detailed routing take 2.5 hours and 47 GB
   (the machine needs swap for it);
