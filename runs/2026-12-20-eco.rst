@@ -99,15 +99,38 @@ and figures as before (above), and the repaired database keeps its wires
 The stage also keeps clearing the guides of every net that has wires, so
 that the router takes only the changed nets.
 
+Routing after the fix
+---------------------
+
+The stage then ran from 19:03 with the repaired database of the separate
+extraction (1,945 guides on the changed nets). Pin access took 12 minutes.
+The first round ended after 37 minutes with 1,203 violations, against 2.1
+million before, at 45.8 GB:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 1203.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0     15      0     74      0      6      0      3      0
+   EOL                  0      3      0      8      0     15      0      7      0      4      0      0
+   Metal Spacing      133    312      0     11      0     10      0      7      0     14      0      0
+   Recheck              0      8      0     12      0     23      0     12      0      0      0      0
+   Short                0     57      3     69      2     77      9    121      0     25      0      1
+   eolKeepOut           0     36      0     30      0     54      0     27      0     15      0      0
+   [INFO DRT-0267] cpu time = 03:27:44, elapsed time = 00:36:54, memory = 44463.77 (MB), peak = 45815.17 (MB)
+
+Each later round walks the whole die again (10% in 4 minutes), so the
+rounds that clear these violations take about 40 minutes each. The run was
+stopped in its second round to land the work, and the stage's output was not
+used.
+
 Not run
 -------
 
-The detailed route of the repaired database has not been run again since
-that change. It needs the machine's memory alone for about an hour (the
-router held 47 GB at 20% of its first round even with 636 nets to route),
-and the full sign-off run took the machine first. Fill therefore still reads
-the routed database, and the sign-off figures of
-``2026-12-20-full-signoff.rst`` are those of the database before the ECO.
+No routed ECO database exists yet, so fill still reads the routed database,
+and the sign-off figures of ``2026-12-20-full-signoff.rst`` are those of the
+database before the ECO. The route needs the machine's memory alone for two
+hours or more.
 
 After the repair sessions, with the changed nets timed without wires:
 

@@ -163,15 +163,15 @@ that changed.
      - 0
      - 2,097,762 and 2,097,795 at 30%; the extraction had re-encoded the wires
      - not measured
-   * - ECO on the routed database, repair sessions (``10_eco_repair.odb``)
+   * - ECO on the routed database, extraction in sessions of its own
      - flow d82ef24
-     - repaired at SS and FF; detailed route not yet run
+     - repaired at SS and FF; detailed route stopped in its second round
      - 154,732 (100 added)
      - +46.98 SS after the SS session (changed nets without wires)
      - 0
      - +5.96 SS, +5.03 FF (changed nets without wires)
      - 0
-     - not routed
+     - 1,203 after the first round (37 min, 45.8 GB)
      - not measured
 
 Records:

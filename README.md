@@ -16,9 +16,9 @@ from synthesis to a routed database with no routing violation and its GDS (routi
 of commit 3e1a301 (`runs/2026-12-20-full-signoff.rst`): SIGNOFF FAIL, with 21 checks passed. What fails is hold by
 up to 13.9 ps, 16 data pins over the slew limit, the rtl comparison, the IR drop (3.14%) and the locked four-unit
 goals; the shift mode's crossing bound, which failed sdc, has been fixed since. Every miss stands in
-`signoff/pending`. An ECO
-stage that repairs hold and slew on the routed wires is written and its repair sessions have run; its detailed
-route has not yet run to the end, so fill still reads the routed database (`runs/2026-12-20-eco.rst`).
+`signoff/pending`. An ECO stage that repairs hold and slew on the routed wires is written and its repair sessions
+have run; the first round of its detailed route left 1,203 violations and the later rounds have not run, so fill
+still reads the routed database (`runs/2026-12-20-eco.rst`).
 
 ## Targets and measured results
 
@@ -73,7 +73,8 @@ Open (each in `signoff/pending` with its figure):
 
 - hold at SS and FF (worst -13.9 ps) and 16 data pins over 160 ps at SS (sign-off `slack` and `electrical`), 10
   clock pins over 80 ps at SS, and five macros short of their input hold at FF by up to 12.5 ps: the ECO stage
-  (`make eco`) repairs them on the extracted wires, and its detailed route is the next run;
+  (`make eco`) repairs them on the extracted wires; its detailed route left 1,203 violations after the first round
+  (37 minutes, 45.8 GB) and needs the machine alone for the rounds after it;
 - non-leaf clock wire off M5 and M6 (380.6 um in 149 nets);
 - rtl: registers that synthesis merged and renamed are not paired with the RTL's, while equiv against synthesis
   passes;
