@@ -118,5 +118,11 @@ After the run
   off M5 and M6; macro input hold at FF short by 2.2 to 12.5 ps on five
   macros; 4,123 hold cells, 1.48% of cell area).
 
-Not run: the IR drop with one point source a bump was not repeated.
+``runs/signoff.csv`` holds this run's figures, among them those of the old
+shift bound (10 exceptions, 11.25 ns of maximum delays; ``make early``
+gives 11 and 1.25 with the new constraints), so the next full run must be
+recorded again.
+
+Not run: the IR drop with one point source a bump was not repeated, and the
+routed database has not been judged with the new constraints.
 
