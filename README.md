@@ -26,8 +26,8 @@ Figures come from the RTL of commit a9a9b63 with the flow of commit d048a39 thro
 (record `runs/2026-12-20-free-placement.rst`) and of commit 9cb27d6 from detailed routing on (records
 `runs/2026-12-20-detailed-route.rst` and `runs/2026-12-20-first-signoff.rst`), run stage after stage in
 `/var/cache/cdec-build`, and from the full sign-off run of commit 3e1a301 on that database
-(`runs/2026-12-20-full-signoff.rst`). A clean clone of commit 880b035 run through `.ci/run` with an empty HOME
-passed in 22 minutes.
+(`runs/2026-12-20-full-signoff.rst`). A clean clone of commit f53dc7a run through `.ci/run` with an empty HOME
+passed in 23 minutes.
 
 | target | specification | measured | from |
 |---|---|---|---|
