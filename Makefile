@@ -18,6 +18,8 @@ cases:
 
 # PHYSICAL FLOW
 -include flow/flow.mk
+-include flow/power.mk
+-include flow/handoff.mk
 include tests/unit/unit.mk
 include scripts/checks.mk
 
@@ -27,9 +29,9 @@ CELLS_DB ?= build/cdec/6_place.odb
 check-cells: $(CELLS_DB)
 	env CHECK_DB=$(CELLS_DB) openroad -no_init -no_splash -exit scripts/check_cells.tcl
 
-# Without the pending file the cell count is a miss, so the check must fail.
+# Against the requirements' estimate of 50,000 cells, with no pending file, the count is a miss and the check must fail.
 check-cells-fails: $(CELLS_DB)
-	if env CHECK_DB=$(CELLS_DB) CHECK_PENDING=/dev/null openroad -no_init -no_splash -exit scripts/check_cells.tcl; \
+	if env CHECK_DB=$(CELLS_DB) CHECK_PENDING=/dev/null CHECK_PLANNED=50000 openroad -no_init -no_splash -exit scripts/check_cells.tcl; \
 	  then echo "check_cells passed a missed cell count"; exit 1; fi
 
 # FULL SIGN-OFF FROM A CLEAN BUILD

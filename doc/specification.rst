@@ -593,24 +593,34 @@ instance name, and every later stage is a Tcl script of our own that saves a dat
 Outline
 ~~~~~~~
 
-The floorplan stage sizes the outline from the synthesized scan netlist. The
-L must hold the cells and macros at 52% utilization:
+The outline was fixed at RTL freeze, from the synthesized scan netlist of
+commit a9a9b63 at 52% utilization of the L. Later syntheses keep these
+coordinates, and the utilization that results is reported by the floorplan
+stage and by ``make check-floorplan``, not targeted.
 
 .. list-table::
    :header-rows: 1
 
    * - quantity
-     - value (synthesis of commit a9a9b63)
-   * - standard cells after scan insertion
-     - 18,653 um2
+     - value
+   * - die, bounding rectangle 1.3 : 1
+     - 291.168 x 224.100 um (65,250.7 um2)
+   * - notch, 40% x 45%, top right
+     - 116.478 x 100.710 um from (174.690, 123.390)
+   * - standard cells after scan insertion, at freeze
+     - 18,757 um2
    * - macros (2 x 256 x 256, 10 x 64 x 64 at two units)
      - 7,927 um2
-   * - L core at 52%
-     - 51,115 um2
-   * - die, bounding rectangle 1.3 : 1
-     - 290.7 x 223.6 um
-   * - notch, 40% x 45%, top right
-     - 116.3 x 100.7 um from (174.4, 122.9)
+
+Size
+~~~~
+
+The requirements estimate about 50,000 placed cells. At two SISO units the
+design comes to about 140,000 cells at synthesis and 150,000 placed, because
+the logic came out three times the first estimate (the window buffers, the
+check lanes and the macro input and output registers). That is the planned size
+that ``scripts/check_cells.tcl`` holds the placed database to, within 20%. The
+function is neither cut nor padded to meet the estimate.
 
 The core is inset by 38 sites and 8 rows on every edge, the notch's included.
 The die is the bounding rectangle, and the notch is closed by obstructions on

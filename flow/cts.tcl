@@ -85,13 +85,14 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
 estimate_parasitics -placement
 
 # MACROS ON THE REGISTER TREE
-# Each macro joins the net of its own clock tree whose arrival comes nearest to a lead of 100 ps at the slow corner
+# Each macro joins the net of its own clock tree whose arrival comes nearest to a lead of 120 ps at the slow corner
 # ahead of the earliest register that drives its inputs. The memory views ask for 50 ps of input hold, and the
-# lead, about 60 ps at the fast corner where the buffers are 1.7 times faster, covers it from the clock instead of
-# from delay cells. A net later than the target costs twice its lateness, since each picosecond of it comes back
+# lead, about 70 ps at the fast corner where the buffers are 1.7 times faster, covers it from the clock instead of
+# from delay cells. With a lead of 100 ps five macros were 2.2 to 12.5 ps short of their input hold at the fast
+# corner on the extracted first routed database. A net later than the target costs twice its lateness, since each picosecond of it comes back
 # as hold delay on every macro input, and each micrometre from the net's driver costs 0.5 ps, about the delay of
 # a branch on M5 into the macro's buffer.
-set macro_lead 100.0
+set macro_lead 120.0
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -131,7 +132,8 @@ proc launch_register {iterm} {
 }
 
 # Each macro gets a buffer of its own beside its clock pins, so that the branch to the chosen net loads one buffer
-# input and not the macro's pins. The target allows for that buffer.
+# input and not the macro's pins. The target allows for that buffer. A BUFx8 there reached 89.8 ps of transition
+# at the slow corner on the extracted first routed database, over the 80 ps clock limit, so it is a BUFx12.
 set macro_buffer_delay 25.0
 set dbu [$block getDbUnitsPerMicron]
 set macro_clock_pins {}
@@ -139,7 +141,7 @@ foreach entry $macro_pins {
   lassign $entry iterm source
   dict lappend macro_clock_pins [[$iterm getInst] getName] [list $iterm $source]
 }
-set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set buffered 0
 dict for {name entries} $macro_clock_pins {
   set inst [$block findInst $name]

@@ -22,8 +22,8 @@ repair_tie_fanout [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
 repair_tie_fanout [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
 
 # SIZE
-# The outline follows the synthesized scan netlist: cells and macros over the L at the target utilization, in a
-# bounding rectangle of the given aspect with the notch cut from its top-right corner.
+# The outline was fixed at RTL freeze, from 52% utilization of the L for the frozen RTL; later syntheses keep its
+# die and notch corners, and the utilization that results is only reported.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -35,7 +35,6 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set l_area [expr {($cell_area + $macro_area) / $floorplan_utilization}]
 
 foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite asap7sc7p5t]
@@ -46,22 +45,8 @@ set row_height [um [$site getHeight]]
 set margin_x [expr {$core_margin_sites * $site_width}]
 set margin_y [expr {$core_margin_rows * $row_height}]
 
-# The die carries the aspect and the notch; the core is inset by the margins on every edge, notch included, so
-# its L area is (W - 2 mx)(H - 2 my) - nw nh W H with W = aspect H. Solve that quadratic for H.
-set notch_fraction [expr {$notch_width * $notch_height}]
-set a [expr {$floorplan_aspect * (1.0 - $notch_fraction)}]
-set b [expr {-2.0 * ($floorplan_aspect * $margin_y + $margin_x)}]
-set c [expr {4.0 * $margin_x * $margin_y - $l_area}]
-set height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-set width [expr {$floorplan_aspect * $height}]
-
-set core_sites [expr {round(($width - 2 * $margin_x) / $site_width)}]
-set core_rows [expr {2 * round(($height - 2 * $margin_y) / $row_height / 2)}]
-set die_right [expr {2 * $margin_x + $core_sites * $site_width}]
-set die_top [expr {2 * $margin_y + $core_rows * $row_height}]
-set die_notch_x [expr {$margin_x + round(((1.0 - $notch_width) * $die_right - $margin_x) / $site_width) * $site_width}]
-set die_notch_y [expr {$margin_y + round(((1.0 - $notch_height) * $die_top - $margin_y) / $row_height) * $row_height}]
-
+lassign $frozen_die die_right die_top
+lassign $frozen_notch die_notch_x die_notch_y
 set core_left $margin_x
 set core_bottom $margin_y
 set core_right [expr {$die_right - $margin_x}]
@@ -70,7 +55,7 @@ set notch_x [expr {$die_notch_x - $margin_x}]
 set notch_y [expr {$die_notch_y - $margin_y}]
 
 set core_l_area [expr {($core_right - $core_left) * ($core_top - $core_bottom) - ($core_right - $notch_x) * ($core_top - $notch_y)}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, L core at %.0f%% %.0f um2" $cell_area $macro_area [expr {100 * $floorplan_utilization}] $l_area]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
 puts [format "floorplan: die %.3f x %.3f um (aspect %.3f), notch %.3f x %.3f um (%.1f%% x %.1f%%) from x %.3f y %.3f" \
   $die_right $die_top [expr {$die_right / $die_top}] [expr {$die_right - $die_notch_x}] [expr {$die_top - $die_notch_y}] \
   [expr {100 * ($die_right - $die_notch_x) / $die_right}] [expr {100 * ($die_top - $die_notch_y) / $die_top}] $die_notch_x $die_notch_y]

@@ -34,7 +34,7 @@ endef
 FORCE:
 
 # SYNTHESIS
-$(CDEC_BUILD)/stamps/synth: $(CDEC_RTL) flow/config.mk FORCE
+$(CDEC_BUILD)/stamps/synth: $(CDEC_RTL) flow/config.mk $(wildcard flow/synth.tcl) FORCE
 	$(content_stamp)
 
 $(CDEC_BUILD)/1_synth.v: $(CDEC_BUILD)/stamps/synth
@@ -103,18 +103,40 @@ $(CDEC_BUILD)/stamps/repair_fast: flow/repair.tcl flow/cdec.sdc flow/grade.tcl $
 $(CDEC_BUILD)/8_cts.odb: $(CDEC_BUILD)/stamps/repair_fast
 	$(call run_stage,repair,repair_fast,CDEC_CORNER=fast)
 
-$(CDEC_BUILD)/stamps/global_route: flow/global_route.tcl flow/cdec.sdc flow/grade.tcl $(STAGE_COMMON) $(CDEC_BUILD)/8_cts.odb FORCE
+# Global route and its repair run once at each corner, slow first, each in a session of its own.
+$(CDEC_BUILD)/stamps/global_route_slow: flow/global_route.tcl flow/cdec.sdc flow/grade.tcl $(STAGE_COMMON) $(CDEC_BUILD)/8_cts.odb FORCE
+	$(content_stamp)
+$(CDEC_BUILD)/9_global_route_slow.odb: $(CDEC_BUILD)/stamps/global_route_slow
+	$(call run_stage,global_route,global_route_slow,CDEC_CORNER=slow)
+
+$(CDEC_BUILD)/stamps/global_route: flow/global_route.tcl flow/cdec.sdc flow/grade.tcl $(STAGE_COMMON) \
+  $(CDEC_BUILD)/9_global_route_slow.odb FORCE
 	$(content_stamp)
 $(CDEC_BUILD)/9_global_route.odb: $(CDEC_BUILD)/stamps/global_route
-	$(call run_stage,global_route)
+	$(call run_stage,global_route,global_route_fast,CDEC_CORNER=fast)
 
 $(CDEC_BUILD)/stamps/route: flow/route.tcl $(STAGE_COMMON) $(CDEC_BUILD)/9_global_route.odb FORCE
 	$(content_stamp)
 # Detailed routing runs on a fixed thread count of its own, since its result depends on it. At 153,000 cells and 12
 # threads it took all 48 GB of memory and was stopped in its second round.
 CDEC_ROUTE_THREADS ?= 6
-$(CDEC_BUILD)/10_route.odb: $(CDEC_BUILD)/stamps/route
+$(CDEC_BUILD)/10_route.odb: $(CDEC_BUILD)/stamps/route | route-swap
 	$(call run_stage,route,route,CDEC_ROUTE_THREADS=$(CDEC_ROUTE_THREADS))
+
+# SWAP FOR DETAILED ROUTING
+# At six threads the router peaked at 46.7 GB on the first routed database, over the 48 GB machine's free memory,
+# so the routing stages make sure of 64 GB of memory and swap together. Short of that, they add a swap file of
+# 32 GB under /var/cache (as root); a machine where that can't be done stops here.
+ROUTE_SWAP_FILE ?= /var/cache/cdec-route.swap
+ROUTE_MEMORY_KB ?= 67108864
+
+.PHONY: route-swap
+route-swap:
+	@total=$$(awk '/^(MemTotal|SwapTotal):/ {sum += $$2} END {print sum}' /proc/meminfo); \
+	if [ $$total -ge $(ROUTE_MEMORY_KB) ]; then echo "route-swap: $$total kB of memory and swap"; \
+	else echo "route-swap: $$total kB of memory and swap, adding 32 GB in $(ROUTE_SWAP_FILE)"; \
+	  fallocate -l 32G $(ROUTE_SWAP_FILE) && chmod 600 $(ROUTE_SWAP_FILE) && mkswap $(ROUTE_SWAP_FILE) && \
+	  swapon $(ROUTE_SWAP_FILE); fi
 
 # ECO ON THE ROUTED DATABASE
 # Slew and hold are repaired on the extracted wires, at each corner in a session of its own, and the changed nets are
@@ -150,7 +172,7 @@ $(CDEC_BUILD)/10_eco_repair.odb: $(CDEC_BUILD)/stamps/eco_fast
 
 $(CDEC_BUILD)/stamps/eco_route: flow/eco_route.tcl $(STAGE_COMMON) $(CDEC_BUILD)/10_eco_repair.odb FORCE
 	$(content_stamp)
-$(CDEC_BUILD)/10_eco.odb: $(CDEC_BUILD)/stamps/eco_route
+$(CDEC_BUILD)/10_eco.odb: $(CDEC_BUILD)/stamps/eco_route | route-swap
 	$(call run_stage,eco_route,eco_route,CDEC_ROUTE_THREADS=$(CDEC_ROUTE_THREADS))
 
 $(CDEC_BUILD)/stamps/final: flow/final.tcl $(STAGE_COMMON) $(CDEC_BUILD)/10_route.odb FORCE

@@ -1,6 +1,7 @@
 source flow/common.tcl
-read_kit slow
-read_db $build/8_cts.odb
+set corner $::env(CDEC_CORNER)
+read_kit $corner
+read_db $build/[dict get {slow 8_cts fast 9_global_route_slow} $corner].odb
 set ::clock_tree_built 1
 read_constraints func
 set_flow_dont_use
@@ -15,8 +16,10 @@ set_global_routing_layer_adjustment M2 0.35
 set_global_routing_layer_adjustment {M3-M7} 0.25
 
 # GLOBAL ROUTE
+# The fast session routes again from the slow session's cells, since the router's own state does not outlive a
+# session, and its guides are the ones that detailed routing follows.
 file mkdir $build/reports
-global_route -congestion_iterations 100 -congestion_report_file $build/reports/congestion.rpt -verbose
+global_route -congestion_iterations 100 -congestion_report_file $build/reports/congestion_$corner.rpt -verbose
 
 # ANTENNAS
 repair_antennas -iterations 5 -ratio_margin 20
@@ -29,12 +32,20 @@ unset_case_analysis [get_ports scan_en]
 # The enable itself is constant in both modes that sign-off times, so its paths to SE and to the clock gates are
 # left out here; only the paths between scan flops that it opens are meant.
 set_false_path -from [get_ports scan_en]
+# On the first routed database sign-off's extraction moved the worst hold slack from +8.7 ps here to -13.9 ps at
+# the slow corner, and -12.5 ps at the fast one where no repair had seen the route; setup moved the other way, from
+# +7.0 to +47.8 ps, so the estimate is pessimistic for setup and optimistic for hold. Hold is repaired at both
+# corners with 30 ps of margin, the 22 ps gap and some room. Slew keeps 30% of margin against the nets that
+# detailed routing lengthens.
+set hold_margin 30
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup -repair_tns 100 -max_passes 10
-repair_timing -hold -hold_margin 10
+if {$corner eq "slow"} {
+  repair_design -slew_margin 30 -cap_margin 10
+  repair_timing -setup -repair_tns 100 -max_passes 10
+}
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/congestion_incremental.rpt
+global_route -end_incremental -congestion_report_file $build/reports/congestion_incremental_$corner.rpt
 estimate_parasitics -global_routing
 set_case_analysis 0 [get_ports scan_en]
 report_checks -path_delay max -format full_clock_expanded -fields {slew capacitance fanout}
@@ -42,6 +53,67 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance
-puts "global_route: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+puts "global_route $corner: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+
+if {$corner eq "slow"} {
+  write_db $build/9_global_route_slow.odb
+  exit
+}
+
+# CLOCK GUIDES
+# The global router still gives some nets above the leaf buffers runs of several gcells on M2 to M4 (211 um on
+# M4 in the first routed database, where detailed routing left 380 um of such clock wire off M5 and M6). Each run
+# moves to the tree layer of its direction, M6 across and M5 upright, and keeps its end gcells on its own layer
+# with guides up to the tree layer, so the guides of the net stay connected.
+proc tree_cell {inst} {
+  return [regexp {^(BUF|INV|HB|ICG)} [[$inst getMaster] getName]]
+}
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set moved_length 0.0
+set moved_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set above_leaves 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![tree_cell [$iterm getInst]]} {
+      set above_leaves 0
+      break
+    }
+  }
+  if {!$above_leaves} continue
+  set moved 0
+  foreach guide [$net getGuides] {
+    set layer [$guide getLayer]
+    set level [$layer getRoutingLevel]
+    if {$level < 2 || $level > 4} continue
+    set box [$guide getBox]
+    set across [expr {[$box dx] > [$box dy]}]
+    set gcell [expr {min([$box dx], [$box dy])}]
+    if {max([$box dx], [$box dy]) <= $gcell} continue
+    set target_level [expr {$across ? 6 : 5}]
+    set target [$tech findRoutingLayer $target_level]
+    odb::dbGuide_create $net $target $target [odb::new_Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 0
+    if {$across} {
+      set ends [list [list [$box xMin] [$box yMin] [expr {[$box xMin] + $gcell}] [$box yMax]] \
+        [list [expr {[$box xMax] - $gcell}] [$box yMin] [$box xMax] [$box yMax]]]
+    } else {
+      set ends [list [list [$box xMin] [$box yMin] [$box xMax] [expr {[$box yMin] + $gcell}]] \
+        [list [$box xMin] [expr {[$box yMax] - $gcell}] [$box xMax] [$box yMax]]]
+    }
+    foreach end $ends {
+      for {set stack $level} {$stack < $target_level} {incr stack} {
+        odb::dbGuide_create $net [$tech findRoutingLayer $stack] [$tech findRoutingLayer [expr {$stack + 1}]] \
+          [odb::new_Rect {*}$end] 0
+      }
+    }
+    set moved_length [expr {$moved_length + (max([$box dx], [$box dy]) - $gcell) / double([$block getDbUnitsPerMicron])}]
+    odb::dbGuide_destroy $guide
+    set moved 1
+  }
+  incr moved_nets $moved
+}
+puts [format "global_route: %.1f um of tree guides in %d nets moved from M2 to M4 to M5 and M6" $moved_length $moved_nets]
 
 write_db $build/9_global_route.odb

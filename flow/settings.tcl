@@ -1,8 +1,7 @@
 # FLOORPLAN
-set floorplan_utilization 0.52
-set floorplan_aspect 1.3
-set notch_width 0.40
-set notch_height 0.45
+# Die and notch corners in um, frozen with the RTL (52% of the L, 1.3 : 1, notch 40% x 45%).
+set frozen_die {291.168 224.100}
+set frozen_notch {174.690 123.390}
 set core_margin_sites 38
 set core_margin_rows 8
 set macro_halo 2.16

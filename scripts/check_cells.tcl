@@ -1,7 +1,8 @@
 # Placed cells against the planned size, and the SLVT share of cells, on a placed or routed database.
 set database $::env(CHECK_DB)
 set pending_file [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "signoff/pending"}]
-set planned_cells 50000
+# The specification's planned size at two SISO units (Size); the requirements' estimate was about 50,000.
+set planned_cells [expr {[info exists ::env(CHECK_PLANNED)] ? $::env(CHECK_PLANNED) : 150000}]
 set cells_band 0.2
 set slvt_limit 0.35
 

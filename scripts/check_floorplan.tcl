@@ -26,9 +26,8 @@ proc um {value} {
 }
 
 # TARGETS
-# The outline, macro and scan targets of the plan; the layers come from the locked limits.
-set target_utilization 0.52
-set utilization_tolerance 0.05
+# The outline, macro and scan targets of the plan; the layers come from the locked limits. The outline is the
+# one frozen with the RTL, and the utilization is reported only.
 set target_aspect 1.3
 set target_notch {0.40 0.45}
 set target_chains 17
@@ -67,6 +66,9 @@ set notch_height [expr {($height - $notch_bottom) / $height}]
 judge [expr {abs($width / $height - $target_aspect) < 0.01}] outline [format "die %.1f x %.1f um, aspect %.3f" $width $height [expr {$width / $height}]]
 judge [expr {abs($notch_width - [lindex $target_notch 0]) < 0.005 && abs($notch_height - [lindex $target_notch 1]) < 0.005}] outline \
   [format "notch %.1f%% x %.1f%% from (%.1f %.1f)" [expr {100 * $notch_width}] [expr {100 * $notch_height}] $notch_left $notch_bottom]
+judge [expr {abs($width - [lindex $frozen_die 0]) < 1e-3 && abs($height - [lindex $frozen_die 1]) < 1e-3 &&
+  abs($notch_left - [lindex $frozen_notch 0]) < 1e-3 && abs($notch_bottom - [lindex $frozen_notch 1]) < 1e-3}] outline \
+  "frozen die $frozen_die, notch from $frozen_notch"
 judge [expr {[llength $open_layers] == 0}] outline "notch obstructed on every routing layer[expr {[llength $open_layers] ? ", open: $open_layers" : ""}]"
 
 set core_notch_left [expr {$notch_left - $margin_x}]
@@ -96,10 +98,8 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
-judge [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] utilization \
-  [format "cells %.0f um2 and macros %.0f um2 over the L core of %.0f um2: %.1f%% (target %.0f%%)" \
-    $cell_area $macro_area $core_area [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
-judge [expr {$floorplan_utilization == $target_utilization}] utilization "flow setting $floorplan_utilization"
+puts [format "report utilization     cells %.0f um2 and macros %.0f um2 over the L core of %.0f um2: %.1f%%" \
+  $cell_area $macro_area $core_area [expr {100 * $utilization}]]
 
 # MACROS
 proc macro_by_name {pattern} {

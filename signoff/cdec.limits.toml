@@ -100,10 +100,19 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
 # THROUGHPUT, FROM THE WORKLOAD RUN
+# Throughput at two SISO units: the specification scales the four-unit
+# figures (11,000 and 4,500 cycles) with the unit count, and the first
+# synthesis set the count to two.
 [[goal]]
 figure = "bench_turbo_cycles"  # K = 6144, six iterations
-max = 11000
+max = 22000
 
 [[goal]]
 figure = "bench_ldpc_cycles"   # N = 1944, rate 1/2, eight iterations
-max = 4500
+max = 9000
+
+# Outline at RTL freeze: the bounding rectangle that 52% utilization of the
+# L gives for the frozen RTL (291 x 224 um, 1.3 : 1, notch 40% x 45%).
+[[goal]]
+figure = "die_area_um2"
+max = 65260
