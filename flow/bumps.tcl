@@ -5,12 +5,12 @@ set dbu [$block getDbUnitsPerMicron]
 
 # BUMP MAP
 # Bumps stand in rows 50 um apart, columns 25 um apart alternating VDD and VSS, so each rail repeats every 50 um
-# both ways. The origin puts a VDD and VSS pair over CH0, over CH1 and over the bank cluster. A bump whose centre
-# falls in the notch belongs to the demapper.
+# both ways. The origin keeps every pad inside the die (12 columns and 5 rows fit) and puts a VDD and VSS pair
+# over CH0, over CH1 and over the bank cluster. A bump whose centre falls in the notch belongs to the demapper.
 set pitch 50.0
 set column_step 25.0
-set origin_x 12.5
-set origin_y 25.0
+set origin_x 8.0
+set origin_y 12.0
 set pad_size 16.0
 set die [$block getDieArea]
 set die_right [expr {[$die xMax] / double($dbu)}]
@@ -20,13 +20,48 @@ set notch_x [expr {[[$obstruction getBBox] xMin] / double($dbu)}]
 set notch_y [expr {[[$obstruction getBBox] yMin] / double($dbu)}]
 
 set bumps {}
-for {set column 0} {$origin_x + $column * $column_step < $die_right} {incr column} {
+for {set column 0} {$origin_x + $column * $column_step + $pad_size / 2 <= $die_right} {incr column} {
   set x [expr {$origin_x + $column * $column_step}]
   set net [expr {$column % 2 ? "VSS" : "VDD"}]
-  for {set row 0} {$origin_y + $row * $pitch < $die_top} {incr row} {
+  for {set row 0} {$origin_y + $row * $pitch + $pad_size / 2 <= $die_top} {incr row} {
     set y [expr {$origin_y + $row * $pitch}]
     if {$x >= $notch_x && $y >= $notch_y} continue
     lappend bumps [list $net $x $y]
+  }
+}
+
+# PAIRS OVER THE MACROS
+# The bank cluster (the box around the banks) and each channel memory must each hold the centre of a VDD bump and
+# of a VSS bump.
+set areas {}
+set banks {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set corners [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
+  if {[[$inst getMaster] getName] eq "fakeram7_256x256"} {
+    lappend areas [$inst getName] $corners
+  } elseif {[string match {g_bank*} [$inst getName]] && [[$inst getMaster] isBlock]} {
+    lappend banks $corners
+  }
+}
+if {[llength $banks] != 8 || [llength $areas] != 4} {
+  error "bumps: expected 8 banks and 2 channel memories, found [llength $banks] and [expr {[llength $areas] / 2}]"
+}
+lappend areas "bank cluster" [list [tcl::mathfunc::min {*}[lmap box $banks {lindex $box 0}]] \
+  [tcl::mathfunc::min {*}[lmap box $banks {lindex $box 1}]] [tcl::mathfunc::max {*}[lmap box $banks {lindex $box 2}]] \
+  [tcl::mathfunc::max {*}[lmap box $banks {lindex $box 3}]]]
+foreach {name area} $areas {
+  lassign $area x1 y1 x2 y2
+  foreach net_name {VDD VSS} {
+    set over [lmap bump $bumps {
+      lassign $bump net x y
+      if {$net ne $net_name || $x < $x1 || $x > $x2 || $y < $y1 || $y > $y2} continue
+      format "(%.1f %.1f)" $x $y
+    }]
+    if {[llength $over] == 0} {
+      error "bumps: no $net_name bump over $name"
+    }
+    puts [format "bumps: %s (%.1f %.1f) to (%.1f %.1f) has %s at %s" $name $x1 $y1 $x2 $y2 $net_name [join $over {, }]]
   }
 }
 
