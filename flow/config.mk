@@ -21,6 +21,7 @@ export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
+export SYNTH_SCRIPT = $(CDEC_ROOT)/flow/synth.tcl
 
 # The platform assigns DONT_USE_CELLS after this file, so only an override keeps this list.
 # DFFHQx4 and DFFLQx4 have a Q output and no scan twin; every other flop maps to a DFF*QN with an SDF* twin.

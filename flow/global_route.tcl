@@ -32,12 +32,14 @@ unset_case_analysis [get_ports scan_en]
 # The enable itself is constant in both modes that sign-off times, so its paths to SE and to the clock gates are
 # left out here; only the paths between scan flops that it opens are meant.
 set_false_path -from [get_ports scan_en]
-# On the first routed database sign-off's extraction moved the worst hold slack from +8.7 ps here to -13.9 ps at
-# the slow corner, and -12.5 ps at the fast one where no repair had seen the route; setup moved the other way, from
-# +7.0 to +47.8 ps, so the estimate is pessimistic for setup and optimistic for hold. Hold is repaired at both
-# corners with 30 ps of margin, the 22 ps gap and some room. Slew keeps 30% of margin against the nets that
+# On the first routed database sign-off's extraction moved the worst hold slack at the slow corner from +8.7 ps
+# here to -13.9 ps, and setup the other way, from +7.0 to +47.8 ps, so the estimate is optimistic for hold. The
+# slow corner is repaired with 30 ps of margin, the 22 ps gap and some room, which costs under 200 buffers. At the
+# fast corner the route estimate already reads the worst hold 14 ps below the placement estimate, which leaves
+# about 7 ps to sign-off's -12.5 ps; 197 endpoints lie under 10 ps there and 3,839 under 15 ps, so its margin is
+# 12 ps and the ECO stage takes what extraction shows beyond it. Slew keeps 30% of margin against the nets that
 # detailed routing lengthens.
-set hold_margin 30
+set hold_margin [dict get {slow 30 fast 12} $corner]
 global_route -start_incremental
 if {$corner eq "slow"} {
   repair_design -slew_margin 30 -cap_margin 10
