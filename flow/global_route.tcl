@@ -16,17 +16,24 @@ set_global_routing_layer_adjustment M2 0.35
 set_global_routing_layer_adjustment {M3-M7} 0.25
 
 # GLOBAL ROUTE
-# The fast session routes again from the slow session's cells, since the router's own state does not outlive a
-# session, and its guides are the ones that detailed routing follows.
+# The fast session works on the slow session's routes, which the database keeps. Routed again there, some nets took
+# other paths, and 53 pins that the slow session had repaired were over the slew limit again (up to 320 ps at FF).
 file mkdir $build/reports
-global_route -congestion_iterations 100 -congestion_report_file $build/reports/congestion_$corner.rpt -verbose
+if {$corner eq "slow"} {
+  global_route -congestion_iterations 100 -congestion_report_file $build/reports/congestion.rpt -verbose
 
-# ANTENNAS
-repair_antennas -iterations 5 -ratio_margin 20
-check_antennas
+  # ANTENNAS
+  repair_antennas -iterations 5 -ratio_margin 20
+  check_antennas
+}
 
 # TIMING ON THE ROUTE ESTIMATE
-# Repairs go in by incremental routing, which reroutes only the nets that they touched.
+# Repairs go in by incremental routing, which reroutes only the nets that they touched. The port budgets count from
+# the register whose clock arrival is nearest the mean, which the SDC picks as it is read; read before the wires,
+# it picked a later register than sign-off does and hid input hold misses, so the constraints are read again on
+# the route estimate.
+estimate_parasitics -global_routing
+read_constraints func
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports scan_en]
 # The enable itself is constant in both modes that sign-off times, so its paths to SE and to the clock gates are
@@ -35,10 +42,10 @@ set_false_path -from [get_ports scan_en]
 # On the first routed database sign-off's extraction moved the worst hold slack at the slow corner from +8.7 ps
 # here to -13.9 ps, and setup the other way, from +7.0 to +47.8 ps, so the estimate is optimistic for hold. The
 # slow corner is repaired with 30 ps of margin, the 22 ps gap and some room, which costs under 200 buffers. At the
-# fast corner the route estimate already reads the worst hold 14 ps below the placement estimate, which leaves
-# about 7 ps to sign-off's -12.5 ps; 197 endpoints lie under 10 ps there and 3,839 under 15 ps, so its margin is
-# 12 ps and the ECO stage takes what extraction shows beyond it. Slew keeps 30% of margin against the nets that
-# detailed routing lengthens.
+# fast corner sign-off's misses were at the macros' inputs, which the tree stage now clocks 20 ps earlier. On the
+# slow session's routes no fast-corner endpoint is under 0 ps before repair, 41 are under 10 ps and 3,630 under
+# 15 ps, so the fast corner's margin is 12 ps, and the ECO stage takes what extraction shows beyond it. Slew keeps
+# 30% of margin against the nets that detailed routing lengthens.
 set hold_margin [dict get {slow 30 fast 12} $corner]
 global_route -start_incremental
 if {$corner eq "slow"} {
