@@ -6,7 +6,10 @@ reviewers who had no part in it and who saw only the requirements and the
 plan. Each finding below was shown with a concrete failing case. The table
 keeps the case, its severity, the fix that the plan and the specification now
 carry, and the test or run that covers it. Bench runs are the ``+test=`` runs
-of ``tb/cdec_tb.sv``; unit benches are in ``tests/unit/``.
+of ``tb/cdec_tb.sv``; unit benches are in ``tests/unit/``. A result without a
+run of its own comes from ``signoff run --only bench`` and the unit benches
+on commit 821eb9f (2026-12-20), in which all 11 bench runs and every unit
+bench pass.
 
 Rows R2-1 to R2-5 come from a second reading of the plan, made after the
 trial netlist was placed. Each case was first run on the design as it then
@@ -30,7 +33,9 @@ stood, and the row says whether it failed there.
        units, since pi(uL + j) mod L = pi(j) mod L; the backward pair starts
        from the forward state saved at each window end.
      - ``tests/unit/cdec_qpp_route_tb.sv`` (every interleaved bank access for
-       K = 40, 512 and 6144); bench runs ``turbo_small`` and ``turbo_6144``
+       K = 40, 512 and 6144): passes at two and four units, 40,176 reads and
+       40,176 writes checked; bench runs ``turbo_small`` and ``turbo_6144``:
+       pass
    * - DR-2
      - K = 6144 (f1 = 263): even and odd accesses need different sub-block
        rotations in 575 of 768 steps, and f1 mod 4 = 3 needs a reversal, which
@@ -38,7 +43,8 @@ stood, and the row says whether it failed there.
      - serious
      - Two 4-way permuters (even, odd) with rotation and reversal in each
        direction, in ``cdec_qpp_route``.
-     - ``tests/unit/cdec_qpp_route_tb.sv``, both directions
+     - ``tests/unit/cdec_qpp_route_tb.sv``, both directions: passes; bench
+       run ``turbo_qpp`` (both values of f1 mod 4): passes
    * - DR-3
      - N = 1944 rate 1/2: a stall per group word costs about 7,200 cycles
        against 4,500, and whole-word writes lose updates when two passes share
@@ -46,15 +52,17 @@ stood, and the row says whether it failed there.
      - serious
      - Writes through the bank write mask, one slot at a time; stalls only at
        the layer barrier.
-     - bench run ``workload`` (``FIGURE ldpc_cycles``), bench run
-       ``ldpc_all`` (shifts not multiples of 9 in every code)
+     - bench run ``workload``: ``FIGURE ldpc_cycles`` 7,954 against 9,000
+       at two units; bench run ``ldpc_all`` (shifts not multiples of 9 in
+       every code): passes, 12 codewords
    * - DR-4
      - The 12-cycle write-back chain came to about 17 cycles once the bus
        registers and a stack round trip were counted.
      - serious
      - The bus registers are the shift network's stages and the last
        metrics stay in flops; the cycle table is in the specification.
-     - assertion in ``cdec_ldpc_ctrl`` on every pass, in every LDPC bench run
+     - assertion in ``cdec_ldpc_ctrl`` on every pass, in every LDPC bench
+       run: never fails
    * - DR-5
      - Turbo K = 6144 followed by LDPC: the LDPC load overwrites the banks
        while the turbo hard decisions are still being sent; likewise turbo
@@ -63,7 +71,7 @@ stood, and the row says whether it failed there.
      - The banks stay with the output until the last beat is taken; only the
        turbo channel-memory load overlaps the output.
      - bench run ``mixed`` (both orders, and ``hd_ready`` low for 1,000
-       cycles)
+       cycles): passes
    * - DR-6
      - A toggle handshake replays the last write after ``rst_n`` alone,
        acknowledges an access that never ran, and invents one after
@@ -72,14 +80,14 @@ stood, and the row says whether it failed there.
      - Four-phase level handshake acting on the rising edge of the
        synchronized request; edge detector loaded at reset release; access
        held pending while the decoder domain is in reset.
-     - bench runs ``reset_decoder`` and ``reset_register``
+     - bench runs ``reset_decoder`` and ``reset_register``: pass
    * - DR-7
      - A register bank whose clock gate is closed never sees a synchronous
        reset edge.
      - serious
      - ``cdec_clock_gate`` ORs the synchronized reset into its enable.
      - bench runs ``reset_decoder`` and ``reset_register`` (every register
-       read in the first cycle after release)
+       read in the first cycle after release): pass
    * - DR-8
      - ``rst_n`` falls just after an edge with valid and ready high: the
        ready flop clears only at the next edge, where the demapper counts a
@@ -88,7 +96,7 @@ stood, and the row says whether it failed there.
      - The handshake outputs were ANDed with the raw reset input, with a
        written timing exception. Replaced by the fix of R2-3.
      - bench assertion that no handshake completes while its reset is low,
-       in every run
+       in every run: never fails
    * - DR-9
      - About 2 W/mm2 with one source point a bump gives over 3% static drop.
      - serious
@@ -107,9 +115,10 @@ stood, and the row says whether it failed there.
      - With two units both map to CH0: 440 words against 256.
      - serious
      - Unit u uses CH floor(2u/U).
-     - every bench run, since the design runs at two units; K = 6144 in
-       ``turbo_6144`` and ``workload`` (19,679 cycles); the turbo unit
-       benches at two and four units
+     - every bench run, since the design runs at two units: pass; K = 6144
+       in ``turbo_6144`` and ``workload`` (19,679 cycles); the turbo
+       controller's unit bench at two and four units: passes, K = 6144 at
+       six iterations in 19,094 and 9,926 cycles
    * - DR-11
      - CH0 must be R90 in the upper leg, which turns its M4 supply stripes
        parallel to M5 straps; two facing columns of four banks do not fit the
@@ -127,7 +136,8 @@ stood, and the row says whether it failed there.
      - Three units overflow a bank (L = K/3) and still give 9 rows a pass.
      - minor
      - ``SISO_UNITS`` must be 2 or 4, checked at elaboration.
-     - elaboration of ``cdec`` with ``SISO_UNITS = 3`` fails
+     - elaboration of ``cdec`` with ``SISO_UNITS = 3`` in Icarus: stops
+       with "SISO_UNITS must be 2 or 4", while 2 elaborates
    * - DR-13
      - The memories had no early derate and nets none at all.
      - minor
@@ -139,7 +149,7 @@ stood, and the row says whether it failed there.
      - Zero iterations, an invalid K or an even f1 decode garbage or hang.
      - minor
      - Such descriptors are rejected with the error flag and no decode.
-     - bench run ``malformed``
+     - bench run ``malformed``: passes, 35 blocks
    * - DR-15
      - The storage alone is 15,000 flops, and 50 ps of macro clock skew at SS
        is only 29 ps at FF.
@@ -173,7 +183,8 @@ stood, and the row says whether it failed there.
        performed and after the acknowledge is seen, for a read and a write;
        ``reg_ack`` within 17 ``reg_clk`` cycles, exactly one perform, reset
        seen. It passes as built, and an edge-detecting decoder side hangs in
-       it.
+       it. Bench run ``reset_decoder``: passes, with every access met by a
+       pulse acknowledged
    * - R2-2 turned channel memory
      - CH0 stood R90 in the upper leg. A FinFET memory turned by 90 degrees
        runs its fins across those of the rest of the die and cannot be
@@ -185,7 +196,8 @@ stood, and the row says whether it failed there.
        refuses a turned macro. The descriptor pins moved with it, to the
        notch's vertical edge beside CH0's channel.
      - ``scripts/check_floorplan.tcl`` (orientation of every macro, fails on a
-       turned one) in CI; ``runs/2026-12-20-upright-ch0.rst``
+       turned one) in CI; ``runs/2026-12-20-upright-ch0.rst``; on the final
+       database of commit 9cb27d6 every floorplan item passes
    * - R2-3 reset gating at the ports
      - ``rst_n`` falls just before a ``clk`` edge. ``llr_ready``, ANDed with
        the raw reset, falls inside the demapper's setup window, and some of
@@ -214,9 +226,10 @@ stood, and the row says whether it failed there.
      - Descriptor bits 55:46 carry the block's beat count. Every block takes
        exactly that many beats and a rejected one drops them. A count other
        than the code's is itself a rejection.
-     - ``tests/unit/cdec_in_buf_tb.sv`` (failed before the fix), bench run
+     - ``tests/unit/cdec_in_buf_tb.sv`` (failed before the fix): passes at
+       two and four units, 19 blocks and 1,971 beats; bench run
        ``malformed`` (reserved N with 41 beats, counts one short, one over
-       and zero) and the self-check of ``model/descriptor.py``
+       and zero): passes; the self-check of ``model/descriptor.py``: passes
    * - R2-5 read and write of one bank word
      - Turbo K = 512 (f1 = 31, f2 = 64), interleaved half: the write-back of
        one window and the reads of a later one address the same word of a
@@ -230,5 +243,6 @@ stood, and the row says whether it failed there.
        banks it needs. LDPC needs no hold, since a pass and a later pass
        meet on one word only if (k - 1) d_c = 9.
      - The bank model returns X and stops the run on such a cycle, in every
-       bench run and unit bench (``make unit`` shows it stopping once);
-       assertion in ``cdec_ldpc_ctrl``; ``FIGURE turbo_cycles`` 19,679
+       bench run and unit bench (``make unit`` shows it stopping once): no
+       run stops; assertion in ``cdec_ldpc_ctrl``: never fails;
+       ``FIGURE turbo_cycles`` 19,679

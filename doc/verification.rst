@@ -245,32 +245,67 @@ logic. The bench catches 30 of 30 and 16 of 20, with one more control
 mutant proved equivalent (run of 2026-12-20 on commit 848689e). The bank 7
 read enable stuck at 1, which survived earlier, is now caught by the turbo
 runs, because its extra reads meet write-backs of the same word and the bank
-model stops the run. The four survivors change nothing at the
-ports, which was shown by simulating each next to the unmutated design under
-every bench run and comparing every output in every cycle:
+model stops the run. The run on commit 8491ee2, with the reset and
+beat-count tests in the bench, gives the same score and the same four
+control survivors, and so does the run of ``signoff run --only mutants`` on
+commit 821eb9f (30 of 30 and 16 of 20, mutant 92 proved equivalent, 482 s).
+
+The four survivors change nothing at the ports, which was shown by
+simulating each next to the unmutated design under every bench run and
+comparing every output in every cycle. A better bench test cannot catch
+them: the sign-off bench may not reach inside the design, and the mutant
+run simulates a flattened netlist in which the RTL's names are gone. Two of
+them change state that a check inside the RTL can see, and the own check
+``idle-check`` (below) catches both. The other two change nothing that any
+later cycle reads.
 
 .. list-table::
    :header-rows: 1
+   :widths: 22 48 30
 
    * - mutant
-     - why no port-level test sees it
-   * - turbo tag pipeline without reset
-     - after a reset of two or three edges a stale tag can remain for a
-       cycle, but it only loads registers that the next turbo block reloads
-       before any block can start
-   * - unit 0 LDPC fill valid stuck at 1
-     - it writes delay-line entries that no write-back reads; the message
-       capture also needs the real last edge
-   * - unit clock-gate enable held on
-     - power only: every unit register that matters is qualified by a valid
-       bit
-   * - drain counter bit 3 inverted
-     - the unit clock closes 8 cycles after done instead of 16, with nothing
-       in flight by then; power only
+     - what it changes
+     - test
+   * - 96: turbo tag pipeline without reset (``cdec_turbo_ctrl``)
+     - A channel read tag issued just before a reset stays in the four-stage
+       tag pipeline for up to three edges of the reset. It can only load the
+       held channel words and the stored boundary metrics, and the next
+       turbo block loads all of them again before it uses them. That block
+       cannot start within four cycles of the release, because it must first
+       take its descriptor and LLR beats.
+     - ``idle-check``: every tag is zero after each edge in reset, with a
+       minimum ``rst_n`` pulse that falls just before a channel read. The
+       mutant keeps a tag through the first edge in reset and fails
+       (``idle-check-fails``)
+   * - 102: unit clock enable held on (``cdec_ctrl``)
+     - The unit clocks keep running while the units are idle. Every unit
+       register that a later block reads is loaded again or qualified by a
+       valid bit, so only the power changes.
+     - ``idle-check``: no unit clock edge from 32 idle cycles after a decode
+       until the next start. The mutant gives 1,974 edges in 988 idle cycles
+       and fails (``idle-check-fails``)
+   * - 105: drain counter bit 3 inverted (``cdec_ctrl``)
+     - The unit clocks close 8 cycles after a decode ends instead of 16.
+       Turbo done waits for every unit to be idle, and LDPC done comes two
+       cycles after the last write-back, so the units' last valid bit has
+       cleared before done (3 to 7 cycles before, in the three decodes that
+       ``idle-check`` runs). No state changes in the cycles that the drain
+       adds.
+     - None can see it. Only a count of clock edges after done would, and
+       that tests the constant, not a rule of the specification.
+   * - 100: LDPC fill valid stuck at 1 (``cdec_ldpc_ctrl``)
+     - The lanes' update valid stays high between passes, and each lane
+       writes the delay-line entry of the pass's last edge in those cycles.
+       The message capture also needs the last-edge flag, which is high only
+       with a real last edge, since the read column returns to the row's
+       first column at the last read. An edge stays at the last-edge entry
+       for one cycle only, so the extra writes never meet an edge in flight.
+     - None can see it. With the mutant applied to a copy of the RTL, every
+       valid lane result, decision change and message capture of the
+       ``ldpc_all``, ``mixed``, ``low_snr`` and ``workload`` runs is the same
+       as without it.
 
 These are listed, not removed: the design is not changed to kill a mutant.
-The run on commit 8491ee2, with the reset and beat-count tests in the bench,
-gives the same score and the same four control survivors.
 
 Own checks
 ----------
@@ -310,6 +345,39 @@ by them.
        Earlier, on chains stitched before the tree (16 of 1,141 or 1,142
        flops, 114 on ``reg_clk``; 1,238 cycles), 17 of 17 shifted and the
        short chain gave 49 wrong bits and one X.
+   * - ``scan-coverage``
+     - Every flop of the final database (``scripts/scan_coverage.tcl``)
+       against the chain file: the share on the chains by clock domain, each
+       flop off them with its reason, and the SE pin of every clock gate
+       traced to ``scan_en``. A flop off the chains passes only as a
+       synchronizer first stage, a plain flop whose D cone holds ``rst_n``,
+       ``reg_rst_n`` or a flop of the other domain. A chain flop must be a
+       scan flop clocked from its chain's domain.
+     - chain 5 left out of the chain file (``scan-coverage-fails``)
+     - previous final database (commit 9cb27d6): 18,384 of 18,389 flops on
+       the 17 chains (99.97%), 18,270 of 18,272 on ``clk`` and 114 of 117
+       on ``reg_clk``; off the chains only the five first stages (table
+       below); 69 of 69 clock gates take SE from ``scan_en``; passes
+       (21 s). Without chain 5, 1,124 scan flops on no chain, and it fails
+   * - ``scan-capture``
+     - Gate-level load, capture and unload through all 17 chains of the
+       final netlist (``tests/own/cdec_scan_capture_tb.sv``) in Icarus on
+       the kit's cell models, with ``test_mode`` high and both clocks at
+       10 ns. Three patterns are shifted in with ``scan_en`` at 1, each is
+       captured by one edge of ``clk``, of ``reg_clk`` or of both with
+       ``scan_en`` at 0, and each is shifted out while the next one loads.
+       Every flop's loaded state must match its place in the chain file, and
+       every unloaded bit the value that the flop at that place captured,
+       with no X. No flop may take an edge of the other domain's clock, two
+       edges, or an edge with SE high.
+     - two neighbours of chain 3 swapped in the chain file
+       (``scan-capture-fails``, one pattern)
+     - previous final netlist (commit 9cb27d6) with its chain file: 17 of 17
+       chains pass, 4,640 shift cycles, 23,290 captures of which 8,326
+       change the flop's state, 55,152 unloaded bits compared, none wrong
+       or X (36 to 40 minutes, 3.9 GB while Icarus compiles). With the
+       swap, chain 3 has 2 bits wrong on load and 2 on unload, and the run
+       fails (12 minutes)
    * - ``x-check``
      - Four-state RTL run in Icarus (``tests/own/cdec_x_check_tb.sv``) with
        the macro models and the kit's clock gate. Both resets are asserted
@@ -322,6 +390,20 @@ by them.
      - ``rst_n`` left floating (``x-check-fails``)
      - no unknown sample in 3,199 ``clk`` and 400 ``reg_clk`` cycles;
        with ``rst_n`` floating, 16,125 unknown samples (commit 8f0745b)
+   * - ``idle-check``
+     - RTL run in Icarus (``tests/own/cdec_idle_check_tb.sv``) of state that
+       no port shows, for the mutants 96 and 102. Every channel read tag of
+       the turbo controller must be zero after each ``clk`` edge in reset,
+       also after a minimum ``rst_n`` pulse that falls in a turbo decode just
+       before a channel read. Neither unit clock may have an edge from 32
+       idle cycles after a decode until the next start. The run decodes the
+       first block of ``turbo_small`` and of ``ldpc_all`` and the turbo block
+       again after the pulse, and checks their hard decisions.
+     - two copies of the RTL, one without the tags' reset and one with the
+       unit clock enable held high (``idle-check-fails``)
+     - commit 821eb9f: 3 blocks out, 31 reset edges checked, no unit clock
+       edge in 988 idle cycles; passes (10 s). The copies fail with a tag
+       left after a reset edge and with 1,974 unit clock edges
    * - ``check-hold``
      - Area of the cells that hold repair inserted (named ``hold*``)
        against the area of all standard cells except taps, end caps, fill
@@ -364,6 +446,17 @@ by them.
      - none: it gives figures and judges none
      - final database of commit 9cb27d6: every stripe has vias; banks 0,
        1, 4 and 5 and unit 0's stack miss hold by 2.2 to 12.5 ps
+   * - ``gating-report``
+     - Flops behind a clock gate, by top-level instance of the final
+       netlist (``scripts/gating_report.tcl``): each flop's clock is traced
+       through buffers and inverters to ``clk`` or ``reg_clk``, noting the
+       ICG cells on the way. It prints a table for the run records, and
+       fails when it finds no ICG or a clock it cannot trace.
+     - the netlist with every ICG replaced by an AND gate
+       (``gating-report-fails``)
+     - previous final netlist (commit 9cb27d6): 11,162 of 18,389 flops
+       (60.7%) behind 69 ICG cells; passes (27 s). Without the ICGs it fails
+       with "no clock gate"
 
 Notes on these checks:
 
@@ -376,6 +469,26 @@ Notes on these checks:
   every scan flop's output by 20 ps (``tests/own/cdec_scan_flops.sv``).
   Without it the netlist after the clock tree failed on every ``clk``
   chain. Hold in the shift mode is left to the sign-off timing.
+- The scan capture takes what each flop must unload from its own D pin at
+  its capture edge, or from its loaded state when its clock stayed off (a
+  closed clock gate, or a pattern that pulses only the other domain's
+  clock). The D pins show what the netlist's own logic makes of the loaded
+  state, without the chain wiring or the chain file, so a wrong chain order,
+  a broken capture or unload path and a flop clocked from the wrong domain
+  all give wrong bits. Whether that logic computes the right function is
+  left to the equivalence check. Every flop is wrapped
+  (``tests/own/cdec_scan_capture_cells.sv``) with the 20 ps output delay of
+  the shift run and a record that reports to the bench by instance name.
+- The first scan capture pattern shifts in zeros, which leaves the flops of
+  each chain alternately at 0 and 1, so that two neighbours swapped in the
+  chain file always fail the load check. Patterns 1 and 2 shift in
+  pseudo-random bits and pulse ``reg_clk`` alone and both clocks together;
+  pattern 0 pulses ``clk`` alone. All primary inputs take pseudo-random
+  values in each capture, with ``test_mode`` high and both resets inactive.
+- The kit's macro models return X between reads, which would blind the
+  flops behind the macros in the capture. The scan capture therefore uses
+  its own macro models, which hold a defined word in every entry and keep
+  their read data between reads. The macros are not on the chains.
 - ``scan_out`` is tied low in the RTL until the chains are stitched, so the
   four-state run does not cover it. The scan shift counts X on it at gate
   level instead.
@@ -406,6 +519,68 @@ Notes on these checks:
   and on from QN to QN. Once buffers sit between ``scan_in`` and the first
   flop, it finds no chain and only notes that the chains are not stitched;
   the scan shift is then the only check of the chains.
+
+Scan coverage and clock gating
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the previous final database and netlist (commit 9cb27d6, with the chain
+file of its stitch stage) the five flops off the chains are the first stages
+of the synchronizers, which sample a foreign signal and stay off by design
+(``make scan-coverage``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - flop
+     - clock
+     - D from
+   * - ``u_reset_sync/u_sync/first_stage``
+     - ``clk``
+     - ``rst_n``
+   * - ``u_reg_reset_sync/u_sync/first_stage``
+     - ``reg_clk``
+     - ``reg_rst_n``
+   * - ``u_regs/u_request_sync/first_stage``
+     - ``clk``
+     - ``u_regs/cross_request`` on ``reg_clk``
+   * - ``u_regs/u_ack_sync/first_stage``
+     - ``reg_clk``
+     - ``u_regs/cross_ack`` on ``clk``
+   * - ``u_regs/u_decoder_reset_sync/first_stage``
+     - ``reg_clk``
+     - ``u_reset_sync/logic_reset`` on ``clk``, or ``rst_n`` while
+       ``test_mode`` is high
+
+The flops behind a clock gate, by instance (``make gating-report``), are the
+two SISO units in full, through the unit gates and the 32 window buffer entry
+gates of each, and 208 of the register block's 325 flops. The banks, the
+channel memory wrappers, the controllers and the buffers have no gate.
+
+========================  ======  ==========  =======  =====
+unit                       flops  behind ICG    share   ICGs
+========================  ======  ==========  =======  =====
+g_bank[0].u_bank             207           0     0.0%      0
+g_bank[1].u_bank             207           0     0.0%      0
+g_bank[2].u_bank             207           0     0.0%      0
+g_bank[3].u_bank             207           0     0.0%      0
+g_bank[4].u_bank             207           0     0.0%      0
+g_bank[5].u_bank             207           0     0.0%      0
+g_bank[6].u_bank             207           0     0.0%      0
+g_bank[7].u_bank             207           0     0.0%      0
+g_unit[0].u_siso            5477        5477   100.0%     33
+g_unit[1].u_siso            5477        5477   100.0%     33
+u_ch0                        523           0     0.0%      0
+u_ch1                        523           0     0.0%      0
+u_ctrl                        55           0     0.0%      0
+u_in_buf                    1180           0     0.0%      0
+u_ldpc_ctrl                  818           0     0.0%      0
+u_out_buf                    448           0     0.0%      0
+u_reg_reset_sync               3           0     0.0%      0
+u_regs                       325         208    64.0%      3
+u_reset_sync                   3           0     0.0%      0
+u_turbo_ctrl                1901           0     0.0%      0
+total                      18389       11162    60.7%     69
+========================  ======  ==========  =======  =====
 
 Runs so far
 ^^^^^^^^^^^

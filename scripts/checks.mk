@@ -8,9 +8,10 @@ OWN_OPENROAD = env CDEC_BUILD=$(CDEC_BUILD) CDEC_SETTINGS=$(CDEC_SETTINGS) FLOW_
   openroad -no_init -no_splash -threads 2 -exit
 MACRO_MODELS = tb/models/fakeram7_256x256.sv tb/models/fakeregfile_64x64.sv
 
-.PHONY: final-db final-spef scan-shift-build own-checks scan-shift scan-shift-fails x-check x-check-fails check-hold check-hold-fails \
+.PHONY: final-db final-spef scan-shift-build own-checks scan-shift scan-shift-fails scan-coverage scan-coverage-fails \
+  scan-capture scan-capture-fails x-check x-check-fails check-hold check-hold-fails \
   check-transitions check-transitions-fails check-clock-layers check-clock-layers-fails \
-  check-floorplan-final check-cells-final macro-report
+  check-floorplan-final check-cells-final macro-report gating-report gating-report-fails idle-check idle-check-fails
 
 # DATABASES
 # The routed database is an input of these checks and is never rebuilt by them; a missing one fails.
@@ -19,7 +20,8 @@ final-db:
 
 # ALL OWN CHECKS ON THE FINAL DATABASE
 # Every check runs even after one has failed; the target fails if any did.
-OWN_CHECKS = scan-shift x-check check-hold check-transitions check-clock-layers check-floorplan-final check-cells-final
+OWN_CHECKS = scan-shift scan-coverage scan-capture gating-report x-check idle-check check-hold check-transitions \
+  check-clock-layers check-floorplan-final check-cells-final
 
 own-checks:
 	@failed=""; \
@@ -59,6 +61,87 @@ scan-shift-fails: scan-shift-build
 	  grep '^SCAN-SHIFT' $(OWN_BUILD)/scan/short_chain.log | grep -v 'SCAN-SHIFT: cycle'
 	grep -q '^SCAN-SHIFT FAIL' $(OWN_BUILD)/scan/short_chain.log
 
+# SCAN COVERAGE
+# Share of the flops on the chains of the chain file, and each flop off them with its reason, from the database.
+SCAN_COVERAGE_RUN = env CHECK_DB=$(FINAL_DB) openroad -no_init -no_splash -threads 2 -exit scripts/scan_coverage.tcl
+
+scan-coverage: final-db
+	@mkdir -p $(OWN_BUILD)/scan
+	env CHECK_CHAINS=$(SCAN_CHAINS) $(SCAN_COVERAGE_RUN) > $(OWN_BUILD)/scan/scan_coverage.log 2>&1; \
+	  status=$$?; grep '^scan_coverage' $(OWN_BUILD)/scan/scan_coverage.log; exit $$status
+
+# The same database with chain 5 left out of the chain file must fail.
+scan-coverage-fails: final-db
+	@mkdir -p $(OWN_BUILD)/scan
+	awk '$$1 != 5' $(SCAN_CHAINS) > $(OWN_BUILD)/scan/no_chain_5.txt
+	if env CHECK_CHAINS=$(OWN_BUILD)/scan/no_chain_5.txt $(SCAN_COVERAGE_RUN) > $(OWN_BUILD)/scan/no_chain_5.log 2>&1; \
+	  then echo "scan_coverage passed without chain 5"; exit 1; fi
+	grep '^scan_coverage: [0-9]* flops\|^scan_coverage FAIL' $(OWN_BUILD)/scan/no_chain_5.log
+
+# SCAN CAPTURE, GATE LEVEL
+# Load, capture and unload through every chain, in Icarus on the kit's cell models as for the shift. Every flop is
+# wrapped so that it reports its D pin at its capture edge, and the macros take test models with defined words.
+SCAN_CAPTURE_SOURCES = tests/own/cdec_scan_capture_cells.sv tests/own/cdec_scan_capture_tb.sv
+
+# The build is redone when the content of the netlist or the benches changes, also for a netlist given by another
+# path.
+$(OWN_BUILD)/scan/scan_capture.stamp: FORCE
+	@test -f $(SCAN_NETLIST) || (echo "scan-capture FAIL: no netlist $(SCAN_NETLIST)"; exit 1)
+	@mkdir -p $(@D)
+	@md5sum $(SCAN_NETLIST) $(SCAN_CAPTURE_SOURCES) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+$(OWN_BUILD)/scan/scan_capture.vvp: $(OWN_BUILD)/scan/scan_capture.stamp
+	sed -E -e 's/\b(SDFHx[1-4]|DFFHQNx[1-3])_ASAP7_75t_(L|R|SL)\b/capture_\1/g' \
+	  -e 's/\b(fakeram7_256x256|fakeregfile_64x64)\b/capture_\1/g' \
+	  -e 's/\b([A-Za-z0-9]+_ASAP7_75t)_(L|SL)\b/\1_R/g' $(SCAN_NETLIST) > $(OWN_BUILD)/scan/capture_netlist.v
+	rm -f $@
+	iverilog -g2012 -o $@ -s cdec_scan_capture_tb $(wildcard $(KIT_VERILOG)/asap7sc7p5t_*.v) $(KIT_VERILOG)/empty.v \
+	  tests/own/cdec_scan_capture_cells.sv $(OWN_BUILD)/scan/capture_netlist.v tests/own/cdec_scan_capture_tb.sv 2>&1 | \
+	  grep -v 'ifnone' || true
+	test -s $@
+
+scan-capture: $(OWN_BUILD)/scan/scan_capture.vvp
+	vvp -n $< +chains=$(SCAN_CHAINS) > $(OWN_BUILD)/scan/scan_capture.log 2>&1; \
+	  grep '^SCAN-CAPTURE' $(OWN_BUILD)/scan/scan_capture.log | grep -v 'SCAN-CAPTURE: cycle'
+	grep -q '^SCAN-CAPTURE PASS' $(OWN_BUILD)/scan/scan_capture.log
+
+# The same netlist with two neighbours of chain 3 swapped in the chain file must fail its first load.
+scan-capture-fails: $(OWN_BUILD)/scan/scan_capture.vvp
+	awk '{chain[NR] = $$1; clock[NR] = $$2; position[NR] = $$3; name[NR] = $$4} \
+	  $$1 == 3 && $$3 == 10 {first = NR} $$1 == 3 && $$3 == 11 {second = NR} \
+	  END {if (!first || !second) exit 1; swap = name[first]; name[first] = name[second]; name[second] = swap; \
+	  for (i = 1; i <= NR; i++) print chain[i], clock[i], position[i], name[i]}' \
+	  $(SCAN_CHAINS) > $(OWN_BUILD)/scan/swapped_chain.txt
+	vvp -n $< +chains=$(OWN_BUILD)/scan/swapped_chain.txt +patterns=1 > $(OWN_BUILD)/scan/swapped_chain.log 2>&1; \
+	  grep '^SCAN-CAPTURE' $(OWN_BUILD)/scan/swapped_chain.log | grep -v 'SCAN-CAPTURE: cycle'
+	grep -q '^SCAN-CAPTURE FAIL' $(OWN_BUILD)/scan/swapped_chain.log
+	grep -q '^SCAN-CAPTURE: pattern 0: chain 3 position 1[01] .* loaded' $(OWN_BUILD)/scan/swapped_chain.log
+
+# CLOCK GATING BY UNIT
+# Share of the flops behind a clock gate in each top-level instance of the final netlist, as a table for the run
+# records.
+GATING_RUN = env FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -threads 2 -exit scripts/gating_report.tcl
+
+gating-report:
+	@test -f $(SCAN_NETLIST) || (echo "gating_report FAIL: no netlist $(SCAN_NETLIST)"; exit 1)
+	@mkdir -p $(OWN_BUILD)
+	env CHECK_NETLIST=$(SCAN_NETLIST) $(GATING_RUN) > $(OWN_BUILD)/gating_report.log 2>&1; \
+	  status=$$?; sed -n '/^gating_report: clock-gated/,$$p' $(OWN_BUILD)/gating_report.log; \
+	  grep '^gating_report: clock of' $(OWN_BUILD)/gating_report.log; exit $$status
+
+# The same netlist with every clock gate replaced by an AND gate must fail.
+gating-report-fails:
+	@test -f $(SCAN_NETLIST) || (echo "gating_report FAIL: no netlist $(SCAN_NETLIST)"; exit 1)
+	@mkdir -p $(OWN_BUILD)
+	awk '/^ *ICGx[0-9]_ASAP7_75t_[A-Z]+ / {gate = 1; sub(/ICGx[0-9]_ASAP7_75t_[A-Z]+/, "AND3x1_ASAP7_75t_R")} \
+	  gate {gsub(/\.ENA\(/, ".A("); gsub(/\.SE\(/, ".B("); gsub(/\.CLK\(/, ".C("); gsub(/\.GCLK\(/, ".Y(")} \
+	  {print} gate && /;/ {gate = 0}' $(SCAN_NETLIST) > $(OWN_BUILD)/no_gates.v
+	if env CHECK_NETLIST=$(OWN_BUILD)/no_gates.v $(GATING_RUN) > $(OWN_BUILD)/gating_report_fails.log 2>&1; \
+	  then echo "gating_report passed a netlist without clock gates"; exit 1; fi
+	grep '^gating_report FAIL' $(OWN_BUILD)/gating_report_fails.log
+	grep -q '^gating_report FAIL: no clock gate' $(OWN_BUILD)/gating_report_fails.log
+
 # FOUR-STATE RESET CHECK, RTL
 $(OWN_BUILD)/x/x_check.vvp: $(CDEC_RTL) $(MACRO_MODELS) tests/own/cdec_x_check_tb.sv
 	@mkdir -p $(@D)
@@ -76,6 +159,47 @@ x-check: $(OWN_BUILD)/x/x_check.vvp
 x-check-fails: $(OWN_BUILD)/x/x_check.vvp
 	vvp -n $< +undriven=rst_n > $(OWN_BUILD)/x/x_check_fails.log 2>&1; grep '^X-CHECK' $(OWN_BUILD)/x/x_check_fails.log
 	grep -q '^X-CHECK FAIL' $(OWN_BUILD)/x/x_check_fails.log
+
+# IDLE STATE, RTL
+# State that no port shows, for the control mutants that survive the bench: the turbo channel tags at every reset
+# edge, and the unit clocks while no decode runs. Icarus on the RTL with the macro models and the kit's clock gate.
+IDLE_CHECK_BUILD = iverilog -g2012 -gsupported-assertions -s cdec_idle_check_tb $(MACRO_MODELS) \
+  $(KIT_VERILOG)/asap7sc7p5t_SEQ_RVT_TT_220101.v tests/own/cdec_idle_check_tb.sv
+
+$(OWN_BUILD)/idle/idle_check.vvp: $(CDEC_RTL) $(MACRO_MODELS) tests/own/cdec_idle_check_tb.sv
+	@mkdir -p $(@D)
+	rm -f $@
+	$(IDLE_CHECK_BUILD) -o $@ $(CDEC_RTL) 2>&1 | grep -v 'ifnone\|constant selects' || true
+	test -s $@
+
+idle-check: $(OWN_BUILD)/idle/idle_check.vvp
+	vvp -n $< > $(OWN_BUILD)/idle/idle_check.log 2>&1; grep '^IDLE-CHECK' $(OWN_BUILD)/idle/idle_check.log
+	grep -q '^IDLE-CHECK PASS' $(OWN_BUILD)/idle/idle_check.log
+
+# The run must fail on two copies of the RTL, one with the tags left out of the turbo controller's reset and one
+# with the unit clock enable held high.
+idle-check-fails: $(CDEC_RTL) tests/own/cdec_idle_check_tb.sv
+	@mkdir -p $(OWN_BUILD)/idle/tag $(OWN_BUILD)/idle/enable
+	perl -0pe "s/if \(rst\) begin(\s*tag\[c\] <=)/if (1'b0) begin\$$1/" rtl/cdec_turbo_ctrl.sv \
+	  > $(OWN_BUILD)/idle/tag/cdec_turbo_ctrl.sv
+	sed "s/unit_enable <= (slot == RUNNING) |/unit_enable <= 1'b1 |/" rtl/cdec_ctrl.sv > $(OWN_BUILD)/idle/enable/cdec_ctrl.sv
+	! cmp -s rtl/cdec_turbo_ctrl.sv $(OWN_BUILD)/idle/tag/cdec_turbo_ctrl.sv
+	! cmp -s rtl/cdec_ctrl.sv $(OWN_BUILD)/idle/enable/cdec_ctrl.sv
+	rm -f $(OWN_BUILD)/idle/tag/idle_check.vvp $(OWN_BUILD)/idle/enable/idle_check.vvp
+	$(IDLE_CHECK_BUILD) -o $(OWN_BUILD)/idle/tag/idle_check.vvp \
+	  $(patsubst rtl/cdec_turbo_ctrl.sv,$(OWN_BUILD)/idle/tag/cdec_turbo_ctrl.sv,$(CDEC_RTL)) 2>&1 | \
+	  grep -v 'ifnone\|constant selects' || true
+	$(IDLE_CHECK_BUILD) -o $(OWN_BUILD)/idle/enable/idle_check.vvp \
+	  $(patsubst rtl/cdec_ctrl.sv,$(OWN_BUILD)/idle/enable/cdec_ctrl.sv,$(CDEC_RTL)) 2>&1 | \
+	  grep -v 'ifnone\|constant selects' || true
+	vvp -n $(OWN_BUILD)/idle/tag/idle_check.vvp > $(OWN_BUILD)/idle/tag/idle_check.log 2>&1; \
+	  grep '^IDLE-CHECK' $(OWN_BUILD)/idle/tag/idle_check.log
+	vvp -n $(OWN_BUILD)/idle/enable/idle_check.vvp > $(OWN_BUILD)/idle/enable/idle_check.log 2>&1; \
+	  grep '^IDLE-CHECK' $(OWN_BUILD)/idle/enable/idle_check.log
+	grep -q '^IDLE-CHECK: ERROR.*turbo channel tags' $(OWN_BUILD)/idle/tag/idle_check.log
+	grep -q '^IDLE-CHECK FAIL' $(OWN_BUILD)/idle/tag/idle_check.log
+	grep -q '^IDLE-CHECK: ERROR.*unit clock edges while the units were idle' $(OWN_BUILD)/idle/enable/idle_check.log
+	grep -q '^IDLE-CHECK FAIL' $(OWN_BUILD)/idle/enable/idle_check.log
 
 # HOLD BUFFER AREA
 check-hold: final-db
