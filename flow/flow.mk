@@ -117,9 +117,11 @@ $(CDEC_BUILD)/9_global_route.odb: $(CDEC_BUILD)/stamps/global_route
 
 $(CDEC_BUILD)/stamps/route: flow/route.tcl $(STAGE_COMMON) $(CDEC_BUILD)/9_global_route.odb FORCE
 	$(content_stamp)
-# Detailed routing runs on a fixed thread count of its own, since its result depends on it. At 153,000 cells and 12
-# threads it took all 48 GB of memory and was stopped in its second round.
-CDEC_ROUTE_THREADS ?= 6
+# Detailed routing runs on a fixed thread count of its own, since its result depends on it. Its memory grows with
+# the area that the first round has covered, not with the threads: 17.5 GB at a tenth of that round on six threads
+# and 17.0 GB on three, on the first routed database. It peaked at 46.7 GB there, so the stage runs on 12 threads
+# with swap beside the memory.
+CDEC_ROUTE_THREADS ?= 12
 $(CDEC_BUILD)/10_route.odb: $(CDEC_BUILD)/stamps/route | route-swap
 	$(call run_stage,route,route,CDEC_ROUTE_THREADS=$(CDEC_ROUTE_THREADS))
 
