@@ -61,6 +61,15 @@ Result
      - 0.93%
      - VDD bank 3 (71.1, 44.2), VSS bank 6 (103.1, 44.2)
 
+On the placed database of the new synthesis and flow (commit 06956dd, placed
+at 23:15) the same estimate reads 0.98% on VDD at bank 3 and 0.94% on VSS at
+bank 6. The table's instance names are the old netlist's, so 15,291 placed
+cells of the new one get no power of their own, and the other cells' power is
+scaled by 1.553 to the 125.4 mW. The maps of that run are
+``runs/2026-12-20-ir-vdd-placed.png`` and ``runs/2026-12-20-ir-vss-placed.png``
+(colour bar 0 to 3.5% in steps of 0.5%, pad points white, the worst place
+crossed).
+
 The estimate reads 0.10 points below sign-off on the old grid. The bumps alone
 changed almost nothing; the wider and denser M8 and M9 straps took the drop
 from about 2% to under 1%. These are estimates before routing. Sign-off's
