@@ -61,7 +61,7 @@ Result
      - 0.93%
      - VDD bank 3 (71.1, 44.2), VSS bank 6 (103.1, 44.2)
 
-On the placed database of the new synthesis and flow (commit 06956dd, placed
+On the placed database of the new synthesis and flow (commit 19f14f3, placed
 at 23:15) the same estimate reads 0.98% on VDD at bank 3 and 0.94% on VSS at
 bank 6. The table's instance names are the old netlist's, so 15,291 placed
 cells of the new one get no power of their own, and the other cells' power is
