@@ -666,11 +666,16 @@ Power grid
 ~~~~~~~~~~
 
 M1 and M2 rails, M5 and M6 straps on a 5.4 um pitch, M7 straps on 10.8 um, and
-1.6 um M8 and M9 straps on 10.8 um, so that a 16 um bump pad always covers a
-strap of its net. The macros' M4 supply stripes run across the M5 straps and
-take vias at every crossing. The block is fed from bumps in rows 50 um apart
-and columns 25 um apart, alternating VDD and VSS, which puts a pair over each
-channel memory and over the bank cluster (``flow/bumps.tcl``).
+1.7 um M8 and M9 straps of each net every 5.4 um, which carry no signals.
+Every macro has a grid of its own inside its 2.16 um halo: M5 0.12 um every
+2.16 um, M6 and M7 0.288 um every 2.7 um, with vias from its M4 supply
+stripes up to M8. A bank draws about 6.5 mW on the workload (its Liberty power
+and the stated 2 mW), 9.2 mA a net over 8.36 x 28 um, five times the cells'
+density, so each of its M4 stripes takes 4 vias of its net; the grid stage
+fails on a stripe with fewer than 3. The block is fed from bumps in rows 50 um
+apart and columns 25 um apart, alternating VDD and VSS, from (8, 12), so that
+every pad lies inside the die and a pair sits over each channel memory and
+over the bank cluster (``flow/bumps.tcl``).
 
 Clock tree
 ~~~~~~~~~~
@@ -680,12 +685,14 @@ The tree is built with the macros off the clock. Clock gates with more than
 40 um, and clock wires over 40 um are buffered, which holds every pin of the
 tree under the grade's 80 ps at SS. Each macro then joins the tree through a
 buffer of its own beside its pins, on the tree net whose arrival at SS comes
-nearest to a lead of 100 ps over the earliest register that drives its
+nearest to a lead of 120 ps over the earliest register that drives its
 inputs; lateness counts double, since it returns as hold delay on every
-macro input. The memory
-views ask for 50 ps of input hold at every corner, and the lead, about 60 ps
-at FF, gives it from the clock instead of from delay cells. The tree above the
-leaf buffers is routed on M5 and M6 only.
+macro input. The memory views ask for 50 ps of input hold at every corner,
+and the lead, about 70 ps at FF, gives it from the clock instead of from delay
+cells. The macro's own buffer is a BUFx12, since a BUFx8 there reached 89.8 ps
+at SS on the first routed database. The tree above the leaf buffers is routed
+on M5 and M6 only; the global router's runs of several gcells on M2 to M4 for
+those nets move to M5 and M6 before detailed routing.
 
 Scan
 ~~~~
@@ -703,8 +710,12 @@ Repair and routing
 
 Timing is repaired after the tree at SS (design rules, setup, then hold) and
 at FF (hold), each in a session of its own because the grade's derates differ
-by corner. Global routing keeps 35% of M2 and 25% of M3 to M7 in reserve, and
-repairs again on its estimates. Detailed routing runs on six threads, since
-at 153,000 cells its memory, not its time, bounds the stage. Fill cells are
-plain fillers, because decap cells carry metal that can break spacing to
-routed wires.
+by corner. Global routing keeps 35% of M2 and 25% of M3 to M7 in reserve and
+repairs again on its estimates, at SS with a slew margin of 30% and a hold
+margin of 30 ps, then at FF on the same routes with a hold margin of 12 ps.
+The margins come from the first routed database, where extraction moved the
+worst hold at SS 22 ps below the route estimate. Detailed routing runs on 12
+threads; its memory, up to 47 GB, follows the area it has covered and not the
+thread count, and the stage adds swap when memory and swap together are under
+64 GB. Fill cells are plain fillers, because decap cells carry metal that can
+break spacing to routed wires.
