@@ -101,16 +101,18 @@ stood, and the row says whether it failed there.
      - About 2 W/mm2 with one source point a bump gives over 3% static drop.
      - serious
      - Bumps modelled as 16 um pads, a bump pair over the bank cluster and
-       over each channel memory, dense M8 and M9; bump map in the integration
-       notes.
-     - open: sign-off ``ir`` check on the routed database of commit
-       9cb27d6 at the workload's 125.4 mW (macros at their stated power):
-       with the pad sources of ``signoff/cdec.bumps_pads.toml`` (136 points
-       on VDD, 112 on VSS) the drop is 3.14% on VDD and 3.02% on VSS, both
-       at bank 2 (``runs/2026-12-20-full-signoff.rst``); with one point
-       source a bump (``make ir-points``) it is 5.03% on VDD at bank 2 and
-       4.69% on VSS at bank 0 (``runs/2026-12-20-first-signoff.rst``),
-       against 2%
+       over each channel memory, every pad inside the die; a grid over every
+       macro (M5 every 2.16 um, M6 and M7 every 2.7 um, 4 vias on every M4
+       stripe of a bank) and 1.7 um M8 and M9 straps every 5.4 um; bump map
+       in the integration notes.
+     - open: on the routed database of commit 9cb27d6, sign-off ``ir`` at
+       the workload's 125.4 mW read 3.14% on VDD and 3.02% on VSS at bank 2
+       (``runs/2026-12-20-full-signoff.rst``). With the new grid OpenROAD's
+       solver on the placed database of the second layout, with the same
+       pad sources, reads 0.98% on VDD at bank 3 and 0.94% on VSS at bank 6
+       (``make ir-placed``, ``runs/2026-12-20-grid-over-banks.rst``; the old
+       grid read 3.04% and 2.92% there). Sign-off ``ir`` on the second
+       routed database has not run yet
    * - DR-10
      - With two units both map to CH0: 440 words against 256.
      - serious
@@ -154,18 +156,16 @@ stood, and the row says whether it failed there.
      - The storage alone is 15,000 flops, and 50 ps of macro clock skew at SS
        is only 29 ps at FF.
      - minor
-     - Outline re-derived at the first synthesis; skew sized at FF.
+     - Outline fixed at RTL freeze; each macro clocked 120 ps ahead of its
+       registers at SS (about 70 ps at FF) through a BUFx12 of its own.
      - cell count table in ``runs/2026-12-20-synthesis-count.rst``;
-       ``scripts/macro_report.tcl`` at FF: on the tree of RTL e073541,
-       before any repair, 11 of 12 macros meet their input hold from the
-       clock lead alone (worst -28.6 ps, unit 0's stack); on the frozen
-       RTL with free placement, after repair and global routing (commit
-       d048a39), every macro input meets it with 3.0 ps or more on
-       placement parasitics, with 4,123 hold cells in the whole design
-       (1.48% of cell area). Extracted from the routed database (commit
-       9cb27d6), banks 0, 1, 4 and 5 and unit 0's stack miss by 2.2 to
-       12.5 ps, the macro clocks arriving at 184 to 231 ps; open for the
-       ECO stage
+       ``make macro-report`` at FF on the extracted routed database: with a
+       lead of 100 ps (commit 9cb27d6) banks 0, 1, 4 and 5 and unit 0's
+       stack missed their input hold by 2.2 to 12.5 ps; with 120 ps on the
+       second routed database every macro meets it, the least by 8.3 ps at
+       bank 5, with 3,313 hold cells in the whole design (1.16% of cell
+       area) (``runs/2026-12-20-second-layout.rst``); sign-off has not
+       timed that database yet
    * - R2-1 reset during register access
      - A decoder-side access has raised the crossing request, and ``rst_n``
        falls before the acknowledge reaches the register side. If the reset

@@ -306,23 +306,38 @@ judge [expr {[llength $scan_flops] > 0 && [llength $plain] == 0}] scan \
   "[llength $scan_flops] scan flops; plain flops besides synchronizer first stages and reset synchronizers: [llength $plain] [lrange $plain 0 4]"
 judge [expr {$unenabled == 0}] scan "scan flops with SE off scan_en: $unenabled"
 
-# A chain runs from scan_in[i] through SI and QN to scan_out[i]. Until the stitching stage, SI takes the flop's
-# own D and the ports are still tied off in the RTL.
-set chain_lengths {}
-for {set chain 0} {$chain < $target_chains} {incr chain} {
-  set in_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  set length 0
-  set net $in_net
-  while {$net ne "NULL" && $length <= [llength $scan_flops]} {
-    set next "NULL"
+# A chain runs from scan_in[i] through SI and QN to scan_out[i], through the hold buffers that repair puts on its
+# links. Until the stitching stage, SI takes the flop's own D and the ports are still tied off in the RTL.
+proc next_scan_input {net} {
+  set queue [list $net]
+  for {set step 0} {$step < 64 && [llength $queue]} {incr step} {
+    set queue [lassign $queue net]
     foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
       if {[[$iterm getMTerm] getName] eq "SI"} {
-        set next [[[$iterm getInst] findITerm QN] getNet]
-        incr length
-        break
+        return $inst
+      }
+      if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend queue $output
+        }
       }
     }
-    set net $next
+  }
+  return ""
+}
+
+set chain_lengths {}
+for {set chain 0} {$chain < $target_chains} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set length 0
+  while {$net ne "NULL" && $length <= [llength $scan_flops]} {
+    set flop [next_scan_input $net]
+    if {$flop eq ""} break
+    set net [[$flop findITerm QN] getNet]
+    incr length
   }
   lappend chain_lengths $length
 }
