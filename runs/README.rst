@@ -173,6 +173,36 @@ that changed.
      - 0
      - 1,203 after the first round (37 min, 45.8 GB)
      - not measured
+   * - synthesis keeping the RTL's registers (``/var/cache/cdec-rtl-dev``)
+     - 19f14f3
+     - scan stitching; sign-off ``equiv,rtl``
+     - 139,698 synthesized
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 25,326 (synthesis)
+   * - detailed-route memory probes, one round on the first global-route database
+     - flow 3e1a301
+     - 10% of the first round
+     - 154,632
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 17.6 GB and 17.0 GB at 10% (six and three threads)
+     - not measured
+   * - second layout from synthesis (``/var/cache/cdec-build``, from 23:04)
+     - 19f14f3, global route d12c432, detailed route 06956dd
+     - fill and GDS
+     - 156,473
+     - +18.0 at global route; +14.0 extracted (ECO slow session)
+     - 0
+     - +29.4 SS, +11.3 FF at global route; +17.8 SS extracted
+     - 0
+     - 0 routing (2 h 0 min, 12 threads, 47.7 GB)
+     - 20,873
 
 Records:
 
@@ -195,3 +225,11 @@ Records:
   check ended, after the constraint, crossing and bank-model changes.
 - ``2026-12-20-eco.rst``: the ECO stage on the routed database, its
   extraction and its routing.
+- ``2026-12-20-register-names.rst``: a synthesis that keeps the RTL's
+  registers for sign-off's rtl check.
+- ``2026-12-20-grid-over-banks.rst``: the power grid over every macro and the
+  IR-drop estimate before routing.
+- ``2026-12-20-route-memory.rst``: where the detailed router's memory goes,
+  and 12 threads.
+- ``2026-12-20-second-layout.rst``: the second layout from synthesis, routed
+  with no violation, and the own checks on it.
