@@ -126,11 +126,15 @@ with 14 buffers on 13 nets, after which no slew violation is left. Setup fell
 from +47.8 ps on the first database to +14.0 ps, still met; its paths have not
 been read yet.
 
+The fast session (``make build/cdec/10_eco_repair.odb``) then reads hold at FF
+on the extracted wires, with the slow session's 47 changed nets estimated:
++5.1 ps, setup +309.4 ps, no slew violation.
+
 Not run yet
 -----------
 
-- The ECO's fast session and its detailed route, so fill still reads the routed
-  database with the 30 slew violations.
+- The ECO's detailed route, so fill still reads the routed database with the
+  30 slew violations.
 - Sign-off on the second routed database: ``signoff run signoff/cdec.toml
   --record`` takes about 1 h 40 min and is the next run. Until then its figures
   (ir, drc, lvs, rtl, gatesim, slack in both modes) are open.
