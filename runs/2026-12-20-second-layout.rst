@@ -138,5 +138,6 @@ Not run yet
 - Sign-off on the second routed database: ``signoff run signoff/cdec.toml
   --record`` takes about 1 h 40 min and is the next run. Until then its figures
   (ir, drc, lvs, rtl, gatesim, slack in both modes) are open.
-- ``make scan-shift``, ``make scan-capture`` (about 40 minutes) and the
-  four-state check on the new netlist.
+- ``make scan-capture`` (about 40 minutes), ``make scan-coverage`` and
+  ``make gating-report`` on the new netlist. ``make scan-shift`` passed on it
+  (17 of 17 chains, none wrong or unknown), as did ``make x-check``.

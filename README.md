@@ -69,10 +69,10 @@ Closed:
 - of the full sign-off run on the first database: lock, size, design, bench, coverage, mutants, structure, equiv,
   gatesim, crossings, grid, placement, lvs, drc (138 of 690 windows), macros, corners, parasitics, power, clocks,
   constrained, exceptions and routing pass;
-- own checks on the second routed database: hold share (1.16%), floorplan with the chains traced through their
-  hold buffers, cell count against the plan, SLVT share (28.5%), transitions at FF, macro supply vias and FF
-  input hold at every macro; on the first database scan shift (17 of 17), scan capture, scan coverage, clock-gating
-  share and the four-state reset check; each check is seen to fail on a bad input;
+- own checks on the second routed database: scan shift (17 of 17 chains), the four-state reset check, hold share
+  (1.16%), floorplan with the chains traced through their hold buffers, cell count against the plan, SLVT share
+  (28.5%), transitions at FF, macro supply vias and FF input hold at every macro; on the first database scan
+  capture, scan coverage and clock-gating share; each check is seen to fail on a bad input;
 - hand-off views (`make handoff`) written and checked on the first database; the views of the signed-off database
   are not built yet.
 
