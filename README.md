@@ -28,7 +28,7 @@ Figures marked *first* come from the first routed database (RTL a9a9b63, flow of
 sign-off run of commit 3e1a301 (`runs/2026-12-20-full-signoff.rst`); figures marked *second* come from the second
 layout, `make route` and `make final` from commit 19f14f3 (global route of d12c432, detailed route of 06956dd) run
 in `/var/cache/cdec-build` from 23:04 on 2026-12-20, with our own checks and the ECO stage's extracted timing
-(`runs/2026-12-20-second-layout.rst`). A clean clone of commit f53dc7a passed `.ci/run` with an empty HOME in 23
+(`runs/2026-12-20-second-layout.rst`). A clean clone of commit 70a2aab passed `.ci/run` with an empty HOME in 21
 minutes.
 
 | target | specification | measured | from |
