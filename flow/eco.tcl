@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/eco_settings.tcl
 set corner $::env(CDEC_CORNER)
 read_kit $corner
 read_db $build/[dict get {slow 10_route fast 10_eco_slow} $corner].odb
@@ -47,8 +48,9 @@ proc net_signature {net} {
   set terms {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    lappend terms [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] \
-      [$inst getOrient]]
+    # A threshold flavour's cell has the same shapes as the others, so a swap keeps the net's wires.
+    regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] {} footprint
+    lappend terms [list [$inst getName] [[$iterm getMTerm] getName] $footprint [$inst getLocation] [$inst getOrient]]
   }
   return [lsort $terms]
 }
@@ -63,9 +65,71 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-global_route -start_incremental
+if {$eco_reroute} {
+  global_route -start_incremental
+}
 
-if {$corner eq "slow"} {
+# THRESHOLD FLAVOURS
+# A pin over its limit, less a margin of 8 ps on data and 4 ps on clock pins, gets a driver of the next faster
+# flavour of the same cell (R to L to SL), one step a round. Nothing moves and no wire changes.
+proc faster_flavour {cell} {
+  if {![regexp {^(.+)_ASAP7_75t_([A-Z]+)$} $cell -> base flavour]} {
+    return ""
+  }
+  set next [dict get {R L L SL SL {}} $flavour]
+  if {$next eq ""} {
+    return ""
+  }
+  return [get_name [get_lib_cells -quiet ${base}_ASAP7_75t_$next]]
+}
+
+proc swap_flavours {} {
+  set_max_transition 152 [current_design]
+  set_max_transition -clock_path 76 [all_clocks]
+  set swapped 0
+  for {set round 1} {$round <= 2} {incr round} {
+    utl::redirectStringBegin
+    report_check_types -max_slew -violators
+    set listing [utl::redirectStringEnd]
+    set drivers [dict create]
+    foreach line [split $listing "\n"] {
+      if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} continue
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+      if {[llength $driver] != 1} continue
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+    set resized 0
+    foreach name [dict keys $drivers] {
+      set inst [get_cells $name]
+      set cell [get_property $inst ref_name]
+      set faster [faster_flavour $cell]
+      if {$faster eq ""} {
+        puts "eco: $name ($cell) has no faster flavour"
+        continue
+      }
+      replace_cell $inst [get_lib_cells $faster]
+      puts "eco: $name from $cell to $faster"
+      incr resized
+    }
+    puts "eco: flavour round $round, [dict size $drivers] drivers over the limit less the margin, $resized swapped"
+    incr swapped $resized
+    if {$resized == 0} break
+  }
+  set_max_transition 160 [current_design]
+  set_max_transition -clock_path 80 [all_clocks]
+  return $swapped
+}
+
+if {!$eco_reroute} {
+  if {$corner eq "slow"} {
+    swap_flavours
+  } else {
+    # Hold is judged here and not repaired: a hold buffer would need the router.
+    puts "eco fast: hold is reported only, since the ECO changes no wire"
+  }
+} elseif {$corner eq "slow"} {
 
   # CLOCK NET TRANSITIONS
   # repair_design leaves the tree alone. A tree net over the clock limit, less a 4 ps margin, gets a stronger
@@ -192,36 +256,52 @@ if {$corner eq "slow"} {
 
 # LEGALIZE
 # Only new and resized cells may move; every other cell keeps its routed place.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_connect
-
-# REROUTE
-set changed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set name [$net getName]
-  if {[dict exists $signatures $name] && [dict get $signatures $name] eq [net_signature $net]} continue
-  incr changed
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+if {$eco_reroute} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_connect
+
+  # REROUTE
+  set changed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {[dict exists $signatures $name] && [dict get $signatures $name] eq [net_signature $net]} continue
+    incr changed
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  set added [expr {[llength [$block getInsts]] - [dict size $masters]}]
+  puts "eco $corner: $added cells added, $changed nets to route again"
+  global_route -end_incremental -congestion_report_file $build/reports/congestion_eco_$corner.rpt
+} else {
+  set changed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net]} {
+      incr changed
+    }
+  }
+  set added [expr {[llength [$block getInsts]] - [dict size $masters]}]
+  if {$changed || $added} {
+    error "eco $corner: $added cells added and $changed nets changed, but the ECO routes nothing (eco_reroute 0)"
+  }
+  puts "eco $corner: no cell added, no net changed, no wire to route again"
 }
-set added [expr {[llength [$block getInsts]] - [dict size $masters]}]
-puts "eco $corner: $added cells added, $changed nets to route again"
-global_route -end_incremental -congestion_report_file $build/reports/congestion_eco_$corner.rpt
 
 # REPORT
 # The changed nets have no wires yet and are timed without wire load, the rest on their extraction.

@@ -1,7 +1,15 @@
 source flow/common.tcl
+source flow/eco_settings.tcl
 # As in the routing stage, the database alone: the router needs no timing views.
 read_db $build/10_eco_repair.odb
 set block [ord::get_db_block]
+
+# With eco_reroute 0 the repair sessions changed only threshold flavours and checked that every net kept its wires.
+if {!$eco_reroute} {
+  puts "eco_route: the ECO changed no wire (eco_reroute 0); the database is written as it is"
+  write_db $build/10_eco.odb
+  exit
+}
 
 # GUIDES
 # The router takes every net that has guides as a net to route, and on a routed database that gave over two

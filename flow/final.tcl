@@ -1,6 +1,6 @@
 source flow/common.tcl
 read_kit slow
-read_db $build/10_route.odb
+read_db $build/10_eco.odb
 
 # FILL
 # Plain fillers only: decap cells carry metal that can break spacing to wires already routed. Each threshold

@@ -142,7 +142,7 @@ route-swap:
 
 # ECO ON THE ROUTED DATABASE
 # Slew and hold are repaired on the extracted wires, at each corner in a session of its own, and the changed nets are
-# routed again. Fill does not read its database yet (see the ECO record).
+# routed again; fill and the final outputs read the ECO's routed database.
 # Each session reads the wires as a SPEF from an extraction of its own, which leaves the database untouched.
 define extract_stage
 	@mkdir -p $(CDEC_BUILD)/logs
@@ -155,7 +155,7 @@ $(CDEC_BUILD)/stamps/extract_route: scripts/extract_parasitics.tcl $(STAGE_COMMO
 $(CDEC_BUILD)/10_route.spef: $(CDEC_BUILD)/stamps/extract_route
 	$(call extract_stage,10_route)
 
-$(CDEC_BUILD)/stamps/eco_slow: flow/eco.tcl flow/cdec.sdc flow/grade.tcl $(STAGE_COMMON) $(CDEC_BUILD)/10_route.odb \
+$(CDEC_BUILD)/stamps/eco_slow: flow/eco.tcl flow/eco_settings.tcl flow/cdec.sdc flow/grade.tcl $(STAGE_COMMON) $(CDEC_BUILD)/10_route.odb \
   $(CDEC_BUILD)/10_route.spef FORCE
 	$(content_stamp)
 $(CDEC_BUILD)/10_eco_slow.odb: $(CDEC_BUILD)/stamps/eco_slow
@@ -166,18 +166,18 @@ $(CDEC_BUILD)/stamps/extract_eco_slow: scripts/extract_parasitics.tcl $(STAGE_CO
 $(CDEC_BUILD)/10_eco_slow.spef: $(CDEC_BUILD)/stamps/extract_eco_slow
 	$(call extract_stage,10_eco_slow)
 
-$(CDEC_BUILD)/stamps/eco_fast: flow/eco.tcl flow/cdec.sdc flow/grade.tcl $(STAGE_COMMON) $(CDEC_BUILD)/10_eco_slow.odb \
+$(CDEC_BUILD)/stamps/eco_fast: flow/eco.tcl flow/eco_settings.tcl flow/cdec.sdc flow/grade.tcl $(STAGE_COMMON) $(CDEC_BUILD)/10_eco_slow.odb \
   $(CDEC_BUILD)/10_eco_slow.spef FORCE
 	$(content_stamp)
 $(CDEC_BUILD)/10_eco_repair.odb: $(CDEC_BUILD)/stamps/eco_fast
 	$(call run_stage,eco,eco_fast,CDEC_CORNER=fast)
 
-$(CDEC_BUILD)/stamps/eco_route: flow/eco_route.tcl $(STAGE_COMMON) $(CDEC_BUILD)/10_eco_repair.odb FORCE
+$(CDEC_BUILD)/stamps/eco_route: flow/eco_route.tcl flow/eco_settings.tcl $(STAGE_COMMON) $(CDEC_BUILD)/10_eco_repair.odb FORCE
 	$(content_stamp)
 $(CDEC_BUILD)/10_eco.odb: $(CDEC_BUILD)/stamps/eco_route | route-swap
 	$(call run_stage,eco_route,eco_route,CDEC_ROUTE_THREADS=$(CDEC_ROUTE_THREADS))
 
-$(CDEC_BUILD)/stamps/final: flow/final.tcl $(STAGE_COMMON) $(CDEC_BUILD)/10_route.odb FORCE
+$(CDEC_BUILD)/stamps/final: flow/final.tcl $(STAGE_COMMON) $(CDEC_BUILD)/10_eco.odb FORCE
 	$(content_stamp)
 $(CDEC_BUILD)/11_final.odb: $(CDEC_BUILD)/stamps/final
 	$(call run_stage,final)
