@@ -12,6 +12,14 @@ proc hierarchy {args} {
   # no merged registers
   yosys setattr -set keep 1 {t:$dff}
 
+  # Three registers have no reset and only ever load a 1: bit 0 of the layer sequencer's last_layer and bit 6 of
+  # the turbo control's two beta addresses. With their power-up value undefined, opt_dff replaces them with the
+  # constant, and a keep attribute does not stop it; sign-off's rtl check then finds no partner for them, and 230
+  # registers behind them go unmatched. A power-up value of 0 for synthesis keeps each as a flip-flop. The
+  # flip-flops have no initial value in the library, so the netlist is the RTL's, register for register.
+  yosys setattr -set init 4'b0000 */w:last_layer
+  yosys setattr -set init 8'b00000000 */w:beta_pending_address */w:next_beta_read_address
+
   # Split every register but a state machine's into one-bit flip-flops, since the word-size reduction folds equal top
   # bits into one. The state machines are found as the stock coarse synthesis finds them.
   yosys opt_expr
