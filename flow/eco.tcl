@@ -70,8 +70,10 @@ if {$eco_reroute} {
 }
 
 # THRESHOLD FLAVOURS
-# A pin over its limit, less a margin of 8 ps on data and 4 ps on clock pins, gets a driver of the next faster
-# flavour of the same cell (R to L to SL), one step a round. Nothing moves and no wire changes.
+# A pin over its limit gets a driver of the next faster flavour of the same cell (R to L to SL), one step a round.
+# Nothing moves and no wire changes. Data pins are held to 160 ps less 8 ps. Clock pins are held to 64 ps at SS:
+# sign-off also bars 60 ps at registers' clock pins at TT, and on the second layout the worst such pin read 64.3 ps
+# at TT and 71.7 ps at SS, a ratio of 0.90, so 64 ps at SS is about 57.5 ps at TT.
 proc faster_flavour {cell} {
   if {![regexp {^(.+)_ASAP7_75t_([A-Z]+)$} $cell -> base flavour]} {
     return ""
@@ -85,7 +87,6 @@ proc faster_flavour {cell} {
 
 proc swap_flavours {} {
   set_max_transition 152 [current_design]
-  set_max_transition -clock_path 76 [all_clocks]
   set swapped 0
   for {set round 1} {$round <= 2} {incr round} {
     utl::redirectStringBegin
@@ -117,8 +118,35 @@ proc swap_flavours {} {
     incr swapped $resized
     if {$resized == 0} break
   }
+
+  # The timer leaves the SDC's clock-path limit out of its count, so the registers' clock pins are read one by one.
+  for {set round 1} {$round <= 2} {incr round} {
+    set drivers [dict create]
+    foreach pin [all_registers -clock_pins] {
+      set slew [get_property $pin slew_max]
+      if {$slew eq "" || ![string is double $slew] || $slew <= 64.0} continue
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+      if {[llength $driver] != 1} continue
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+    set resized 0
+    foreach name [dict keys $drivers] {
+      set inst [get_cells $name]
+      set cell [get_property $inst ref_name]
+      set faster [faster_flavour $cell]
+      if {$faster eq ""} {
+        puts "eco: clock driver $name ($cell) has no faster flavour"
+        continue
+      }
+      replace_cell $inst [get_lib_cells $faster]
+      puts "eco: clock driver $name from $cell to $faster"
+      incr resized
+    }
+    puts "eco: clock round $round, [dict size $drivers] drivers of register clock pins over 64 ps, $resized swapped"
+    incr swapped $resized
+    if {$resized == 0} break
+  }
   set_max_transition 160 [current_design]
-  set_max_transition -clock_path 80 [all_clocks]
   return $swapped
 }
 

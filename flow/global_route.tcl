@@ -45,12 +45,17 @@ set_false_path -from [get_ports scan_en]
 # fast corner sign-off's misses were at the macros' inputs, which the tree stage now clocks 20 ps earlier. On the
 # slow session's routes no fast-corner endpoint is under 0 ps before repair, 41 are under 10 ps and 3,630 under
 # 15 ps, so the fast corner's margin is 12 ps, and the ECO stage takes what extraction shows beyond it. Slew keeps
-# 30% of margin against the nets that detailed routing lengthens.
+# 40% of margin against the wire that extraction adds (below).
 set hold_margin [dict get {slow 30 fast 12} $corner]
 global_route -start_incremental
 if {$corner eq "slow"} {
-  repair_design -slew_margin 30 -cap_margin 10
+  repair_design -slew_margin 40 -cap_margin 10
   repair_timing -setup -repair_tns 100 -max_passes 10
+  # Setup repair resizes and buffers after the slew repair, so slew is repaired again once it is done. The margin
+  # is 40%: on the second layout an AO32x1 driving a 60 um net read 104.9 ps at the end of this session (8.75 fF
+  # of wire) and 174.6 ps extracted (14.8 fF), a ratio of 1.66, which a limit of 96 ps covers; at 30% (112 ps)
+  # four such nets ended between 151 and 175 ps on the extraction.
+  repair_design -slew_margin 40 -cap_margin 10
 }
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -63,6 +68,9 @@ report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance
 puts "global_route $corner: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+set_max_transition 96 [current_design]
+puts "global_route $corner: [sta::max_slew_violation_count] pins over 96 ps, the slew repair's margin, on the estimate"
+set_max_transition 160 [current_design]
 
 if {$corner eq "slow"} {
   write_db $build/9_global_route_slow.odb
@@ -80,6 +88,8 @@ proc tree_cell {inst} {
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
+set die [$block getDieArea]
+lassign [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] die_x1 die_y1 die_x2 die_y2
 set moved_length 0.0
 set moved_nets 0
 foreach net [$block getNets] {
@@ -103,7 +113,18 @@ foreach net [$block getNets] {
     if {max([$box dx], [$box dy]) <= $gcell} continue
     set target_level [expr {$across ? 6 : 5}]
     set target [$tech findRoutingLayer $target_level]
-    odb::dbGuide_create $net $target $target [odb::new_Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 0
+    # The moved run is widened by a gcell to each side across its direction. The core grid's M6 strap pairs cover
+    # a whole gcell row every 5.4 um (and the M5 pairs half a column): on the second routed database 171 of the
+    # 253 um of horizontal tree wire left on M2 to M4 lay within a gcell of an M6 pair, where a guide one row tall
+    # gave the router no M6 track and it went back to M4.
+    if {$across} {
+      set wide [list [$box xMin] [expr {max($die_y1, [$box yMin] - $gcell)}] [$box xMax] \
+        [expr {min($die_y2, [$box yMax] + $gcell)}]]
+    } else {
+      set wide [list [expr {max($die_x1, [$box xMin] - $gcell)}] [$box yMin] \
+        [expr {min($die_x2, [$box xMax] + $gcell)}] [$box yMax]]
+    }
+    odb::dbGuide_create $net $target $target [odb::new_Rect {*}$wide] 0
     if {$across} {
       set ends [list [list [$box xMin] [$box yMin] [expr {[$box xMin] + $gcell}] [$box yMax]] \
         [list [expr {[$box xMax] - $gcell}] [$box yMin] [$box xMax] [$box yMax]]]
@@ -116,6 +137,16 @@ foreach net [$block getNets] {
         odb::dbGuide_create $net [$tech findRoutingLayer $stack] [$tech findRoutingLayer [expr {$stack + 1}]] \
           [odb::new_Rect {*}$end] 0
       }
+      # At each end, M5 and M6 reach across the widened run too, so that the stack can step to a free row or
+      # column on the tree layers.
+      lassign $end x1 y1 x2 y2
+      if {$across} {
+        set end_wide [list $x1 [expr {max($die_y1, $y1 - $gcell)}] $x2 [expr {min($die_y2, $y2 + $gcell)}]]
+      } else {
+        set end_wide [list [expr {max($die_x1, $x1 - $gcell)}] $y1 [expr {min($die_x2, $x2 + $gcell)}] $y2]
+      }
+      odb::dbGuide_create $net [$tech findRoutingLayer 5] [$tech findRoutingLayer 6] [odb::new_Rect {*}$end_wide] 0
+      odb::dbGuide_create $net [$tech findRoutingLayer 6] [$tech findRoutingLayer 6] [odb::new_Rect {*}$end_wide] 0
     }
     set moved_length [expr {$moved_length + (max([$box dx], [$box dy]) - $gcell) / double([$block getDbUnitsPerMicron])}]
     odb::dbGuide_destroy $guide

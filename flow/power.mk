@@ -9,7 +9,7 @@ IR_LIMIT ?= 1.8
 IR_REFERENCE_COMMIT ?= 821eb9f
 PDN_CHECK_BAD_DB ?= $(CDEC_BUILD)/pdn_check_fails/4_pdn.odb
 
-.PHONY: ir-placed ir-placed-reference pdn-check pdn-check-fails
+.PHONY: ir-placed ir-placed-reference ir-signoff-map pdn-check pdn-check-fails
 
 # STATIC IR DROP BEFORE ROUTING
 # An estimate on a placed copy: the copy loses its supply wires, the grid script builds its grid again on the
@@ -34,6 +34,18 @@ endef
 
 ir-placed:
 	$(call ir_placed_run,$(IR_BUILD),$(IR_PDN),ir_placed,$(IR_SOURCES))
+
+# The map of sign-off's own drop: the voltages that its ir check wrote in the last full run, over the die, notch
+# and macro outlines that make ir-placed writes (the outline is frozen).
+IR_SIGNOFF ?= $(dir $(CDEC_BUILD))signoff/cdec/ir
+ir-signoff-map:
+	@test -f $(IR_SIGNOFF)/VDD.voltage.csv -a -f $(IR_SIGNOFF)/VSS.voltage.csv || \
+	  (echo "ir: no sign-off voltages in $(IR_SIGNOFF)"; exit 1)
+	@test -f $(IR_BUILD)/out/boxes.txt || (echo "ir: no $(IR_BUILD)/out/boxes.txt; run make ir-placed"; exit 1)
+	@mkdir -p $(CDEC_BUILD)/ir_signoff
+	cp $(IR_SIGNOFF)/VDD.voltage.csv $(IR_SIGNOFF)/VSS.voltage.csv $(IR_BUILD)/out/boxes.txt $(CDEC_BUILD)/ir_signoff/
+	$(PYTHON_EXE) flow/ir_picture.py --voltages $(CDEC_BUILD)/ir_signoff --sources $(IR_SOURCES) --limit 2 \
+	  --out $(CDEC_BUILD)/ir_signoff
 
 # The grid and the bump map of the commit that the routed database of the full sign-off run was built with, so
 # that the estimate can be held against sign-off's own figures for it.

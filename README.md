@@ -109,9 +109,10 @@ sign-off and is used as installed.
 | `make ci` | what CI runs (`.ci/run`): `make test`, then synthesis, scan, floorplan, grid and placement, the constraint checks, the floorplan and scan check, the cell count and SLVT check and `signoff run --early` on the placed database |
 | `make place` | the flow through detailed placement, each stage saving its database under `build/cdec/` |
 | `make repair`, `make global_route`, `make route`, `make final` | clock tree, scan stitching and repair at both corners; global routing and its repair at both corners; detailed routing (six threads, up to 47 GB; the stage adds a 32 GB swap file under `/var/cache` when memory and swap are under 64 GB); fill, netlist, DEF and GDS |
-| `make eco` | the ECO stage on the routed database: extraction, repair at SS and at FF, detailed routing of the changed nets (`10_eco.odb`, not yet read by fill) |
+| `make eco` | the ECO stage on the routed database: extraction, then at SS each driver of a data pin over 152 ps or of a register clock pin over 64 ps gets the next faster threshold flavour (same shapes, no new wire), and hold is read at FF (`10_eco.odb`, which fill reads); resizing, buffering and rerouting stay behind `eco_reroute` in `flow/eco_settings.tcl` |
 | `make picture` | the layout picture of a database (`PICTURE_DB`, default the final one) |
 | `make own-checks` | the project's own checks on the final database (scan shift, four-state reset check, hold share, transitions, clock layers, floorplan, cell count, scan coverage, scan capture, clock-gating share, idle check) |
+| `make ir-signoff-map` | maps of sign-off's own IR drop from its last full run's voltages |
 | `make bumps`, `make ir-points` | the bump map of the IR-drop check from the grid; the drop with one source point a bump |
 | `make ir-placed`, `make pdn-check` | the static IR drop estimated on the placed database with the bump pads as sources; the macro supply vias of the grid |
 | `make handoff`, `make check-models`, `make check-lef` | the hand-off views from the final database into `build/cdec/handoff/`; every port arc of the timing models against flat STA; the abstract's outline and pins |
