@@ -105,14 +105,13 @@ stood, and the row says whether it failed there.
        macro (M5 every 2.16 um, M6 and M7 every 2.7 um, 4 vias on every M4
        stripe of a bank) and 1.7 um M8 and M9 straps every 5.4 um; bump map
        in the integration notes.
-     - open: on the routed database of commit 9cb27d6, sign-off ``ir`` at
-       the workload's 125.4 mW read 3.14% on VDD and 3.02% on VSS at bank 2
-       (``runs/2026-12-20-full-signoff.rst``). With the new grid OpenROAD's
-       solver on the placed database of the second layout, with the same
-       pad sources, reads 0.98% on VDD at bank 3 and 0.94% on VSS at bank 6
-       (``make ir-placed``, ``runs/2026-12-20-grid-over-banks.rst``; the old
-       grid read 3.04% and 2.92% there). Sign-off ``ir`` on the second
-       routed database has not run yet
+     - closed: sign-off ``ir`` on the second layout's final database, with
+       the bump pads as sources at the workload's 127.5 mW, reads 1.16%
+       (8.09 mV) on VDD and 1.17% (8.20 mV) on VSS, both at
+       ``macro_clock_buffer_0`` (57.5, 88.8 um), against 2% (full sign-off
+       run of 2026-12-21 04:44, ``runs/2026-12-21-second-signoff.rst``, maps
+       ``runs/2026-12-21-ir-vdd-signoff.png`` and ``-vss-``); the first
+       routed database with the old grid read 3.14% and 3.02% at bank 2
    * - DR-10
      - With two units both map to CH0: 440 words against 256.
      - serious
@@ -158,14 +157,15 @@ stood, and the row says whether it failed there.
      - minor
      - Outline fixed at RTL freeze; each macro clocked 120 ps ahead of its
        registers at SS (about 70 ps at FF) through a BUFx12 of its own.
-     - cell count table in ``runs/2026-12-20-synthesis-count.rst``;
-       ``make macro-report`` at FF on the extracted routed database: with a
-       lead of 100 ps (commit 9cb27d6) banks 0, 1, 4 and 5 and unit 0's
-       stack missed their input hold by 2.2 to 12.5 ps; with 120 ps on the
-       second routed database every macro meets it, the least by 8.3 ps at
-       bank 5, with 3,313 hold cells in the whole design (1.16% of cell
-       area) (``runs/2026-12-20-second-layout.rst``); sign-off has not
-       timed that database yet
+     - closed: cell count table in ``runs/2026-12-20-synthesis-count.rst``;
+       on the second layout's final database sign-off's hold is met at FF in
+       both modes (+5.1 ps, every macro input included) and ``macros``
+       passes (full sign-off run of 2026-12-21 04:44,
+       ``runs/2026-12-21-second-signoff.rst``); ``make macro-report`` on the
+       same database reads every macro's input hold met at FF, the least by
+       8.3 ps at bank 5, with 3,313 hold cells in the whole design (1.16% of
+       cell area); with a lead of 100 ps (commit 9cb27d6) banks 0, 1, 4 and
+       5 and unit 0's stack had missed it by 2.2 to 12.5 ps
    * - R2-1 reset during register access
      - A decoder-side access has raised the crossing request, and ``rst_n``
        falls before the acknowledge reaches the register side. If the reset

@@ -203,6 +203,46 @@ that changed.
      - 0
      - 0 routing (2 h 0 min, 12 threads, 47.7 GB)
      - 20,873
+   * - second layout, routed ECO of 47 nets (from 03:24)
+     - fe9c8e9
+     - stopped in round 2 (DRT-1231)
+     - 156,473 and 14 buffers
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 1,001 after round 0, 583 after round 1 (47.8 GB)
+     - not written
+   * - second layout, flavour ECO and full sign-off run (04:27 to 06:31)
+     - 41c7905
+     - fill, GDS, ``signoff run --record``
+     - 156,473
+     - +14.0 (sign-off, SS)
+     - 0
+     - +17.7 SS, +5.1 FF (sign-off)
+     - 0
+     - 0 routing; sign-off drc passes
+     - 20,873
+   * - synthesis keeping three constant registers (own folder, 05:13)
+     - 013d182
+     - stitched placement
+     - 139,937 at synthesis
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 25,345 at synthesis
+   * - global route with 40% slew margin and widened tree guides (own folder from the second layout's tree, 05:40)
+     - global_route.tcl of the commit after 013d182
+     - global route, both corners
+     - 4,298 slew buffers (2,132 before)
+     - +18.3 at global route
+     - 0
+     - +23.2 SS, +11.0 FF at global route
+     - 0
+     - not routed
+     - +1.5% in the slew repair
 
 Records:
 
@@ -233,3 +273,10 @@ Records:
   and 12 threads.
 - ``2026-12-20-second-layout.rst``: the second layout from synthesis, routed
   with no violation, and the own checks on it.
+- ``2026-12-21-eco-flavours.rst``: the routed ECO that stopped on a pin
+  without access point, and the ECO by threshold flavour.
+- ``2026-12-21-second-signoff.rst``: the full sign-off run on the second
+  layout, with its worst paths (``2026-12-21-second-signoff-paths.txt``) and
+  IR-drop maps.
+- ``2026-12-21-constant-registers.rst``: three registers that only load a 1,
+  kept as flip-flops for sign-off's rtl check.
