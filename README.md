@@ -10,88 +10,89 @@ macros at two SISO units (14 at four), on an L-shaped outline.
 
 ![cdec routed: unit 0 blue, unit 1 green, turbo control red, LDPC control yellow, buffers teal, macros black, notch grey](runs/2026-12-21-routed.png)
 
-**Not signed off.** The RTL is frozen at commit a9a9b63 (see `runs/2026-12-20-rtl-freeze.rst`). The first
-routed database had a full `signoff run` (SIGNOFF FAIL with 21 checks passed, `runs/2026-12-20-full-signoff.rst`).
-The design has since been laid out again from synthesis with a fix for each class that failed
-(`runs/2026-12-20-second-layout.rst`): a synthesis that keeps the RTL's registers
-(`runs/2026-12-20-register-names.rst`), a power grid over every macro (`runs/2026-12-20-grid-over-banks.rst`),
-macro clock buffers and lead sized for the 80 ps limit and FF hold, hold and slew repair on the route estimate at
-both corners, the tree's guides on M5 and M6, and detailed routing on 12 threads
-(`runs/2026-12-20-route-memory.rst`). The second routed database has no routing violation, meets setup and hold at
-SS and FF on our own extraction and every macro's input hold at FF, and has no clock pin over 80 ps; 30 data pins remain
-over 160 ps at SS, 290 um of tree wire is off M5 and M6, and sign-off has not judged it yet. Every miss stands in
-`signoff/pending`.
+**Not signed off.** The RTL is frozen at commit a9a9b63 (see `runs/2026-12-20-rtl-freeze.rst`). The second layout
+(`runs/2026-12-20-second-layout.rst`), with the flavour ECO (`runs/2026-12-21-eco-flavours.rst`), had a full
+`signoff run --record` on 2026-12-21 from 04:44 (`runs/2026-12-21-second-signoff.rst`): SIGNOFF FAIL with 23 checks
+passed. Setup and hold are met at SS and FF in both modes, static IR drop is 1.16% on VDD and 1.17% on VSS, and drc,
+lvs, gatesim, crossings, sdc and the goals pass. What is left: 12 register clock pins over sign-off's 60 ps at TT
+(64.3 ps), 3 data pins over 160 ps at SS (179.8 ps), 232 registers that the rtl check does not show equal, and 290 um
+of tree wire off M5 and M6 (our own check). For each, a fix has landed that takes effect in the next layout from
+synthesis or in the ECO, and every miss stands in `signoff/pending`.
 
 ## Targets and measured results
 
-Figures marked *first* come from the first routed database (RTL a9a9b63, flow of commit 9cb27d6) and its full
-sign-off run of commit 3e1a301 (`runs/2026-12-20-full-signoff.rst`); figures marked *second* come from the second
-layout, `make route` and `make final` from commit 19f14f3 (global route of d12c432, detailed route of 06956dd) run
-in `/var/cache/cdec-build` from 23:04 on 2026-12-20, with our own checks and the ECO stage's extracted timing
-(`runs/2026-12-20-second-layout.rst`). A clean clone of commit 70a2aab passed `.ci/run` with an empty HOME in 21
-minutes.
+Figures marked *second* come from the second layout (`make route` from commit 19f14f3, global route of d12c432,
+detailed route of 06956dd, in `/var/cache/cdec-build` from 23:04 on 2026-12-20), its flavour ECO and final database
+of commit 41c7905, and the full sign-off run of 2026-12-21 04:44 (`runs/2026-12-21-second-signoff.rst`) with the own
+checks beside it. Figures marked *first* come from the first routed database (flow of commit 9cb27d6) and its full
+sign-off run of commit 3e1a301 (`runs/2026-12-20-full-signoff.rst`). A clean clone of commit 70a2aab passed
+`.ci/run` with an empty HOME in 21 minutes.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| decoder clock | 800 MHz at SS, 0.63 V, 100 C, grade derates, 40 ps setup uncertainty | second: setup WNS +14.0 ps at SS in `func` on our extraction (global route +18.0 ps on estimates); first, sign-off: +47.8 ps at SS, +285.5 ps at FF, `shift` met | ECO slow session, `logs/eco_slow.log`; first: `timing/*/setup.rpt` |
-| hold at SS and FF | met, 8 ps uncertainty | second: +17.8 ps at SS and +5.1 ps at FF on our extraction (FF read after the ECO's slow session, whose 47 changed nets are estimated), every macro input met at FF by 8.3 ps or more; first, sign-off: -13.9 ps at SS, -12.5 ps at FF | ECO slow session, `make macro-report`; first: `timing/*/hold.rpt` |
+| decoder clock | 800 MHz at SS, 0.63 V, 100 C, grade derates, 40 ps setup uncertainty | second, sign-off: setup WNS +14.0 ps at SS in `func` (`hd_ready` to `u_regs/blocks[17]`), +309.5 ps at FF, `shift` +774.4 ps; first: +47.8 ps | `timing/*/setup.rpt`, `runs/2026-12-21-second-signoff-paths.txt` |
+| hold at SS and FF | met, 8 ps uncertainty | second, sign-off: +17.7 ps at SS and +5.1 ps at FF in both modes; every macro input met at FF by 8.3 ps or more; first: -13.9 ps at SS, -12.5 ps at FF | `timing/*/hold.rpt`, `make macro-report` |
 | turbo, K = 6144, 6 iterations | 11,000 cycles with four units, 22,000 at two (locked goal) | 19,679 cycles at two units; goal passes | bench `workload`, sign-off `goals` |
 | LDPC, N = 1944, rate 1/2, 8 iterations | 4,500 cycles with four units, 9,000 at two (locked goal) | 7,954 cycles at two units; goal passes | bench `workload`, sign-off `goals` |
-| placed standard cells | the requirements estimate about 50,000; the specification plans 150,000 at two units (Size), since the logic came out three times the estimate | second: 147,413 placed, 156,473 routed; the estimate of 50,000 is not met | `scripts/check_cells.tcl` |
-| outline | frozen at RTL freeze, die area at most 65,260 um2 | 291.168 x 224.100 um (65,250.7 um2), notch from (174.690, 123.390); second: 52.6% utilization placed, 56.1% routed | `floorplan.log`, `make check-floorplan` |
+| placed standard cells | the requirements estimate about 50,000; the specification plans 150,000 at two units (Size), since the logic came out three times the estimate | second: 147,413 placed, 156,473 routed; the estimate of 50,000 is not met | `scripts/check_cells.tcl`, sign-off `size` |
+| outline | frozen at RTL freeze, die area at most 65,260 um2 | 291.168 x 224.100 um (65,250.7 um2), notch from (174.690, 123.390); second: 46.0% utilization routed (sign-off) | `floorplan.log`, sign-off `goals` |
 | SLVT share of cells | at most 35% | second: 28.5% routed | `scripts/check_cells.tcl` |
 | hold buffers | under 10% of cell area | second: 1.16% (3,313 hold buffers, 241.8 um2 of 20,872.7 um2) | `scripts/check_hold.tcl` |
-| scan | 16 `clk` chains within 5%, one `reg_clk` chain, shifting | second: 1,207 to 1,235 flops on `clk` (2.3% apart), 114 on `reg_clk`, 19,645 scan flops; first: 17 of 17 chains shift | `make check-floorplan-final`, `make scan-shift` |
-| clock transitions | 80 ps | second, extracted: no clock pin over 80 ps (worst 71.7 ps at SS, 62.4 ps at FF); first: 10 over at SS (89.8 ps) | `make check-transitions` |
-| static IR drop | within 2% per rail | second, estimate on the placed database: 0.98% on VDD (bank 3), 0.94% on VSS (bank 6); first, sign-off: 3.14% and 3.02% at bank 2 | `make ir-placed`; first: `ir` |
-| transition violations at 80/160 ps | zero | second, extracted, SS: 30 data pins over (204.0 ps) on four nets, which the ECO's slow session clears; FF: none | `make check-transitions`, `logs/eco_slow.log` |
-| non-leaf clock wire on M5 and M6 | all | second: 290.4 um of 11,089 um off M5 and M6 in 158 of 395 nets, longest 13.6 um; first: 380.6 um, longest 54.7 um | `make check-clock-layers` |
-| clock-domain crossings | every crossing listed with its scheme | first: 7 of 7 items pass | full `signoff run`, `crossings` |
-| gate-level simulation | every run passes | first: 22 of 22 runs on both netlists, random and all-ones starts | full `signoff run`, `gatesim` |
+| scan | 16 `clk` chains within 5%, one `reg_clk` chain, shifting and capturing | second: 1,207 to 1,235 flops on `clk` (2.3% apart), 114 on `reg_clk`; 17 of 17 chains shift and capture | `make check-floorplan-final`, `make scan-shift`, `make scan-capture` |
+| clock transitions | 80 ps (specification); sign-off also bars 60 ps at registers' clock pins at TT | second: no clock pin over 80 ps at SS (71.7 ps) or FF (62.4 ps); 12 register clock pins over 60 ps at TT (64.3 ps), which the ECO's clock round addresses | `make check-transitions`, sign-off `clocks` |
+| static IR drop | within 2% per rail | second, sign-off: 1.16% (8.09 mV) on VDD and 1.17% (8.20 mV) on VSS, both at `macro_clock_buffer_0`; first: 3.14% and 3.02% at bank 2 | sign-off `ir`, `runs/2026-12-21-ir-v*-signoff.png` |
+| transition violations at 80/160 ps | zero | second, sign-off: 3 data pins over at SS (179.8 ps at `_09098_/A`, two AO32x1 nets), none at FF; first: 16 | sign-off `electrical`, `make check-transitions` |
+| non-leaf clock wire on M5 and M6 | all | second: 290.4 um of 11,089 um off M5 and M6 in 158 of 395 nets, longest 13.6 um; first: 380.6 um | `make check-clock-layers` |
+| clock-domain crossings | every crossing listed with its scheme | second: 7 of 7 items pass | sign-off `crossings` |
+| gate-level simulation | every run passes | second: 22 of 22 runs on both netlists, random and all-ones starts | sign-off `gatesim` |
 | bench | every run passes | 11 of 11 runs pass | `make test` |
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass (98.3% lines, 96.9% branches); 30 of 30 and 16 of 20 | `make test` |
+| power | reported | second: 127.5 mW at the workload (sign-off `power`, TT) | sign-off `power` |
 
 ## Status
 
 Closed:
 
 - specification with the physical plan, interface, integration notes and the design review table with the
-  second reading's rows R2-1 to R2-5, each finding with its test (`doc/`);
+  second reading's rows R2-1 to R2-5, each finding with its test (`doc/`); DR-9 (IR drop) and DR-15 (macro clock
+  lead and hold) closed on sign-off figures;
 - the bit-exact reference model and the generated bench cases, with the descriptor's beat count;
 - the full RTL at two SISO units, frozen: synchronous reset assertion at the ports, bank read hold on a
   read-write collision, beat-counted rejection;
 - the self-checking bench (11 runs), coverage and mutant bars in CI, unit benches (`make unit`); the throughput
   goals of the locked limits at two units pass;
-- constraints for `func` and `shift` with the grade script (resets held inactive in `shift`, every crossing bound
-  1.25 ns; `make early` passes on the second placement); the flow from synthesis to GDS on the frozen outline, with
-  a synthesis that keeps the RTL's registers, a grid over every macro, repair on the route estimate at both
-  corners and detailed routing with no violation (second layout);
-- of the full sign-off run on the first database: lock, size, design, bench, coverage, mutants, structure, equiv,
-  gatesim, crossings, grid, placement, lvs, drc (138 of 690 windows), macros, corners, parasitics, power, clocks,
-  constrained, exceptions and routing pass;
-- own checks on the second routed database: scan shift (17 of 17 chains), the four-state reset check, hold share
-  (1.16%), floorplan with the chains traced through their hold buffers, cell count against the plan, SLVT share
-  (28.5%), transitions at FF, macro supply vias and FF input hold at every macro; on the first database scan
-  capture, scan coverage and clock-gating share; each check is seen to fail on a bad input;
-- hand-off views (`make handoff`) written and checked on the first database; the views of the signed-off database
-  are not built yet.
+- constraints for `func` and `shift` with the grade script; the flow from synthesis to GDS on the frozen outline,
+  with a power grid over every macro, repair on the route estimate at both corners, detailed routing with no
+  violation, and an ECO by threshold flavour that reroutes nothing;
+- of the full sign-off run on the second layout: lock, size, design, bench, coverage, mutants, structure, equiv,
+  gatesim, crossings, grid, placement, lvs, drc (138 of 690 windows), macros, power, parasitics, corners,
+  exceptions, constrained, sdc, routing and goals pass, and every item of slack and ir is met;
+- own checks on the same database: scan shift and scan capture (17 of 17 chains), scan coverage, clock-gating
+  share, the four-state reset check, the idle check, hold share (1.16%), floorplan with the chains traced, cell
+  count against the plan, SLVT share (28.5%), transitions at FF, macro supply vias and FF input hold at every
+  macro; each check is seen to fail on a bad input;
+- hand-off views (`make handoff`) written and checked on the first database.
 
-Open (each in `signoff/pending` with its figure):
+Open (each in `signoff/pending` with its figure, or listed here):
 
-- sign-off on the second routed database has not run (`signoff run signoff/cdec.toml --record`, about 1 h 40 min);
-  its ir, drc, lvs, rtl, gatesim and slack in both modes are open until then;
-- 30 data pins over 160 ps at SS on four nets; the ECO stage's slow session clears them on the extracted wires, and
-  its fast session and detailed route have not run;
-- non-leaf clock wire off M5 and M6: 290.4 um in 158 nets, as detailed-route jogs of up to 13.6 um near the tree
-  buffers' pins (380.6 um, up to 54.7 um, on the first database);
-- rtl: 232 registers not shown equal on the stitched database of the new synthesis (2,986 before), behind three
-  registers without reset that Yosys makes constant and two check-lane registers;
-- IR drop: the new grid estimates 0.98% and 0.94% before routing; sign-off's `ir` on it has not run;
-- detailed routing takes 2 hours on 12 threads and peaks at 47.7 GB, its memory growing with the area covered and
-  not with the threads; `make route` adds swap under `/var/cache` when memory and swap together are under 64 GB;
-- `make signoff` from a clean checkout has not been run end to end; by the stage times it takes about 5 hours
-  (about 1 h to global route, 2 h detailed route, 1 h 40 min sign-off, 50 min own checks) and resumes from the last
-  saved database;
+- sign-off `clocks`: 12 register clock pins over 60 ps at TT (64.3 ps) on two leaf BUFx8 nets; the ECO now swaps
+  their drivers to SL (commit 3a967a2), which has not been judged by a full run yet;
+- 3 data pins over 160 ps at SS (sign-off `electrical`, `make check-transitions`) on two AO32x1 nets that are
+  already SL; the global-route stage now repairs slew with a 40% margin, which sizes them up on a trial global
+  route (`runs/2026-12-21-global-route-margin.rst`), but has not been routed;
+- rtl: 232 registers not shown equal on the second layout; the synthesis of commit 013d182 leaves 3 on a stitched
+  database (`runs/2026-12-21-constant-registers.rst`), not laid out yet; update_insert of check lane 0 and
+  desc_ready remain;
+- non-leaf clock wire off M5 and M6: 290.4 um in 158 nets, where one-row M6 guides under the grid's strap pairs
+  sent the router to M4; the guides are now widened, not routed yet;
+- the routed ECO (resize, buffer, reroute) walks the whole die at 47 GB and stopped on DRT-1231, so the ECO changes
+  only threshold flavours; detailed routing takes 2 hours on 12 threads and peaks at 47.7 GB, its memory growing
+  with the area covered and not with the threads; `make route` adds swap under `/var/cache` when memory and swap
+  together are under 64 GB;
+- `make signoff` from a clean checkout has not been run end to end; by the stage times it takes about 5 h 30 min
+  (about 1 h 10 min to global route, 2 h detailed route, 15 min ECO and final, 1 h 47 min sign-off with the own
+  checks beside it) and resumes from the last saved database;
+- hand-off views of a signed-off database and release 1.0 are not built yet;
 - the cell count is three times the requirements' estimate of 50,000 (the specification now plans 150,000);
 - two control mutants that change nothing at the ports survive every test (100 and 105), and two more (96 and
   102) are caught only by `make idle-check` (`doc/verification.rst`).
