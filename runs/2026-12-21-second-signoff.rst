@@ -105,3 +105,56 @@ plan and SLVT share pass; ``check-transitions`` fails at SS (3 data pins,
 179.8 ps; no clock pin over 80 ps, worst 71.7 ps) and passes at FF;
 ``check-clock-layers`` fails (290.4 um of non-leaf clock wire off M5 and M6
 in 158 nets).
+
+Second run after the ECO's clock round
+--------------------------------------
+
+The ECO's slow session then also read every register clock pin and gave the
+drivers of those over 64 ps at SS the next faster flavour (commit 3a967a2):
+the two leaf BUFx8 of the 12 pins, ``clkbuf_leaf_382_clk_regs`` (bank 3's
+write mask, 20 sinks over 29.7 um) and ``clkbuf_leaf_90`` of unit 0's
+register tree, went from L to SL. On our extraction the worst register clock
+pin went from 71.7 to 68.0 ps at SS, setup and hold did not move (+14.04 and
++17.75 ps at SS, +5.12 ps at FF), and the 3 data pins stayed. A second
+``signoff run signoff/cdec.toml -j 14 --record`` ran from 06:56 on that final
+database, with the pending rows of ``slack`` and ``ir`` removed
+(commit c4bec80), and rewrote ``runs/signoff.csv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run of 04:44
+     - run of 06:56
+   * - slack
+     - items met, failed on the stale row
+     - pass (36 of 36)
+   * - ir
+     - items met, failed on the stale row
+     - pass (2 of 2): 1.16% on VDD, 1.17% on VSS, as before
+   * - clocks
+     - 12 pins over 60 ps at TT, 64.3 ps
+     - 9 pins over 60 ps at TT, 62.5 ps, at the same pin
+   * - electrical
+     - 3 pins, 179.8 ps
+     - 3 pins, 179.8 ps
+   * - rtl
+     - 232 registers
+     - 232 registers
+   * - every other check
+     - pass or not applicable
+     - pass or not applicable; setup WNS +13.8 ps at SS (sign-off), hold +17.7
+       and +5.1 ps as before
+
+::
+
+   SIGNOFF FAIL cdec (not signed off): 25 passed; failed: clocks; open: rtl, electrical;
+   not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The register clock pins left over 60 ps at TT are on the two leaf nets that
+already have an SL driver; the next faster drive is a larger footprint. A
+tree trial with leaf clusters of at most 30 um changed little (883 to 888
+leaf buffers, the longest leaf net 52.8 to 43.8 um); clusters of 16 sinks
+gave 1,094 leaf buffers, 12.4 um of mean leaf net, but 31 ps more insertion
+delay, against a setup slack of 14 ps, and were not taken.
+

@@ -223,6 +223,16 @@ that changed.
      - 0
      - 0 routing; sign-off drc passes
      - 20,873
+   * - second layout, ECO clock round and second full sign-off run (06:36 to 08:44)
+     - 3a967a2
+     - fill, GDS, ``signoff run --record``
+     - 156,473
+     - +13.8 (sign-off, SS)
+     - 0
+     - +17.7 SS, +5.1 FF (sign-off)
+     - 0
+     - 0 routing; sign-off drc passes
+     - 20,873
    * - synthesis keeping three constant registers (own folder, 05:13)
      - 013d182
      - stitched placement

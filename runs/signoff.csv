@@ -9,8 +9,8 @@ cdec,exceptions,11
 cdec,hold_slack_ns,0.005115
 cdec,max_delays_ns,1.25
 cdec,period_ns,1.25
-cdec,power_mw,127.51
-cdec,setup_slack_ns,0.014038
+cdec,power_mw,127.512
+cdec,setup_slack_ns,0.013834
 cdec,synth_cells,139686
 cdec,timed_endpoints,82551
 cdec,wire_length_um,1.05008e+06

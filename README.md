@@ -14,9 +14,10 @@ macros at two SISO units (14 at four), on an L-shaped outline.
 (`runs/2026-12-20-second-layout.rst`), with the flavour ECO (`runs/2026-12-21-eco-flavours.rst`), had a full
 `signoff run --record` on 2026-12-21 from 04:44 (`runs/2026-12-21-second-signoff.rst`): SIGNOFF FAIL with 23 checks
 passed. Setup and hold are met at SS and FF in both modes, static IR drop is 1.16% on VDD and 1.17% on VSS, and drc,
-lvs, gatesim, crossings, sdc and the goals pass. What is left: 12 register clock pins over sign-off's 60 ps at TT
-(64.3 ps), 3 data pins over 160 ps at SS (179.8 ps), 232 registers that the rtl check does not show equal, and 290 um
-of tree wire off M5 and M6 (our own check). For each, a fix has landed that takes effect in the next layout from
+lvs, gatesim, crossings, sdc and the goals pass. A second full run from 06:56, after the ECO's clock round (SIGNOFF FAIL with 25 passed), passes
+slack and ir outright and leaves 9 register clock pins over sign-off's 60 ps at TT (62.5 ps; 12 and 64.3 ps before). What is
+left: those 9 pins, 3 data pins over 160 ps at SS (179.8 ps), 232 registers that the rtl check does not show equal,
+and 290 um of tree wire off M5 and M6 (our own check). For each, a fix has landed that takes effect in the next layout from
 synthesis or in the ECO, and every miss stands in `signoff/pending`.
 
 ## Targets and measured results
@@ -24,13 +25,14 @@ synthesis or in the ECO, and every miss stands in `signoff/pending`.
 Figures marked *second* come from the second layout (`make route` from commit 19f14f3, global route of d12c432,
 detailed route of 06956dd, in `/var/cache/cdec-build` from 23:04 on 2026-12-20), its flavour ECO and final database
 of commit 41c7905, and the full sign-off run of 2026-12-21 04:44 (`runs/2026-12-21-second-signoff.rst`) with the own
-checks beside it. Figures marked *first* come from the first routed database (flow of commit 9cb27d6) and its full
+checks beside it; where a row says so, from the second full run of 06:56 on the final database after the ECO's clock
+round (commit 3a967a2), which wrote `runs/signoff.csv`. Figures marked *first* come from the first routed database (flow of commit 9cb27d6) and its full
 sign-off run of commit 3e1a301 (`runs/2026-12-20-full-signoff.rst`). A clean clone of commit 70a2aab passed
 `.ci/run` with an empty HOME in 21 minutes.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| decoder clock | 800 MHz at SS, 0.63 V, 100 C, grade derates, 40 ps setup uncertainty | second, sign-off: setup WNS +14.0 ps at SS in `func` (`hd_ready` to `u_regs/blocks[17]`), +309.5 ps at FF, `shift` +774.4 ps; first: +47.8 ps | `timing/*/setup.rpt`, `runs/2026-12-21-second-signoff-paths.txt` |
+| decoder clock | 800 MHz at SS, 0.63 V, 100 C, grade derates, 40 ps setup uncertainty | second, sign-off: setup WNS +14.0 ps at SS in `func` (`hd_ready` to `u_regs/blocks[17]`), +309.5 ps at FF, `shift` +774.4 ps; +13.8 ps at SS in the second run of 06:56; first: +47.8 ps | `timing/*/setup.rpt`, `runs/2026-12-21-second-signoff-paths.txt` |
 | hold at SS and FF | met, 8 ps uncertainty | second, sign-off: +17.7 ps at SS and +5.1 ps at FF in both modes; every macro input met at FF by 8.3 ps or more; first: -13.9 ps at SS, -12.5 ps at FF | `timing/*/hold.rpt`, `make macro-report` |
 | turbo, K = 6144, 6 iterations | 11,000 cycles with four units, 22,000 at two (locked goal) | 19,679 cycles at two units; goal passes | bench `workload`, sign-off `goals` |
 | LDPC, N = 1944, rate 1/2, 8 iterations | 4,500 cycles with four units, 9,000 at two (locked goal) | 7,954 cycles at two units; goal passes | bench `workload`, sign-off `goals` |
@@ -39,7 +41,7 @@ sign-off run of commit 3e1a301 (`runs/2026-12-20-full-signoff.rst`). A clean clo
 | SLVT share of cells | at most 35% | second: 28.5% routed | `scripts/check_cells.tcl` |
 | hold buffers | under 10% of cell area | second: 1.16% (3,313 hold buffers, 241.8 um2 of 20,872.7 um2) | `scripts/check_hold.tcl` |
 | scan | 16 `clk` chains within 5%, one `reg_clk` chain, shifting and capturing | second: 1,207 to 1,235 flops on `clk` (2.3% apart), 114 on `reg_clk`; 17 of 17 chains shift and capture | `make check-floorplan-final`, `make scan-shift`, `make scan-capture` |
-| clock transitions | 80 ps (specification); sign-off also bars 60 ps at registers' clock pins at TT | second: no clock pin over 80 ps at SS (71.7 ps) or FF (62.4 ps); 12 register clock pins over 60 ps at TT (64.3 ps), which the ECO's clock round addresses | `make check-transitions`, sign-off `clocks` |
+| clock transitions | 80 ps (specification); sign-off also bars 60 ps at registers' clock pins at TT | second, after the ECO's clock round (commit 3a967a2): no clock pin over 80 ps at SS (68.0 ps); 9 register clock pins over 60 ps at TT (62.5 ps, second run of 06:56); before the round 71.7 ps at SS, 12 pins and 64.3 ps at TT | `make check-transitions`, sign-off `clocks` |
 | static IR drop | within 2% per rail | second, sign-off: 1.16% (8.09 mV) on VDD and 1.17% (8.20 mV) on VSS, both at `macro_clock_buffer_0`; first: 3.14% and 3.02% at bank 2 | sign-off `ir`, `runs/2026-12-21-ir-v*-signoff.png` |
 | transition violations at 80/160 ps | zero | second, sign-off: 3 data pins over at SS (179.8 ps at `_09098_/A`, two AO32x1 nets), none at FF; first: 16 | sign-off `electrical`, `make check-transitions` |
 | non-leaf clock wire on M5 and M6 | all | second: 290.4 um of 11,089 um off M5 and M6 in 158 of 395 nets, longest 13.6 um; first: 380.6 um | `make check-clock-layers` |
@@ -75,8 +77,8 @@ Closed:
 
 Open (each in `signoff/pending` with its figure, or listed here):
 
-- sign-off `clocks`: 12 register clock pins over 60 ps at TT (64.3 ps) on two leaf BUFx8 nets; the ECO now swaps
-  their drivers to SL (commit 3a967a2), which has not been judged by a full run yet;
+- sign-off `clocks`: 9 register clock pins over 60 ps at TT (62.5 ps) on two leaf BUFx8 nets whose drivers the ECO
+  has made SL (12 pins and 64.3 ps before); the specification's 80 ps at SS is met (68.0 ps);
 - 3 data pins over 160 ps at SS (sign-off `electrical`, `make check-transitions`) on two AO32x1 nets that are
   already SL; the global-route stage now repairs slew with a 40% margin, which sizes them up on a trial global
   route (`runs/2026-12-21-global-route-margin.rst`), but has not been routed;
