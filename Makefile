@@ -35,6 +35,18 @@ check-cells-fails: $(CELLS_DB)
 	  then echo "check_cells passed a missed cell count"; exit 1; fi
 
 # FULL SIGN-OFF FROM A CLEAN BUILD
-# The own checks run even when the sign-off command fails, and either failure fails the target.
+# The sign-off command and the own checks run side by side on the final database, each with its log and time; either
+# failure fails the target. SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_JOBS ?= 10
+SIGNOFF_ARGS ?=
 signoff: final
-	status=0; $(SIGNOFF) run $(CONFIG) || status=1; $(MAKE) own-checks || status=1; exit $$status
+	@mkdir -p $(CDEC_BUILD)/logs
+	status=0; \
+	/usr/bin/time -f '%e s, %M kB' -o $(CDEC_BUILD)/logs/signoff_run.time \
+	  $(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(CDEC_BUILD)/logs/signoff_run.log 2>&1 & run=$$!; \
+	/usr/bin/time -f '%e s, %M kB' -o $(CDEC_BUILD)/logs/own_checks.time \
+	  $(MAKE) --no-print-directory own-checks > $(CDEC_BUILD)/logs/own_checks.log 2>&1 || status=1; \
+	wait $$run || status=1; \
+	tail -40 $(CDEC_BUILD)/logs/signoff_run.log; tail -3 $(CDEC_BUILD)/logs/own_checks.log; \
+	echo "signoff run: $$(cat $(CDEC_BUILD)/logs/signoff_run.time); own checks: $$(cat $(CDEC_BUILD)/logs/own_checks.time)"; \
+	exit $$status

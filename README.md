@@ -120,7 +120,7 @@ sign-off and is used as installed.
 | `make ir-placed`, `make pdn-check` | the static IR drop estimated on the placed database with the bump pads as sources; the macro supply vias of the grid |
 | `make handoff`, `make check-models`, `make check-lef` | the hand-off views from the final database into `build/cdec/handoff/`; every port arc of the timing models against flat STA; the abstract's outline and pins |
 | `make cases` | regenerates `tests/cases/` from the reference model (`--units 2` is what the design runs) |
-| `make signoff` | the full run to GDS, `signoff run signoff/cdec.toml` and the own checks |
+| `make signoff` | the full run to GDS, then `signoff run signoff/cdec.toml -j 10` and the own checks side by side on the final database, each with its log and time (`SIGNOFF_ARGS=--record` records the figures) |
 | `make macro-report` | supply vias on every macro stripe and FF input hold at every macro, on the final database |
 
 `build/` may be a link to a cache folder; a stage is redone when the content of
