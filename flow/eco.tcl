@@ -150,9 +150,69 @@ proc swap_flavours {} {
   return $swapped
 }
 
+# SETUP BY THRESHOLD FLAVOUR
+# Hold buffers placed after the last setup repair at global route can leave a few paths short at SS, such as a reset
+# register to llr_ready through RVT wire buffers, and a faster flavour closes them without a wire change.
+# A setup path with less than the margin gets faster flavours on its data cells (R to L to SL), worst paths first,
+# one step a round. A cell is left alone where a hold path through it has less than the hold guard at SS, since a
+# faster cell also shortens the hold paths that run through it. The paths are read whole before any slack is asked
+# for, since a timing query ends the found paths.
+proc swap_for_setup {margin hold_guard} {
+  set block [ord::get_db_block]
+  set swapped 0
+  for {set round 1} {$round <= 4} {incr round} {
+    set ends [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max $margin]
+    if {![llength $ends]} {
+      puts "eco: setup round $round, no path under $margin ps"
+      break
+    }
+    set count [llength $ends]
+    set worst [get_property [lindex $ends 0] slack]
+    set outputs [dict create]
+    foreach end $ends {
+      foreach point [get_property $end points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
+        dict set outputs [get_full_name $pin] 1
+      }
+    }
+    set cells [dict create]
+    set guarded 0
+    foreach name [dict keys $outputs] {
+      set pin [get_pins $name]
+      if {[llength [get_property $pin clocks]]} continue
+      set inst [get_cells -of_objects $pin]
+      set inst_name [get_full_name $inst]
+      set master [[$block findInst $inst_name] getMaster]
+      if {[$master isSequential] || [$master isBlock]} continue
+      set hold [get_property $pin slack_min]
+      if {$hold ne "" && [string is double $hold] && $hold < $hold_guard} {
+        incr guarded
+        continue
+      }
+      dict set cells $inst_name 1
+    }
+    set resized 0
+    foreach name [dict keys $cells] {
+      set inst [get_cells $name]
+      set faster [faster_flavour [get_property $inst ref_name]]
+      if {$faster eq ""} continue
+      replace_cell $inst [get_lib_cells $faster]
+      incr resized
+    }
+    puts [format "eco: setup round %d, %d paths under %.1f ps (worst %.1f ps), %d data cells, %d swapped,\
+      %d left for hold" $round $count $margin $worst [dict size $cells] $resized $guarded]
+    incr swapped $resized
+    if {$resized == 0} break
+  }
+  return $swapped
+}
+
 if {!$eco_reroute} {
   if {$corner eq "slow"} {
     swap_flavours
+    # Setup is held to 10 ps at SS and hold to 30 ps at SS on the cells swapped for it.
+    swap_for_setup 10.0 30.0
   } else {
     # Hold is judged here and not repaired: a hold buffer would need the router.
     puts "eco fast: hold is reported only, since the ECO changes no wire"
