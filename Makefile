@@ -34,6 +34,15 @@ check-cells-fails: $(CELLS_DB)
 	if env CHECK_DB=$(CELLS_DB) CHECK_PENDING=/dev/null CHECK_PLANNED=50000 openroad -no_init -no_splash -exit scripts/check_cells.tcl; \
 	  then echo "check_cells passed a missed cell count"; exit 1; fi
 
+# WORST PATHS OF A SIGN-OFF RUN
+# Cuts the worst setup and hold path of each mode and corner from the last run's timing reports, for a run record.
+PATHS_TIMING ?= build/signoff/cdec/timing
+PATHS_OUT ?= build/signoff/worst_paths.txt
+PATHS_TITLE ?= Worst setup and hold path of each mode at SS and FF, cut from $(PATHS_TIMING) by scripts/path_excerpts.py. Times in ns.
+.PHONY: signoff-paths
+signoff-paths:
+	$(PYTHON) scripts/path_excerpts.py --timing $(PATHS_TIMING) --title "$(PATHS_TITLE)" --out $(PATHS_OUT)
+
 # FULL SIGN-OFF FROM A CLEAN BUILD
 # The sign-off command and the own checks run side by side on the final database, each with its log and time; either
 # failure fails the target. SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.

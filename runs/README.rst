@@ -253,6 +253,16 @@ that changed.
      - 0
      - not routed
      - +1.5% in the slew repair
+   * - clean build with ``make signoff`` from a fresh clone (``/var/cache``, from 12:23 on 2026-12-21)
+     - 51f15b4 (sign-off target and ECO of 317c4d9)
+     - detailed routing, third round, not finished
+     - 159,696 after global route
+     - -7.6 at global route
+     - -13.2 at global route
+     - +23.1 SS, +10.9 FF at global route
+     - 0
+     - 48,544 after round 0, 8,682 after round 1 (47.8 GB)
+     - +1.5% in the slew repair
 
 Records:
 
@@ -290,3 +300,5 @@ Records:
   IR-drop maps.
 - ``2026-12-21-constant-registers.rst``: three registers that only load a 1,
   kept as flip-flops for sign-off's rtl check.
+- ``2026-12-21-clean-build.rst``: ``make signoff`` from a clean checkout,
+  its stage times, and the detailed routing that did not finish in time.

@@ -18,7 +18,9 @@ lvs, gatesim, crossings, sdc and the goals pass. A second full run from 06:56, a
 slack and ir outright and leaves 9 register clock pins over sign-off's 60 ps at TT (62.5 ps; 12 and 64.3 ps before). What is
 left: those 9 pins, 3 data pins over 160 ps at SS (179.8 ps), 232 registers that the rtl check does not show equal,
 and 290 um of tree wire off M5 and M6 (our own check). For each, a fix has landed that takes effect in the next layout from
-synthesis or in the ECO, and every miss stands in `signoff/pending`.
+synthesis or in the ECO, and every miss stands in `signoff/pending`. A clean `make signoff` of that next layout, meant
+as release 1.0, did not finish in the time available (`runs/2026-12-21-clean-build.rst`), so release 1.0 has not been
+made.
 
 ## Targets and measured results
 
@@ -91,9 +93,12 @@ Open (each in `signoff/pending` with its figure, or listed here):
   only threshold flavours; detailed routing takes 2 hours on 12 threads and peaks at 47.7 GB, its memory growing
   with the area covered and not with the threads; `make route` adds swap under `/var/cache` when memory and swap
   together are under 64 GB;
-- `make signoff` from a clean checkout has not been run end to end; by the stage times it takes about 5 h 30 min
-  (about 1 h 10 min to global route, 2 h detailed route, 15 min ECO and final, 1 h 47 min sign-off with the own
-  checks beside it) and resumes from the last saved database;
+- `make signoff` from a clean checkout does not fit in six hours on this machine: a run from commit 51f15b4 on a new
+  machine took 1 h 52 min to global route (73 min of it the route-estimate slew repair at the 40% margin) and was
+  still in detailed routing's third round at 17:30, 3 h 11 min after the stage began, the router at 47.8 GB with up to 17 GB in swap
+  (`runs/2026-12-21-clean-build.rst`); with 15 min of ECO and fill and 1 h 47 min of sign-off it needs well over 6 h, and a new machine keeps no database to resume from; the third layout (its synthesis keeps the
+  registers that only load a 1, slew repair at 40%, widened tree guides, the ECO's setup round) has therefore not
+  been routed;
 - hand-off views of a signed-off database and release 1.0 are not built yet;
 - the cell count is three times the requirements' estimate of 50,000 (the specification now plans 150,000);
 - two control mutants that change nothing at the ports survive every test (100 and 105), and two more (96 and
@@ -121,6 +126,7 @@ sign-off and is used as installed.
 | `make handoff`, `make check-models`, `make check-lef` | the hand-off views from the final database into `build/cdec/handoff/`; every port arc of the timing models against flat STA; the abstract's outline and pins |
 | `make cases` | regenerates `tests/cases/` from the reference model (`--units 2` is what the design runs) |
 | `make signoff` | the full run to GDS, then `signoff run signoff/cdec.toml -j 10` and the own checks side by side on the final database, each with its log and time (`SIGNOFF_ARGS=--record` records the figures) |
+| `make signoff-paths` | the worst setup and hold path of each mode at SS and FF, cut from the last sign-off run's timing reports for a run record |
 | `make macro-report` | supply vias on every macro stripe and FF input hold at every macro, on the final database |
 
 `build/` may be a link to a cache folder; a stage is redone when the content of
