@@ -47,9 +47,14 @@ the RTL does; nothing in the function changes.
 The three left:
 
 - ``update_insert`` of check lane 0 in each unit differs from the RTL, as it
-  did with the stock synthesis; the cause is not found. Its name in the
-  netlist is that of the lane's port (``g_lane[0].u_lane.update_insert``),
-  while the register is the check lanes' own.
+  did with the stock synthesis. Its name in the netlist is that of the
+  lane's port (``g_lane[0].u_lane.update_insert``), while the register is
+  the check lanes' own. In the synthesis of the clean build
+  (``2026-12-21-clean-build.rst``) only bits 6, 7, 10, 13, 14 and 18 to 21
+  of the 22 stay as flip-flops, the bits that ``LAST_EDGES`` (22'h3C64C0)
+  lets the lanes read; the other 13 are read by no logic, and synthesis
+  removes them and ties the lanes' inputs low. That is the likely cause,
+  not yet confirmed by the check's points list.
 - ``u_in_buf.desc_ready`` is unmatched: its next state is read from the
   input buffer's state machine, whose state register synthesis encodes anew.
 

@@ -85,7 +85,8 @@ Open (each in `signoff/pending` with its figure, or listed here):
   already SL; the global-route stage now repairs slew with a 40% margin, which sizes them up on a trial global
   route (`runs/2026-12-21-global-route-margin.rst`), but has not been routed;
 - rtl: 232 registers not shown equal on the second layout; the synthesis of commit 013d182 leaves 3 on a stitched
-  database (`runs/2026-12-21-constant-registers.rst`), not laid out yet; update_insert of check lane 0 and
+  database (`runs/2026-12-21-constant-registers.rst`), not laid out yet; update_insert of check lane 0 (likely the
+  13 of its 22 bits that no logic reads, which synthesis removes) and
   desc_ready remain;
 - non-leaf clock wire off M5 and M6: 290.4 um in 158 nets, where one-row M6 guides under the grid's strap pairs
   sent the router to M4; the guides are now widened, not routed yet;
