@@ -18,8 +18,10 @@ estimate_parasitics -placement
 # Each corner runs in a session of its own, since the grade's derates differ by corner and OpenSTA applies a
 # derate to every corner that a session holds.
 if {$corner eq "slow"} {
-  # The margin covers the growth of wire load from the estimates to the routed design.
-  repair_design -slew_margin 20 -cap_margin 10
+  # The margin covers the growth of wire load from the estimates to the routed design. It is the global-route
+  # stage's 40% (see there): at 20% here that stage still found 3,899 pins over its limit on the clean build of
+  # 2026-12-21 and took 65 minutes to repair them by incremental routing, which redoes the routes of each change.
+  repair_design -slew_margin 40 -cap_margin 10
   repair_timing -setup -repair_tns 100 -max_passes 20
   repair_timing -hold -hold_margin 10
 } else {
