@@ -140,6 +140,25 @@ route-swap:
 	  fallocate -l 32G $(ROUTE_SWAP_FILE) && chmod 600 $(ROUTE_SWAP_FILE) && mkswap $(ROUTE_SWAP_FILE) && \
 	  swapon $(ROUTE_SWAP_FILE); fi
 
+# ROUTER MEMORY PROBE
+# The first round of detailed routing on the global-route database under jemalloc's sampling heap profiler (Debian's
+# libjemalloc2), stopped after ROUTE_PROBE_MINUTES, and the live memory of its last profile by owner
+# (scripts/route_heap.py). The stop by timeout is expected; a probe that wrote no profile fails.
+JEMALLOC ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+ROUTE_PROBE_THREADS ?= 3
+ROUTE_PROBE_MINUTES ?= 25
+ROUTE_PROBE = $(CDEC_BUILD)/route_probe
+.PHONY: route-heap-profile
+route-heap-profile: $(CDEC_BUILD)/9_global_route.odb
+	test -f $(JEMALLOC)
+	rm -rf $(ROUTE_PROBE) && mkdir -p $(ROUTE_PROBE)
+	-timeout $(ROUTE_PROBE_MINUTES)m env LD_PRELOAD=$(JEMALLOC) ROUTE_PROBE_THREADS=$(ROUTE_PROBE_THREADS) \
+	  MALLOC_CONF=prof:true,lg_prof_sample:20,lg_prof_interval:34,prof_prefix:$(ROUTE_PROBE)/heap \
+	  $(OPENROAD_RUN) flow/route_probe.tcl > $(ROUTE_PROBE)/route_probe.log 2>&1
+	last=$$(ls -t $(ROUTE_PROBE)/heap*.heap | head -1) && test -n "$$last" && \
+	  python3 scripts/route_heap.py --top 10 $$last | tee $(ROUTE_PROBE)/owners.txt
+	grep -E "Completing|elapsed time" $(ROUTE_PROBE)/route_probe.log | tail -2
+
 # ECO ON THE ROUTED DATABASE
 # Slew and hold are repaired on the extracted wires, at each corner in a session of its own, and the changed nets are
 # routed again; fill and the final outputs read the ECO's routed database.
