@@ -54,10 +54,12 @@ bytes), shows who holds it:
      - 100%
 
 At that moment three workers were running, one a thread, yet 12.7 GB was
-held by route workers' set-up: the router keeps the DRC engine data and grid
-graph of every worker of a batch until the whole batch has ended (the
-stacks run through ``FlexDR::processWorkersBatch``, which routes a batch in
-parallel and writes it back afterwards). That explains both earlier figures:
+held by route workers' set-up, and that memory grows with the area covered.
+The likely reading, from the stacks and not from the router's source, which
+is not on this machine: the router keeps the DRC engine data and grid graph
+of each finished worker until its batch is written back (the stacks run
+through ``FlexDR::processWorkersBatch``, which routes a batch in parallel).
+That reading fits both earlier figures:
 memory rises as the first round covers the die, since a batch is a share of
 the die's workers, and it does not depend on the thread count. The batch
 size is built into the router; ``detailed_route`` has no option for it, so
