@@ -9,7 +9,11 @@ carry, and the test or run that covers it. Bench runs are the ``+test=`` runs
 of ``tb/cdec_tb.sv``; unit benches are in ``tests/unit/``. A result without a
 run of its own comes from ``signoff run --only bench`` and the unit benches
 on commit 821eb9f (2026-12-20), in which all 11 bench runs and every unit
-bench pass.
+bench pass. The released design has the same RTL, frozen at commit
+a9a9b63: on it sign-off's bench (15 of 15 items), gatesim (22 of 22 runs on
+both netlists), coverage and mutants pass, and ``make unit`` passes (release
+run of 2026-12-21, ``runs/2026-12-21-release-1.0.rst``). Rows whose result
+needs the layout give the release run's figure.
 
 Rows R2-1 to R2-5 come from a second reading of the plan, made after the
 trial netlist was placed. Each case was first run on the design as it then
@@ -105,13 +109,13 @@ stood, and the row says whether it failed there.
        macro (M5 every 2.16 um, M6 and M7 every 2.7 um, 4 vias on every M4
        stripe of a bank) and 1.7 um M8 and M9 straps every 5.4 um; bump map
        in the integration notes.
-     - closed: sign-off ``ir`` on the second layout's final database, with
-       the bump pads as sources at the workload's 127.5 mW, reads 1.16%
-       (8.09 mV) on VDD and 1.17% (8.20 mV) on VSS, both at
-       ``macro_clock_buffer_0`` (57.5, 88.8 um), against 2% (full sign-off
-       run of 2026-12-21 04:44, ``runs/2026-12-21-second-signoff.rst``, maps
-       ``runs/2026-12-21-ir-vdd-signoff.png`` and ``-vss-``); the first
-       routed database with the old grid read 3.14% and 3.02% at bank 2
+     - closed: sign-off ``ir`` on the released design's final database, with
+       the bump pads as sources, reads 1.10% (7.70 mV) on VDD and 1.15%
+       (8.07 mV) on VSS against 2% (release run of 2026-12-21,
+       ``runs/2026-12-21-release-1.0.rst``, maps
+       ``runs/2026-12-21-release-ir-vdd.png`` and ``-vss``); the second
+       layout read 1.16% and 1.17%, the first routed database with the old
+       grid 3.14% and 3.02% at bank 2
    * - DR-10
      - With two units both map to CH0: 440 words against 256.
      - serious
@@ -128,11 +132,12 @@ stood, and the row says whether it failed there.
      - CH0's grid from M6 with stacked vias; banks in 2 x 2 facing pairs.
        Superseded for CH0 by R2-2: CH0 stands upright on the common macro
        grid.
-     - ``scripts/macro_report.tcl`` after the tree and on the final
-       database of commit 9cb27d6: every M4 supply stripe
-       of every macro has vias, at least 1 a stripe on banks 0 and 2 (18 and
-       19 stripes), 2 on the other banks and stacks, 6 on CH0 and CH1 (109
-       and 110 stripes, 654 to 770 vias a net)
+     - ``scripts/macro_report.tcl`` (``make macro-report``) on the released
+       design's final database (release run of 2026-12-21): every M4 supply
+       stripe of every macro has vias, at least 4 a stripe on the banks and
+       stacks (18 and 19 stripes), 16 on CH0 and CH1 (109 and 110 stripes,
+       1,744 to 1,760 vias a net); on the final database of commit 9cb27d6
+       banks 0 and 2 had 1 a stripe
    * - DR-12
      - Three units overflow a bank (L = K/3) and still give 9 rows a pass.
      - minor
@@ -145,7 +150,9 @@ stood, and the row says whether it failed there.
      - The grade script sets 5% on cells and nets and 10% on the memories,
        early and late, at every corner, plus the aging and fast-corner terms.
      - ``signoff run --early`` in CI: the sdc check passes at every corner in
-       both modes (``runs/2026-12-20-first-placement.rst``)
+       both modes (``runs/2026-12-20-first-placement.rst``); on the released
+       design's final database sign-off's sdc (23 of 23) and corners (11 of
+       11) pass (release run of 2026-12-21)
    * - DR-14
      - Zero iterations, an invalid K or an even f1 decode garbage or hang.
      - minor
@@ -158,12 +165,12 @@ stood, and the row says whether it failed there.
      - Outline fixed at RTL freeze; each macro clocked 120 ps ahead of its
        registers at SS (about 70 ps at FF) through a BUFx12 of its own.
      - closed: cell count table in ``runs/2026-12-20-synthesis-count.rst``;
-       on the second layout's final database sign-off's hold is met at FF in
-       both modes (+5.1 ps, every macro input included) and ``macros``
-       passes (full sign-off run of 2026-12-21 04:44,
-       ``runs/2026-12-21-second-signoff.rst``); ``make macro-report`` on the
+       on the released design's final database sign-off's hold is met at FF
+       in both modes (+6.1 ps, every macro input included) and ``macros``
+       passes (release run of 2026-12-21,
+       ``runs/2026-12-21-release-1.0.rst``); ``make macro-report`` on the
        same database reads every macro's input hold met at FF, the least by
-       8.3 ps at bank 5, with 3,313 hold cells in the whole design (1.16% of
+       7.9 ps at bank 2, with 5,759 hold cells in the whole design (1.98% of
        cell area); with a lead of 100 ps (commit 9cb27d6) banks 0, 1, 4 and
        5 and unit 0's stack had missed it by 2.2 to 12.5 ps
    * - R2-1 reset during register access
@@ -196,8 +203,10 @@ stood, and the row says whether it failed there.
        refuses a turned macro. The descriptor pins moved with it, to the
        notch's vertical edge beside CH0's channel.
      - ``scripts/check_floorplan.tcl`` (orientation of every macro, fails on a
-       turned one) in CI; ``runs/2026-12-20-upright-ch0.rst``; on the final
-       database of commit 9cb27d6 every floorplan item passes
+       turned one) in CI; ``runs/2026-12-20-upright-ch0.rst``; on the
+       released design's final database every floorplan item passes, CH0 and
+       CH1 R0 and no turned macro (``make check-floorplan-final``, release
+       run of 2026-12-21)
    * - R2-3 reset gating at the ports
      - ``rst_n`` falls just before a ``clk`` edge. ``llr_ready``, ANDed with
        the raw reset, falls inside the demapper's setup window, and some of

@@ -7,13 +7,12 @@ the notch of the L and feeds each slice's LLR and descriptor ports from
 there.
 These notes give what the top needs to place, feed, clock and time a slice.
 
-Every figure in the tables below names the run that made it. Until the final
-database is signed off, the figures come from the previous routed database,
-the one judged by the full sign-off run of 17:17 on 2026-12-20
-(``runs/2026-12-20-full-signoff.rst``), marked *run of 2026-12-20*. The
-latency and model figures come from ``make handoff`` on that database. They
-are replaced table by table once the final database has been built and
-signed off.
+Every figure in the tables below names the run that made it. The figures
+marked *release run* come from the clean ``make signoff`` run of 2026-12-21
+from 18:28 on commit 955244e (``runs/2026-12-21-release-1.0.rst``): its
+final database, ``make handoff`` and ``make check-models`` on that database
+from 21:19, and the sign-off run beside them. Figures of an earlier database
+say so.
 
 Hand-off views
 --------------
@@ -137,8 +136,9 @@ wire can reach it from outside the block.
      - M4
      - y 126.528 to 219.600
 
-Pin origins are from the run of 2026-12-20. The interface groups and edges
-are fixed, and the coordinates follow the floorplan.
+Pin origins are those of the abstract of the release run, the same as on the
+run of 2026-12-20. The interface groups and edges are fixed, and the
+coordinates follow the frozen floorplan.
 
 Interface timing
 ----------------
@@ -192,7 +192,7 @@ Outputs are timed into 5 fF and inputs from a BUFx4. The crossings between
 ``clk`` and ``reg_clk`` are bounded inside the block, and the top must treat
 the two clocks as asynchronous.
 
-.. list-table:: Clock latency from the clock port, ideal drive, with the grade (``make handoff``, run of 2026-12-20)
+.. list-table:: Clock latency from the clock port, ideal drive, with the grade (``make handoff``, release run)
    :header-rows: 1
 
    * - clock
@@ -202,28 +202,28 @@ the two clocks as asynchronous.
      - latest (ps)
    * - ``clk``
      - SS
-     - 300.3
-     - 407.8
-     - 544.4
+     - 289.1
+     - 444.3
+     - 610.0
    * - ``clk``
      - FF
-     - 184.5
-     - 244.0
-     - 309.9
+     - 177.4
+     - 262.6
+     - 342.2
    * - ``reg_clk``
      - SS
-     - 119.0
-     - 138.4
-     - 163.1
+     - 120.2
+     - 139.7
+     - 164.2
    * - ``reg_clk``
      - FF
-     - 72.3
-     - 81.6
-     - 93.0
+     - 72.9
+     - 82.2
+     - 93.7
 
 The figures are those of ``func``. In ``shift`` OpenSTA passes no clock
 through a clock gate whose test enable is held at 1, so the shift files list
-only the registers outside the gates (``clk`` mean 386.6 ps at SS).
+only the registers outside the gates (``clk`` mean 430.0 ps at SS).
 
 Timing models
 ~~~~~~~~~~~~~
@@ -243,7 +243,7 @@ in ``_min``. The grade is in the arcs, so the top must not derate the
   and the SDC's 5 fF output load. ``write_timing_model`` times the design
   without the SDC's derates and port loads, and its setup and hold arcs
   were 14 to 69 ps short of the grade at SS and 6 to 24 ps at FF
-  (``make handoff``, run of 2026-12-20).
+  (``make handoff``, run of 2026-12-20, on an earlier database).
 - ``write_timing_model`` gives each output one clock-to-output arc, the late
   one, which overstated the early clock-to-output by up to 376 ps at SS and
   230 ps at FF. A second, parallel arc in the same library does not help,
@@ -262,9 +262,10 @@ in ``_min``. The grade is in the arcs, so the top must not derate the
 - Ports without a path have no arc. ``desc_data[63:56]`` and
   ``reg_addr[1:0]`` are not read, ``scan_en`` and ``test_mode`` are constant
   in each mode, and the resets are constant in ``shift``. In ``shift`` the
-  ports whose chain ends sit behind clock gates (``scan_in`` 3, 4 and 12 to
-  16, ``scan_out`` 3 and 11 to 15) have no arc either, for the reason given
-  under the latency table. The SDC's 4 ns budgets hold for them.
+  ports whose chain ends sit behind clock gates (``scan_in`` 3 and 11 to 16,
+  ``scan_out`` 11 to 15 in the release run's models) have no arc either, for
+  the reason given under the latency table. The SDC's 4 ns budgets hold for
+  them.
 
 ``make check-models`` reads each pair into a fresh sta session through a
 one-instance wrapper and times every port arc as the worst path against one
@@ -275,7 +276,7 @@ models are fitted to flat STA at exactly these conditions, so the arcs agree
 to rounding, and 5 ps stays under the 8 ps of hold uncertainty that the top
 adds to the same arcs.
 
-.. list-table:: Model check against flat STA (``make check-models``, run of 2026-12-20)
+.. list-table:: Model check against flat STA (``make check-models``, release run)
    :header-rows: 1
 
    * - model
@@ -287,7 +288,7 @@ adds to the same arcs.
      - 0
      - 0.002
    * - ``cdec_SS_shift``
-     - 1,748
+     - 1,752
      - 0
      - 0.005
    * - ``cdec_FF_func``
@@ -295,13 +296,14 @@ adds to the same arcs.
      - 0
      - 0.002
    * - ``cdec_FF_shift``
-     - 1,748
+     - 1,752
      - 0
-     - 0.013
+     - 0.005
 
 The same check fails on the SS ``func`` pair with the first output's late
-clock-to-output scaled by 1.1 (``make check-models-fails``: ``desc_ready``
-97.8 ps over).
+clock-to-output scaled by 1.1 (``make check-models-fails``, release run:
+``desc_ready`` 100.4 ps over, 1,103.96 ps in the model against 1,003.60 ps
+flat).
 
 Clocks and resets
 -----------------
@@ -363,7 +365,7 @@ its ``scan_in`` after as many shift cycles as the chain is long, inverted
 when the chain is. ``cdec_scan.txt`` lists the order of every chain from
 ``scan_in`` on.
 
-.. list-table:: Scan chains (``make handoff``, run of 2026-12-20)
+.. list-table:: Scan chains (``make handoff``, release run)
    :header-rows: 1
 
    * - chains
@@ -372,8 +374,8 @@ when the chain is. ``cdec_scan.txt`` lists the order of every chain from
      - inverting
    * - 0 to 15
      - ``clk``
-     - 1,123 to 1,160 each, 18,270 in all
-     - 3, 4, 8, 10, 12, 13, 14, 15
+     - 1,202 to 1,240 each, 19,534 in all
+     - 1, 3, 8, 15
    * - 16
      - ``reg_clk``
      - 114
@@ -414,25 +416,26 @@ The static drop limit of 2% of the supply is the block's own share, from the
 bump pads down to the cells. The top's share, from the package to the pads,
 comes on top and is the top's budget.
 
-.. list-table:: Power and IR drop of one slice (full sign-off run of 17:17, run of 2026-12-20)
+.. list-table:: Power and IR drop of one slice (release run)
    :header-rows: 1
 
    * - figure
      - value
    * - power of the bench workload
-     - 125.4 mW (macros 84.8 mW, clock 9.2 mW, leakage 2.1 mW)
+     - 127.9 mW (macros 84.8 mW, clock 10.1 mW, leakage 2.1 mW)
    * - four slices, four times one
-     - 501.6 mW
+     - 511.7 mW
    * - static IR drop, VDD
-     - 3.14% (22.0 mV), at bank 2
+     - 1.10% (7.70 mV), at (57.7, 88.8) um beside ``macro_clock_buffer_0``
    * - static IR drop, VSS
-     - 3.02%, at bank 2
+     - 1.15% (8.07 mV), at (57.9, 55.6) um in bank 0's hold buffers
 
 Sign-off's power run read the typical libraries and the activity of the
 bench workload. Its IR-drop check took the macros at their stated power (8 mW
-for each 256 x 256 memory, 2 mW for each 64 x 64 memory). That run judged the
-previous grid and bump map (rows from y = 25 um, columns from x = 12.5 um,
-38 pads), so its drop does not describe the current grid.
+for each 256 x 256 memory, 2 mW for each 64 x 64 memory) and the bump map
+above as the sources (``handoff/cdec_power.txt``). The first routed
+database, with the previous grid and bump map, read 3.14% and 3.02% at bank
+2 (run of 2026-12-20).
 
 Keep-outs
 ---------
@@ -450,8 +453,9 @@ Keep-outs
 Known limits and open items
 ---------------------------
 
-The block is not signed off. The items below stand in ``signoff/pending``
-with their figures from the full sign-off run of 17:17 (run of 2026-12-20).
+The block is not signed off (release run: SIGNOFF FAIL with 24 checks
+passed, ``doc/release-1.0.rst``). The items below stand in
+``signoff/pending`` with their figures.
 
 .. list-table::
    :header-rows: 1
@@ -459,28 +463,20 @@ with their figures from the full sign-off run of 17:17 (run of 2026-12-20).
    * - item
      - figure
      - what it means for the top
-   * - hold
-     - -13.9 ps at SS (4 endpoints, ``llr_data[191]`` into the input
-       buffer), -12.5 ps at FF (249 endpoints, bank inputs)
-     - ``llr_data[191]`` needs its data held 13.9 ps past the SDC's minimum
-       input delay of 0 ps
-   * - slew
-     - 16 data pins over 160 ps at SS (worst 174.1 ps), 10 clock pins over
-       80 ps (worst 89.8 ps)
-     - inside the block only
-   * - macro input hold
-     - five macros short of their 50 ps at FF by up to 12.5 ps
+   * - rtl comparison
+     - 3 of 19,537 registers not shown equal with the RTL's
+     - none at the ports, since equivalence with the synthesized netlist
+       passes and every bench and gate-level run passes
+   * - clock slew on the own extraction
+     - 1 clock pin at 89.2 ps at SS against 80 ps, on macro 10's branch;
+       sign-off finds none over
      - inside the block only
    * - clock wire off M5 and M6
-     - 380.6 um in 149 of 373 non-leaf clock nets
+     - 239.3 um in 174 of 412 non-leaf clock nets
      - inside the block only
-   * - static IR drop
-     - 3.14% on VDD, 3.02% on VSS against 2%
-     - the block's share of the drop is not yet met
-   * - rtl comparison
-     - 2,986 of 18,287 registers not paired with the RTL's
-     - none, since equivalence with the synthesized netlist passes
 
-The ECO stage repairs hold and slew on the extracted wires and has not yet
-been routed to its end. The throughput of two SISO units meets the
-requirements' targets scaled to two units, not the four-unit figures.
+Hold is met at both corners in both modes (+6.1 ps at FF), and every macro
+input is met at FF by 7.9 ps or more (``make macro-report``, release run).
+The throughput of two
+SISO units meets the requirements' targets scaled to two units, not the
+four-unit figures.

@@ -69,10 +69,14 @@ through ``detailed_route_step_drt``, not tried) or give the router the memory.
 The flow keeps the second: ``make route`` adds a 32 GB swap file under
 ``/var/cache`` when memory and swap together are under 64 GB. On this
 machine (47 GB) the router of the third layout ran at 40.0 GB at 60% of its
-first round on 12 threads; its peak and any swap it used are in the clean
-run's record.
+first round on 12 threads and held 49.0 GB at its peak, with up to about
+16 GB in the swap file, and still kept the cores about 80% busy; the whole
+stage took 1 h 47 min (``2026-12-21-release-1.0.rst``).
 
 ``make route-heap-profile`` repeats the third probe on the flow's own
 global-route database (``flow/route_probe.tcl``; three threads, stopped
 after 25 minutes) and writes the owners' table; it fails when the probe left
-no profile. It needs Debian's libjemalloc2.
+no profile, and ``scripts/route_heap.py`` fails on a profile cut short before
+its library map (tried on the first 2,000 bytes of the profile above). It
+needs Debian's libjemalloc2. The target itself has not yet run on the
+flow's global-route database: the release run's router needed the memory.

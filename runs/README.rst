@@ -263,6 +263,26 @@ that changed.
      - 0
      - 48,544 after round 0, 8,682 after round 1 (47.8 GB)
      - +1.5% in the slew repair
+   * - router memory probes, one round each on three threads (own folder, 18:53 on 2026-12-21)
+     - 955244e, heap reader of 61a34c8
+     - first round of detailed routing, 10%
+     - 150,242 nets (unrepaired global route)
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 18.5 GB at 10% (glibc), 17.6 GB (jemalloc); 12.7 of 14.6 GB in route workers' set-up
+     - not measured
+   * - release 1.0: clean ``make signoff`` from a fresh clone (``/var/cache``, 18:28 on 2026-12-21)
+     - 955244e
+     - final database and full sign-off (SIGNOFF FAIL, 24 passed; electrical and clocks fail only on stale pending rows; rtl open)
+     - 161,939 placed
+     - +27.6 (sign-off, SS)
+     - 0
+     - +18.7 SS, +6.1 FF (sign-off)
+     - 0
+     - 0 routing (1 h 47 min, 49.0 GB); sign-off drc passes
+     - 21,342
 
 Records:
 
@@ -302,3 +322,8 @@ Records:
   kept as flip-flops for sign-off's rtl check.
 - ``2026-12-21-clean-build.rst``: ``make signoff`` from a clean checkout,
   its stage times, and the detailed routing that did not finish in time.
+- ``2026-12-21-router-heap.rst``: the detailed router's memory by owner,
+  from a heap profile of its first round.
+- ``2026-12-21-release-1.0.rst``: release 1.0, the clean ``make signoff``
+  run, its sign-off, own checks and hand-off views, with its worst paths
+  (``2026-12-21-release-paths.txt``), layout picture and IR-drop maps.
