@@ -25,8 +25,13 @@ proc hierarchy {args} {
   yosys opt_expr
   yosys opt_clean
   yosys opt -nodffe -nosdff
+  # No state machine is encoded anew: the input buffer's desc_ready loads (state_next == EMPTY), and with its state
+  # register re-encoded sign-off's rtl check could not pair it (the synthesis of commit 013d182). Every state
+  # register is marked as no state machine, so the stock script's fsm pass leaves it as the RTL encodes it, and it
+  # is split like every other register.
   yosys fsm_detect
-  yosys simplemap {t:$dff} w:* a:fsm_encoding %i %ci1 %d
+  yosys setattr -set fsm_encoding {"none"} w:* a:fsm_encoding %i
+  yosys simplemap {t:$dff}
   yosys setattr -set keep 1 {t:$_DFF_P_}
 }
 
