@@ -10,8 +10,8 @@ macros at two SISO units (14 at four), on an L-shaped outline.
 
 ![cdec routed, release 1.0: unit 0 blue, unit 1 green, turbo control red, LDPC control yellow, buffers teal, macros black, notch grey](runs/2026-12-21-release-routed.png)
 
-**Release 1.0, not signed off.** The RTL is frozen at commit a9a9b63 (`runs/2026-12-20-rtl-freeze.rst`). Release 1.0
-is the third layout, built by a clean `make signoff` from a fresh clone of commit 955244e into an empty build folder
+**Release 1.0 (commit a8a1507), not signed off.** The RTL is frozen at commit a9a9b63
+(`runs/2026-12-20-rtl-freeze.rst`). Release 1.0 is the third layout, built by a clean `make signoff` from a fresh clone of commit 955244e into an empty build folder
 on 2026-12-21 from 18:28 (`runs/2026-12-21-release-1.0.rst`, notes in `doc/release-1.0.rst`): 2 h 50 min to the
 final database, 4 h 13 min to the verdict. Sign-off: SIGNOFF FAIL with 24 checks passed. Setup and hold are met at SS
 and FF in both modes (+27.6 ps setup at SS, +6.1 ps hold at FF), static IR drop is 1.10% on VDD and 1.15% on VSS, and
@@ -28,8 +28,9 @@ Figures marked *release* come from the release run above: its final database, th
 21:20 on it (which wrote `runs/signoff.csv`), the own checks beside it and `make handoff`, `make macro-report` and
 `make ir-signoff-map` on the same database, all from commit 955244e's flow. Figures marked *second* come from the
 second layout (`runs/2026-12-21-second-signoff.rst`), *first* from the first routed database
-(`runs/2026-12-20-full-signoff.rst`). A clean clone of commit 70a2aab passed `.ci/run` with an empty HOME in
-21 minutes.
+(`runs/2026-12-20-full-signoff.rst`). `.ci/run` passed with an empty HOME in 19 min 29 s on a clean clone of the
+release's flow with the synthesis of commit 88643f0 (the tree of that commit less the release's documents and
+hand-off views) on 2026-12-21.
 
 | target | specification | measured | from |
 |---|---|---|---|
