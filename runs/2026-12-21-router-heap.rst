@@ -78,5 +78,36 @@ global-route database (``flow/route_probe.tcl``; three threads, stopped
 after 25 minutes) and writes the owners' table; it fails when the probe left
 no profile, and ``scripts/route_heap.py`` fails on a profile cut short before
 its library map (tried on the first 2,000 bytes of the profile above). It
-needs Debian's libjemalloc2. The target itself has not yet run on the
-flow's global-route database: the release run's router needed the memory.
+needs Debian's libjemalloc2.
+
+The target ran on the release run's own global-route database on
+2026-12-21 from 23:16 (commit 628b50f, ``make -o
+build/cdec/9_global_route.odb route-heap-profile ROUTE_PROBE_MINUTES=20``
+in a checkout whose build folder is the release run's; 20 min 3 s). The
+first round reached 10% at 17.9 GB after 5 min 15 s, and its last profile
+read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - owner
+     - live memory
+     - share
+   * - route worker: DRC engine set-up (``FlexGCWorker::Impl::init``)
+     - 15.60 GB
+     - 70.4%
+   * - route worker: grid graph
+     - 2.53 GB
+     - 11.4%
+   * - route worker: DRC engine, other
+     - 2.10 GB
+     - 9.5%
+   * - timing engine, database, track assignment, pin access, other
+     - 1.94 GB
+     - 8.8%
+   * - total
+     - 22.17 GB
+     - 100%
+
+The same owners as on the probe's unrepaired route, in about the same
+shares.
