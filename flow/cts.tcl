@@ -200,7 +200,27 @@ dict for {name entries} $macro_clock_pins {
 # A macro's branch can run over 150 um to its tree net, and the clock ports and gates drive their roots from afar;
 # wires over 40 um get buffers.
 estimate_parasitics -placement
+set before_repair {}
+foreach inst [$block getInsts] {
+  dict set before_repair [$inst getName] 1
+}
 repair_clock_nets -max_wire_length 40
+
+# The repair picks its buffers from the whole library, down to BUFx3 in the SL flavour: on the release run's
+# final database such a buffer drove 22 um of macro 10's branch into the next one at 89.2 ps of transition at SS,
+# over the 80 ps clock limit. Every buffer that the repair added takes a BUFx8 at least, the leaf buffers' size.
+set wire_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set added 0
+set upsized 0
+foreach inst [$block getInsts] {
+  if {[dict exists $before_repair [$inst getName]]} continue
+  incr added
+  set master [[$inst getMaster] getName]
+  if {![regexp {^BUFx([0-9]+)} $master -> drive] || $drive >= 8} continue
+  $inst swapMaster $wire_master
+  incr upsized
+}
+puts "cts: repair_clock_nets added $added buffers, $upsized of them upsized to BUFx8"
 
 # LEGALIZE
 detailed_placement

@@ -92,6 +92,7 @@ set die [$block getDieArea]
 lassign [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] die_x1 die_y1 die_x2 die_y2
 set moved_length 0.0
 set moved_nets 0
+set tree_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set above_leaves 1
@@ -102,6 +103,7 @@ foreach net [$block getNets] {
     }
   }
   if {!$above_leaves} continue
+  lappend tree_nets $net
   set moved 0
   foreach guide [$net getGuides] {
     set layer [$guide getLayer]
@@ -155,5 +157,36 @@ foreach net [$block getNets] {
   incr moved_nets $moved
 }
 puts [format "global_route: %.1f um of tree guides in %d nets moved from M2 to M4 to M5 and M6" $moved_length $moved_nets]
+
+# The global router's own M5 and M6 guides of these nets are one gcell wide as well, and on the release 1.0 run's
+# final database most of the 239.3 um left off M5 and M6 was M4 beside such a guide: for example 4.5 um along
+# y = 73.3 um, where the guide's row (72.96 to 73.53 um) lies almost wholly under an M6 strap pair (72.73 to
+# 73.40 um). Each of them is widened by a gcell to each side across its direction, and a guide of a single gcell
+# (a pin's or a turn's) to every side, so that the router finds a free track of the tree layer next to it.
+set widened 0
+foreach net $tree_nets {
+  foreach guide [$net getGuides] {
+    set layer [$guide getLayer]
+    set level [$layer getRoutingLevel]
+    if {$level != 5 && $level != 6} continue
+    set box [$guide getBox]
+    set gcell [expr {min([$box dx], [$box dy])}]
+    set x1 [$box xMin]
+    set y1 [$box yMin]
+    set x2 [$box xMax]
+    set y2 [$box yMax]
+    if {[$box dy] <= $gcell} {
+      set y1 [expr {max($die_y1, $y1 - $gcell)}]
+      set y2 [expr {min($die_y2, $y2 + $gcell)}]
+    }
+    if {[$box dx] <= $gcell} {
+      set x1 [expr {max($die_x1, $x1 - $gcell)}]
+      set x2 [expr {min($die_x2, $x2 + $gcell)}]
+    }
+    odb::dbGuide_create $net $layer $layer [odb::new_Rect $x1 $y1 $x2 $y2] 0
+    incr widened
+  }
+}
+puts "global_route: $widened M5 and M6 guides of [llength $tree_nets] tree nets widened by a gcell"
 
 write_db $build/9_global_route.odb
