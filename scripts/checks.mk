@@ -11,6 +11,7 @@ MACRO_MODELS = tb/models/fakeram7_256x256.sv tb/models/fakeregfile_64x64.sv
 .PHONY: final-db final-spef scan-shift-build own-checks scan-shift scan-shift-fails scan-coverage scan-coverage-fails \
   scan-capture scan-capture-fails x-check x-check-fails check-hold check-hold-fails \
   check-transitions check-transitions-fails check-clock-layers check-clock-layers-fails \
+  update-insert-cones check-update-insert check-update-insert-fails \
   check-floorplan-final check-cells-final macro-report gating-report gating-report-fails idle-check idle-check-fails
 
 # DATABASES
@@ -21,7 +22,7 @@ final-db:
 # ALL OWN CHECKS ON THE FINAL DATABASE
 # Every check runs even after one has failed; the target fails if any did.
 OWN_CHECKS = scan-shift scan-coverage scan-capture gating-report x-check idle-check check-hold check-transitions \
-  check-clock-layers check-floorplan-final check-cells-final
+  check-clock-layers check-update-insert check-floorplan-final check-cells-final
 
 own-checks:
 	@failed=""; \
@@ -246,6 +247,26 @@ check-clock-layers-fails: final-db
 	if env CHECK_DB=$(FINAL_DB) CHECK_CLOCK_LAYERS=M6 FLOW_HOME=$(FLOW_HOME) \
 	  openroad -no_init -no_splash -exit scripts/check_clock_layers.tcl; \
 	  then echo "check_clock_layers passed with M6 alone"; exit 1; fi
+
+# UPDATE_INSERT AGAINST THE RTL
+# Stands in for sign-off's rtl check on the one register that it reports as differing (signoff/pending): the
+# next state of every update_insert flip-flop, evaluated for every value of the registers and ports that start it.
+UPDATE_INSERT_DUMP = $(OWN_BUILD)/update_insert_cones.txt
+
+update-insert-cones: final-db
+	@mkdir -p $(OWN_BUILD)
+	env CHECK_DB=$(FINAL_DB) CHECK_DUMP=$(UPDATE_INSERT_DUMP) $(OWN_OPENROAD) scripts/update_insert_cones.tcl \
+	  > $(OWN_BUILD)/update_insert_cones.log 2>&1 || (tail -5 $(OWN_BUILD)/update_insert_cones.log; exit 1)
+
+check-update-insert: update-insert-cones
+	python3 scripts/check_update_insert.py $(UPDATE_INSERT_DUMP) > $(OWN_BUILD)/update_insert.log; status=$$?; \
+	  tail -1 $(OWN_BUILD)/update_insert.log; exit $$status
+
+# The same fan-in with its first inverter read as a buffer must fail.
+check-update-insert-fails: update-insert-cones
+	sed '0,/^cell \([^ ]*\) INV/s//cell \1 BUF/' $(UPDATE_INSERT_DUMP) > $(OWN_BUILD)/update_insert_bad.txt
+	if python3 scripts/check_update_insert.py $(OWN_BUILD)/update_insert_bad.txt; \
+	  then echo "check_update_insert passed a fan-in with an inverter read as a buffer"; exit 1; fi
 
 # FLOORPLAN AND CELL COUNT ON THE FINAL DATABASE
 # The existing checks, pointed at the routed database; their failing runs stay check-floorplan-fails and
