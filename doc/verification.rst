@@ -433,6 +433,27 @@ by them.
      - final database of commit 9cb27d6: 380.6 um of 10,594 um off M5 and
        M6 (M2 99.0, M3 207.3, M4 491.8 and M7 2.4 um, less 419.9 um of
        landing jogs) in 149 of 373 nets; fails
+   * - ``check-update-insert``
+     - Stands in for sign-off's ``rtl`` check on the one register that it
+       reports as differing from the RTL (``signoff/pending``). The fan-in
+       of the D pin of every ``update_insert`` flip-flop of the check lanes
+       is written from the final database back to the registers and ports
+       that start it (``scripts/update_insert_cones.tcl``), and evaluated
+       for every value of them with ``test_mode`` and ``scan_en`` at 0
+       (``scripts/check_update_insert.py``). Each must load 0 while the
+       reset synchronizer's ``logic_reset`` is high and otherwise
+       ``fill_valid && pass_last_edge == k``, as the second fill stage of
+       ``cdec_check_lanes`` does in the RTL. The
+       ``pass_last_edge`` bits must come from the layer sequencer's
+       ``last_edge`` register, and one register of the LDPC controller must
+       stand for ``fill_valid``; any other starting register, a cell type
+       without a function in the script, or an unparsed line fails.
+     - the fan-in with its first inverter read as a buffer
+       (``check-update-insert-fails``)
+     - stitched database of the synthesis of commit 88643f0: 18 of 18
+       flip-flops (bits 6, 7, 10, 13, 14 and 18 to 21 of each unit) equal
+       the RTL in all 256 cases each; passes. With the inverter read as a
+       buffer, bit 10 of unit 0 loads 1 where the RTL gives 0, and it fails
    * - ``check-floorplan-final``, ``check-cells-final``
      - The floorplan, scan and routing-layer check and the cell count check
        of the placed database, run on the final database.

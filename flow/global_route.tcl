@@ -77,6 +77,28 @@ if {$corner eq "slow"} {
   exit
 }
 
+# CLOCK ROUTES ON THEIR OWN
+# Routed together with the signal nets, some tree nets went round the bank columns: on the final database of the
+# fourth layout from synthesis clknet_5_3__leaf_clk_regs, whose pins span 79.6 um, took 244 um of wire down below
+# bank 2 and back, and its far leaf buffers saw 151.9 ps of transition at SS against the 80 ps clock limit (release
+# 1.0's final database had such a net too, net7729 with 114.5 um of wire for pins 29.8 um apart). Eight clock nets
+# reached over 15 um beyond their pins' box. Routed again alone, with every other signal net marked special for the run so that it keeps its guides,
+# the tree takes the direct paths over the banks, where M6 has room (126 of about 330 free tracks used over bank 0
+# on that database): on that layout's global route the same step left no clock net beyond its box but the two
+# port nets. The timing above was read on the shared routes, which overstate those few nets.
+set block [ord::get_db_block]
+set rerouted {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial]} continue
+  $net setSpecial
+  lappend rerouted $net
+}
+global_route -congestion_iterations 100
+foreach net $rerouted {
+  $net clearSpecial
+}
+puts "global_route: clock nets routed again on their own, [llength $rerouted] signal nets kept as routed"
+
 # CLOCK GUIDES
 # The global router still gives some nets above the leaf buffers runs of several gcells on M2 to M4 (211 um on
 # M4 in the first routed database, where detailed routing left 380 um of such clock wire off M5 and M6). Each run
@@ -86,7 +108,6 @@ proc tree_cell {inst} {
   return [regexp {^(BUF|INV|HB|ICG)} [[$inst getMaster] getName]]
 }
 
-set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set die [$block getDieArea]
 lassign [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] die_x1 die_y1 die_x2 die_y2
