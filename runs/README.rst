@@ -283,6 +283,16 @@ that changed.
      - 0
      - 0 routing (1 h 47 min, 49.0 GB); sign-off drc passes
      - 21,342
+   * - fourth layout: synthesis without re-encoded state machines, BUFx8 clock wire buffers, widened tree guides (fresh clone, ``/var/cache``, 23:54 on 2026-12-21)
+     - 1c4f51c (synthesis and placement of 6849016, unchanged)
+     - final database and full sign-off (SIGNOFF FAIL, 25 passed; clocks fail on 17 register clock pins behind detoured tree nets; rtl open)
+     - 164,550 placed
+     - +10.7 (sign-off, SS)
+     - 0
+     - +21.1 SS, +5.9 FF (sign-off)
+     - 0
+     - 0 routing (1 h 22 min, 48.9 GB); sign-off drc passes
+     - 21,549
 
 Records:
 
@@ -327,3 +337,7 @@ Records:
 - ``2026-12-21-release-1.0.rst``: release 1.0, the clean ``make signoff``
   run, its sign-off, own checks and hand-off views, with its worst paths
   (``2026-12-21-release-paths.txt``), layout picture and IR-drop maps.
+- ``2026-12-22-fourth-layout.rst``: the fourth layout, its sign-off and own
+  checks, with its worst paths (``2026-12-22-fourth-paths.txt``), layout
+  picture and IR-drop maps; the tree nets that the global router led round
+  the bank columns.

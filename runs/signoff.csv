@@ -1,16 +1,16 @@
 name,figure,value
 cdec,bench_ldpc_cycles,7954
 cdec,bench_turbo_cycles,19679
-cdec,cell_area_um2,21341.5
+cdec,cell_area_um2,21548.7
 cdec,core_area_um2,63090.9
 cdec,die_area_um2,65250.7
 cdec,excepted_endpoints,534
 cdec,exceptions,11
-cdec,hold_slack_ns,0.006056
+cdec,hold_slack_ns,0.005852
 cdec,max_delays_ns,1.25
 cdec,period_ns,1.25
-cdec,power_mw,127.93
-cdec,setup_slack_ns,0.027648
-cdec,synth_cells,139925
-cdec,timed_endpoints,82563
-cdec,wire_length_um,1.06468e+06
+cdec,power_mw,128.082
+cdec,setup_slack_ns,0.010747
+cdec,synth_cells,140358
+cdec,timed_endpoints,82511
+cdec,wire_length_um,1.09431e+06
