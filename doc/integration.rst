@@ -454,8 +454,9 @@ Known limits and open items
 ---------------------------
 
 The block is not signed off (release run: SIGNOFF FAIL with 24 checks
-passed, ``doc/release-1.0.rst``). The items below stand in
-``signoff/pending`` with their figures.
+passed, ``doc/release-1.0.rst``). The items below are those of release 1.0,
+whose views are handed off; ``signoff/pending`` carries them with the figures
+of the latest layout, which is not released.
 
 .. list-table::
    :header-rows: 1
