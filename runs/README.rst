@@ -293,6 +293,16 @@ that changed.
      - 0
      - 0 routing (1 h 22 min, 48.9 GB); sign-off drc passes
      - 21,549
+   * - fifth layout: clock nets routed on their own at global route (fresh clone, build folder copied from the fourth up to the repaired tree, 03:01 on 2026-12-22)
+     - b84eb9f
+     - final database and full sign-off (SIGNOFF OPEN, 26 passed; rtl open, a tool row)
+     - 164,550 placed
+     - +14.8 (sign-off, SS)
+     - 0
+     - +20.5 SS, +1.2 FF (sign-off)
+     - 0
+     - 0 routing (1 h 10 min, 48.8 GB); sign-off drc passes
+     - 21,549
 
 Records:
 
@@ -341,3 +351,7 @@ Records:
   checks, with its worst paths (``2026-12-22-fourth-paths.txt``), layout
   picture and IR-drop maps; the tree nets that the global router led round
   the bank columns.
+- ``2026-12-22-clock-routes.rst``: the fifth layout, with the clock nets
+  routed on their own at global route, its sign-off and own checks, worst
+  paths (``2026-12-22-clock-routes-paths.txt``), layout picture and IR-drop
+  maps.

@@ -8,7 +8,7 @@ eight extrinsic banks. It is implemented flat in ASAP7 at 800 MHz to the
 long-life grade (aging derates, 80/160 ps transition limits), with 12 SRAM
 macros at two SISO units (14 at four), on an L-shaped outline.
 
-![cdec routed, fourth layout: unit 0 blue, unit 1 green, turbo control red, LDPC control yellow, buffers teal, macros black, notch grey](runs/2026-12-22-fourth-routed.png)
+![cdec routed, fifth layout: unit 0 blue, unit 1 green, turbo control red, LDPC control yellow, buffers teal, macros black, notch grey](runs/2026-12-22-clock-routes-routed.png)
 
 **Release 1.0 (commit a8a1507), not signed off.** The RTL is frozen at commit a9a9b63
 (`runs/2026-12-20-rtl-freeze.rst`). Release 1.0 is the third layout, built by a clean `make signoff` from a fresh clone of commit 955244e into an empty build folder
@@ -16,31 +16,34 @@ on 2026-12-21 from 18:28 (`runs/2026-12-21-release-1.0.rst`, notes in `doc/relea
 `handoff/`): SIGNOFF FAIL with 24 checks passed, every item of electrical and clocks met (they failed only on pending
 rows with nothing left to cover), rtl open on 3 registers.
 
-**Latest layout: the fourth, commit 1c4f51c, not signed off.** Built by `make signoff` from a fresh clone of commit
-6849016 into an empty build folder from 23:54 on 2026-12-21, with commits 3adb849 and 1c4f51c pulled in before the
-stages that they change (`runs/2026-12-22-fourth-layout.rst`): 2 h 20 min to the final database,
-3 h 21 min to the verdict. Sign-off: SIGNOFF FAIL with 25 checks passed; failed: clocks (17 register clock pins over
-the 60 ps bar at TT, worst 143.96 ps); open: rtl (2 registers, `update_insert`, in a pending row as a fault of the check,
-with `make check-update-insert` standing in). Setup and hold are met at SS and FF in both modes (+10.7 ps setup at SS, +5.9 ps hold at
-FF), static IR drop is 1.10% on each rail, and drc, lvs, gatesim, crossings, sdc, electrical, macros, power and the
-goals pass. The clock misses lie behind a few tree nets that the global router led round the bank columns (244 um
-of wire for pins 79.6 um apart); commit b84eb9f routes the clock nets on their own in the global-route stage, which
-leaves no such detour on that layout's global route. Every miss stands in `signoff/pending`.
+**Latest layout: the fifth, commit b84eb9f, not signed off.** The fourth layout (commit 1c4f51c, built by
+`make signoff` from a fresh clone of commit 6849016 into an empty build folder from 23:54 on 2026-12-21, with commits
+3adb849 and 1c4f51c pulled in before the stages that they change; `runs/2026-12-22-fourth-layout.rst`) failed
+sign-off's clocks check on 17 register clock pins (143.96 ps against 60 ps at TT), behind eight tree nets that the
+global router had led round the bank columns. The fifth layout routes the clock nets on their own at global route
+and is otherwise the fourth's (its build folder a copy of the fourth's up to the repaired tree;
+`runs/2026-12-22-clock-routes.rst`). Its sign-off: SIGNOFF OPEN with 26 checks passed and only rtl open; clocks and electrical pass every item, rtl stays
+open on 2 registers (`update_insert`, in a pending row as a fault of the check, with `make check-update-insert`
+standing in). Setup and hold are met at SS and FF in both modes (+14.8 ps setup at SS, +1.2 ps hold at FF), static
+IR drop is 1.10% on each rail, and the own checks pass but for 147.6 um of tree wire off M5 and M6. Every miss
+stands in `signoff/pending`.
 
 ## Targets and measured results
 
-Figures marked *fourth* come from the fourth layout (`runs/2026-12-22-fourth-layout.rst`): its final database, the
-full `signoff run --record` of 02:14 on 2026-12-22 on it (which wrote `runs/signoff.csv`), the own checks beside it,
+Figures marked *fifth* come from the fifth layout (`runs/2026-12-22-clock-routes.rst`): its final database, the full
+`signoff run --record` of 04:36 on 2026-12-22 on it (which wrote `runs/signoff.csv`), the own checks beside it,
+`make signoff-paths` and `make ir-signoff-map`, all from the flow of commit b84eb9f; cell counts, area, scan and
+power are the same as the fourth's or within rounding, and are given for the fourth. Figures marked *fourth* come from the fourth layout (`runs/2026-12-22-fourth-layout.rst`): its final database, the
+full `signoff run --record` of 02:14 on 2026-12-22 on it, the own checks beside it,
 `make signoff-paths` and `make ir-signoff-map`, all from the flow of commit 1c4f51c. Figures marked *release* come
 from the release run (`runs/2026-12-21-release-1.0.rst`, commit 955244e's flow), *second* from the second layout
 (`runs/2026-12-21-second-signoff.rst`), *first* from the first routed database (`runs/2026-12-20-full-signoff.rst`).
-`.ci/run` passed with an empty HOME in 19 min 29 s on a clean clone of the release's flow with the synthesis of
-commit 88643f0 on 2026-12-21.
+`.ci/run` passed with an empty HOME in 13 min 10 s on a clean clone of commit b84eb9f on 2026-12-22.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| decoder clock | 800 MHz at SS, 0.63 V, 100 C, grade derates, 40 ps setup uncertainty | fourth, sign-off: setup WNS +10.7 ps at SS in `func` (`u_in_buf/ldpc` to `u_in_buf/group_app[65]`), +307.8 ps at FF, `shift` +782.3 ps; release, sign-off: setup WNS +27.6 ps at SS in `func` (`hd_ready` to `u_regs/errors[14]`), +270.8 ps at FF, `shift` +780.1 ps; second: +14.0 ps | `timing/*/setup.rpt`, `runs/2026-12-22-fourth-paths.txt`, `runs/2026-12-21-release-paths.txt` |
-| hold at SS and FF | met, 8 ps uncertainty | fourth, sign-off: +21.1 ps at SS and +5.9 ps at FF in both modes (the worst at FF into bank 7's write data); release, sign-off: +18.7 ps at SS and +6.1 ps at FF in both modes; every macro input met at FF by 7.9 ps or more; first: -13.9 ps at SS, -12.5 ps at FF | `timing/*/hold.rpt`, `make macro-report` |
+| decoder clock | 800 MHz at SS, 0.63 V, 100 C, grade derates, 40 ps setup uncertainty | fifth, sign-off: setup WNS +14.8 ps at SS in `func` (`u_ctrl/decode_descriptor[1]` to `u_ch0/write_data[247]`), +270.7 ps at FF, `shift` +780.4 ps; fourth, sign-off: setup WNS +10.7 ps at SS in `func` (`u_in_buf/ldpc` to `u_in_buf/group_app[65]`), +307.8 ps at FF, `shift` +782.3 ps; release, sign-off: setup WNS +27.6 ps at SS in `func` (`hd_ready` to `u_regs/errors[14]`), +270.8 ps at FF, `shift` +780.1 ps; second: +14.0 ps | `timing/*/setup.rpt`, `runs/2026-12-22-clock-routes-paths.txt`, `runs/2026-12-22-fourth-paths.txt`, `runs/2026-12-21-release-paths.txt` |
+| hold at SS and FF | met, 8 ps uncertainty | fifth, sign-off: +20.5 ps at SS and +1.2 ps at FF in both modes (bank 7's write mask into its macro); fourth, sign-off: +21.1 ps at SS and +5.9 ps at FF in both modes (the worst at FF into bank 7's write data); release, sign-off: +18.7 ps at SS and +6.1 ps at FF in both modes; every macro input met at FF by 7.9 ps or more; first: -13.9 ps at SS, -12.5 ps at FF | `timing/*/hold.rpt`, `make macro-report` |
 | turbo, K = 6144, 6 iterations | 11,000 cycles with four units, 22,000 at two (locked goal) | 19,679 cycles at two units; goal passes | bench `workload`, sign-off `goals` |
 | LDPC, N = 1944, rate 1/2, 8 iterations | 4,500 cycles with four units, 9,000 at two (locked goal) | 7,954 cycles at two units; goal passes | bench `workload`, sign-off `goals` |
 | placed standard cells | the requirements estimate about 50,000; the specification plans 150,000 at two units (Size), since the logic came out three times the estimate | fourth: 164,550 placed (140,358 at synthesis by sign-off's count); release: 161,939 placed; the estimate of 50,000 is not met | `scripts/check_cells.tcl`, sign-off `size` |
@@ -48,10 +51,10 @@ commit 88643f0 on 2026-12-21.
 | SLVT share of cells | at most 35% | fourth: 27.0%; release: 27.7% | `scripts/check_cells.tcl` |
 | hold buffers | under 10% of cell area | fourth: 2.48% (7,333 hold buffers, 534.9 um2 of 21,548.7 um2); release: 1.97% (5,759 hold buffers, 420.1 um2 of 21,341.5 um2) | `scripts/check_hold.tcl` |
 | scan | 16 `clk` chains within 5%, one `reg_clk` chain, shifting and capturing | fourth: 1,211 to 1,234 flops on `clk` (1.9% apart), 112 on `reg_clk`; 17 of 17 chains shift and capture; 19,635 of 19,640 flops on chains; release: 1,202 to 1,240 | `make check-floorplan-final`, `make scan-shift`, `make scan-capture`, `make scan-coverage` |
-| clock transitions | 80 ps (specification); sign-off also bars 60 ps at registers' clock pins at TT | fourth, sign-off `clocks` fails: 17 of 19,640 register clock pins over 60 ps at TT (143.96 ps at `g_bank[4].u_bank/write_data[53]`); own check: 26 pins over 80 ps at SS (151.9 ps) and 14 at FF, all behind tree nets led round the bank columns; release, sign-off: `clocks` meets every item, the TT bar included; own check at SS: 1 pin at 89.2 ps (`wire7729/A`, a wire buffer on macro 10's clock branch), 66.0 ps at FF | sign-off `clocks`, `make check-transitions` |
-| static IR drop | within 2% per rail | fourth, sign-off: 1.10% (7.71 mV) on VDD at (57.2, 88.3) um and 1.10% (7.73 mV) on VSS at (57.1, 56.7) um; release, sign-off: 1.10% (7.70 mV) on VDD at (57.7, 88.8) um and 1.15% (8.07 mV) on VSS at (57.9, 55.6) um; first: 3.14% and 3.02% at bank 2 | sign-off `ir`, `runs/2026-12-22-fourth-ir-v*.png`, `runs/2026-12-21-release-ir-v*.png` |
-| transition violations at 80/160 ps | zero | fourth, sign-off `electrical`: none, 13 of 13 items; own check: no data pin over 160 ps (149.6 ps at SS), the clock pins above; release, sign-off `electrical`: none (worst data pin 142.7 ps at SS); own check: the one clock pin above; second: 3 data pins | sign-off `electrical`, `make check-transitions` |
-| non-leaf clock wire on M5 and M6 | all | fourth: 156.9 um off M5 and M6 in 164 of 398 nets, longest 6.0 um, 143.6 um of it within 1 um of a pin; release: 239.3 um of 11,881 um off M5 and M6 in 174 of 412 nets, longest 10.4 um; second: 290.4 um; first: 380.6 um | `make check-clock-layers` |
+| clock transitions | 80 ps (specification); sign-off also bars 60 ps at registers' clock pins at TT | fifth, sign-off `clocks`: 16 of 16 items pass, the TT bar included; own check: worst clock pin 66.4 ps at SS, 37.6 ps at FF, none over; fourth, sign-off `clocks` fails: 17 of 19,640 register clock pins over 60 ps at TT (143.96 ps at `g_bank[4].u_bank/write_data[53]`); own check: 26 pins over 80 ps at SS (151.9 ps) and 14 at FF, all behind tree nets led round the bank columns; release, sign-off: `clocks` meets every item, the TT bar included; own check at SS: 1 pin at 89.2 ps (`wire7729/A`, a wire buffer on macro 10's clock branch), 66.0 ps at FF | sign-off `clocks`, `make check-transitions` |
+| static IR drop | within 2% per rail | fifth, sign-off: 1.10% (7.7 mV) on VDD at (56.8, 88.3) um and 1.10% (7.7 mV) on VSS at (57.1, 56.7) um; fourth, sign-off: 1.10% (7.71 mV) on VDD at (57.2, 88.3) um and 1.10% (7.73 mV) on VSS at (57.1, 56.7) um; release, sign-off: 1.10% (7.70 mV) on VDD at (57.7, 88.8) um and 1.15% (8.07 mV) on VSS at (57.9, 55.6) um; first: 3.14% and 3.02% at bank 2 | sign-off `ir`, `runs/2026-12-22-clock-routes-ir-v*.png`, `runs/2026-12-22-fourth-ir-v*.png`, `runs/2026-12-21-release-ir-v*.png` |
+| transition violations at 80/160 ps | zero | fifth, sign-off `electrical`: none, 13 of 13 items; own check: none at either corner (worst data pin 150.9 ps at SS); fourth, sign-off `electrical`: none, 13 of 13 items; own check: no data pin over 160 ps (149.6 ps at SS), the clock pins above; release, sign-off `electrical`: none (worst data pin 142.7 ps at SS); own check: the one clock pin above; second: 3 data pins | sign-off `electrical`, `make check-transitions` |
+| non-leaf clock wire on M5 and M6 | all | fifth: 147.6 um off M5 and M6 in 154 of 398 nets, longest 6.1 um; fourth: 156.9 um off M5 and M6 in 164 of 398 nets, longest 6.0 um, 143.6 um of it within 1 um of a pin; release: 239.3 um of 11,881 um off M5 and M6 in 174 of 412 nets, longest 10.4 um; second: 290.4 um; first: 380.6 um | `make check-clock-layers` |
 | clock-domain crossings | every crossing listed with its scheme | fourth and release: 7 of 7 items pass | sign-off `crossings` |
 | gate-level simulation | every run passes | fourth and release: 22 of 22 runs on both netlists, random and all-ones starts | sign-off `gatesim` |
 | bench | every run passes | 11 of 11 runs pass | `make test`, sign-off `bench` |
@@ -85,29 +88,27 @@ Closed:
   share, the four-state reset check, the idle check, hold share (1.97%), floorplan with the chains traced, cell
   count against the plan, SLVT share (27.7%), transitions at FF, macro supply vias and FF input hold at every
   macro; each check is seen to fail on a bad input;
-- of the fourth layout's sign-off: the same checks pass, electrical with all 13 items, and ir at 1.10% a rail; its
-  own checks pass but for transitions and clock layers, the new `check-update-insert` included (18 of 18
-  flip-flops equal the RTL);
+- of the fifth layout's sign-off: the same checks pass, clocks and electrical with every item, ir at 1.10% a rail;
+  its own checks pass but for clock layers, transitions at both corners and the new `check-update-insert` (18 of 18
+  flip-flops equal the RTL) included; the fourth layout's clock misses traced to tree nets that the global router
+  led round the bank columns, and cured by routing the clock nets on their own;
 - hand-off views (`make handoff`) built from the release database, text views in `handoff/`; every port arc of the
   four timing model pairs within 5 ps of flat STA (`make check-models`), and the check seen to fail on a scaled
   model.
 
 Open (each in `signoff/pending` with its figure, or listed here):
 
-- clock transitions on the fourth layout: sign-off's `clocks` fails on 17 register clock pins over 60 ps at TT
-  (143.96 ps), and the own check finds 26 clock pins over 80 ps at SS (151.9 ps) and 14 at FF, all behind eight tree
-  nets that the global router led round the bank columns; commit b84eb9f routes the clock nets on their own before
-  the guides are edited (no detour left on that layout's global route), and is not signed off yet;
 - rtl: 2 of 19,545 registers, `update_insert` of the check lanes in each unit, reported as differing from the RTL.
   The netlist keeps the register under its RTL name, and `make check-update-insert` finds every one of its 18
   flip-flops equal to the RTL's rule for every value of its sources, so the row is a `tool:` row with that check
   standing in;
-- non-leaf clock wire off M5 and M6: 156.9 um in 164 of 398 nets on the fourth layout (239.3 um in release 1.0),
-  143.6 um of it within 1 um of a pin of its net, the longest 5.2 um on M4 to a leaf buffer under an M6 strap pair;
+- non-leaf clock wire off M5 and M6: 147.6 um in 154 of 398 nets on the fifth layout (156.9 um on the fourth,
+  239.3 um in release 1.0); on the fourth, 143.6 of its 156.9 um lay within 1 um of a pin of its net, the longest
+  5.2 um on M4 to a leaf buffer under an M6 strap pair;
+- hold at FF on the fifth layout is met by 1.2 ps only (bank 7's write mask into its macro; +5.9 ps on the fourth);
 - the routed ECO (resize, buffer, reroute) stopped on DRT-1231 on the second layout, so the ECO changes only
-  threshold flavours; detailed routing takes 1 h 22 min (fourth layout) to 1 h 47 min (release) on 12 threads and
-  holds 49.0 GB, so `make route` adds a
-  32 GB swap file under `/var/cache` when memory and swap together are under 64 GB;
+  threshold flavours; detailed routing takes 1 h 10 min (fifth layout) to 1 h 47 min (release) on 12 threads
+  and holds 49.0 GB, so `make route` adds a 32 GB swap file under `/var/cache` when memory and swap together are under 64 GB;
 - the cell count is three times the requirements' estimate of 50,000 (the specification now plans 150,000);
 - two control mutants that change nothing at the ports survive every test (100 and 105), and two more (96 and
   102) are caught only by `make idle-check` (`doc/verification.rst`).
