@@ -355,3 +355,7 @@ Records:
   routed on their own at global route, its sign-off and own checks, worst
   paths (``2026-12-22-clock-routes-paths.txt``), layout picture and IR-drop
   maps.
+- ``2026-12-22-clock-pin-straps.rst``: the clock nets routed alone, which
+  shows the wire left off M5 and M6 at tree pins under the strap pairs, the
+  tree cells moved clear of them, a larger hold margin at FF, and the rtl
+  check with the new sign-off version.
