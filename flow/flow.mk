@@ -30,7 +30,7 @@ define run_stage
 	@echo "$(or $(2),$(1)): $$(cat $(CDEC_BUILD)/logs/$(or $(2),$(1)).time)"
 endef
 
-.PHONY: FORCE picture bumps ir-points synth scan floorplan pdn global_place place cts stitch repair global_route route eco final constraints check-floorplan check-floorplan-fails early flow-ci
+.PHONY: FORCE picture bumps ir-points synth scan floorplan pdn global_place place cts stitch repair global_route route_tree route eco final constraints check-floorplan check-floorplan-fails early flow-ci
 FORCE:
 
 # SYNTHESIS
@@ -115,7 +115,13 @@ $(CDEC_BUILD)/stamps/global_route: flow/global_route.tcl flow/cdec.sdc flow/grad
 $(CDEC_BUILD)/9_global_route.odb: $(CDEC_BUILD)/stamps/global_route
 	$(call run_stage,global_route,global_route_fast,CDEC_CORNER=fast)
 
-$(CDEC_BUILD)/stamps/route: flow/route.tcl $(STAGE_COMMON) $(CDEC_BUILD)/9_global_route.odb FORCE
+# The tree nets above the leaf buffers are routed in detail first, in a session of their own (flow/route_tree.tcl).
+$(CDEC_BUILD)/stamps/route_tree: flow/route_tree.tcl $(STAGE_COMMON) $(CDEC_BUILD)/9_global_route.odb FORCE
+	$(content_stamp)
+$(CDEC_BUILD)/10_route_tree.odb: $(CDEC_BUILD)/stamps/route_tree | route-swap
+	$(call run_stage,route_tree,route_tree,CDEC_ROUTE_THREADS=$(CDEC_ROUTE_THREADS))
+
+$(CDEC_BUILD)/stamps/route: flow/route.tcl $(STAGE_COMMON) $(CDEC_BUILD)/10_route_tree.odb FORCE
 	$(content_stamp)
 # Detailed routing runs on a fixed thread count of its own, since its result depends on it. Its memory grows with
 # the area that the first round has covered, not with the threads: 17.5 GB at a tenth of that round on six threads
@@ -222,6 +228,7 @@ cts: $(CDEC_BUILD)/7_cts_tree.odb
 stitch: $(CDEC_BUILD)/7_stitch.odb
 repair: $(CDEC_BUILD)/8_cts.odb
 global_route: $(CDEC_BUILD)/9_global_route.odb
+route_tree: $(CDEC_BUILD)/10_route_tree.odb
 route: $(CDEC_BUILD)/10_route.odb
 eco: $(CDEC_BUILD)/10_eco.odb
 final: $(CDEC_BUILD)/11_final.odb $(CDEC_BUILD)/11_final.gds
