@@ -284,3 +284,14 @@ macro-report: final-spef
 	env CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(OWN_BUILD)/final.spef $(OWN_OPENROAD) scripts/macro_report.tcl \
 	  > $(OWN_BUILD)/macro_report.log 2>&1 || (tail -20 $(OWN_BUILD)/macro_report.log; exit 1)
 	grep '^macro_report' $(OWN_BUILD)/macro_report.log
+
+# A diagnostic, not a check: the tree wire below M5 that check-clock-layers counts, by whose pin windows of the tree
+# routing stage it runs through (scripts/clock_layers_trace.tcl). TRACE_DB defaults to the final database.
+TRACE_DB ?= $(FINAL_DB)
+.PHONY: clock-layers-trace
+clock-layers-trace:
+	@test -f $(TRACE_DB) || (echo "no database $(TRACE_DB)"; exit 1)
+	@mkdir -p $(OWN_BUILD)
+	env CHECK_DB=$(TRACE_DB) TRACE_OUT=$(OWN_BUILD)/clock_layers_trace.txt FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_init -no_splash -exit scripts/clock_layers_trace.tcl
+	@echo "clock-layers-trace: $(OWN_BUILD)/clock_layers_trace.txt"
