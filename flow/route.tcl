@@ -1,14 +1,12 @@
 source flow/common.tcl
 # The database carries the technology and the cell abstracts, and the router needs no timing views; leaving them
 # out saves memory, which bounds this stage.
-read_db $build/10_route_tree.odb
+read_db $build/9_global_route.odb
 
 # DETAILED ROUTE
 set_thread_count $::env(CDEC_ROUTE_THREADS)
 file mkdir $build/reports
 set_routing_layers -signal [join $router_layers -]
-# Every net but the tree nets above the leaf buffers, round the tree nets' wires that the previous stage laid and
-# left without guides.
 detailed_route -output_drc $build/reports/route_drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1
 
 # ANTENNAS
