@@ -474,8 +474,8 @@ during reset.
 Reset synchronizers
 ~~~~~~~~~~~~~~~~~~~
 
-We synchronize both the assertion and the release of each reset in its own
-domain (``cdec_reset_sync``). A port output then changes only at an edge of
+The block synchronizes both the assertion and the release of each reset in
+its own domain (``cdec_reset_sync``). A port output then changes only at an edge of
 its own clock, also when one domain is reset alone, and a neighbour never
 sees a handshake fall inside its sampling window. The synchronizer is three
 plain flops with no asynchronous input:

@@ -127,7 +127,7 @@ phase and the pulse width.
 Reset, descriptor and bank cases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-We ran the new tests on the RTL of commit e76f43c, before the beat count,
+The new tests were run on the RTL of commit e76f43c, before the beat count,
 the synchronous resets and the bank read hold, and on the RTL of commit
 8491ee2, which has all three. The bank model that stops the run on a read and
 a write of one word stops every run with a turbo block on e76f43c, so the

@@ -3,7 +3,7 @@ Clock wire at tree pins under the power straps
 
 The fifth layout (``2026-12-22-clock-routes.rst``) left 147.6 um of non-leaf
 clock wire off M5 and M6. To tell congestion from the pin and grid geometry,
-we routed the clock nets alone on a new build of commit e901550 (fresh clone,
+the clock nets were routed alone on a new build of commit e901550 (fresh clone,
 empty build folder, 2026-12-22 on a new machine; synthesis 4 min 14 s, global
 route at SS 25 min 15 s). The experiment scripts were not committed, and no
 layout or sign-off ran from them.

@@ -303,6 +303,16 @@ that changed.
      - 0
      - 0 routing (1 h 10 min, 48.8 GB); sign-off drc passes
      - 21,549
+   * - tree nets routed first in detail, then the rest round them (fresh clone of 0bd08c8, ``/var/cache``, 16:44 on 2026-12-22)
+     - 2b04dd2
+     - detailed routing, stopped in round 8 (the tree stage's database only)
+     - not counted
+     - +0.60 (global route estimate, SS)
+     - 0
+     - +25.3 SS (estimate)
+     - 0
+     - 555 after round 7 (M1 and M2 spacing), stalled; tree stage 0
+     - not measured
 
 Records:
 
@@ -359,3 +369,7 @@ Records:
   shows the wire left off M5 and M6 at tree pins under the strap pairs, the
   tree cells moved clear of them, a larger hold margin at FF, and the rtl
   check with the new sign-off version.
+- ``2026-12-22-tree-first.rst``: the tree nets routed first in detail with
+  M2 to M4 closed outside their pins' windows, the wire left off M5 and M6
+  on that database, and the routing of the other nets round them that
+  stalled.

@@ -1,7 +1,8 @@
 # A diagnostic beside the clock layers check, not a check: it lists every segment of tree wire below M5 that the
 # check counts (not wholly within 0.5 um of one pin of its net) and says whose pin windows of the tree routing stage
 # (flow/route_tree.tcl, 0.45 um round each pin of a tree net) it runs through: only its own net's (own), or another
-# tree net's too (other). It reads CHECK_DB and writes the list to TRACE_OUT.
+# tree net's too (other); and whether it reaches the windows of two or more pins of its own net (a link between
+# pins of the net that lie close together) or of one at most. It reads CHECK_DB and writes the list to TRACE_OUT.
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
@@ -50,8 +51,8 @@ foreach net $tree {
 set out [open $::env(TRACE_OUT) w]
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
-set kinds {own 0 other 0}
-set lengths {own 0.0 other 0.0}
+set kinds {own 0 other 0 link 0 single 0}
+set lengths {own 0.0 other 0.0 link 0.0 single 0.0}
 foreach net $tree {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
@@ -86,8 +87,11 @@ foreach net $tree {
       if {$landing} continue
       set length [expr {double(max([$shape getDX], [$shape getDY]) - min([$shape getDX], [$shape getDY])) / $dbu}]
       set kind [expr {[llength $others] ? "other" : "own"}]
-      dict incr kinds $kind
-      dict set lengths $kind [expr {[dict get $lengths $kind] + $length}]
+      set span [expr {$own >= 2 ? "link" : "single"}]
+      foreach key [list $kind $span] {
+        dict incr kinds $key
+        dict set lengths $key [expr {[dict get $lengths $key] + $length}]
+      }
       puts $out [format "%-5s %s %5.2f um  %s  (%.3f %.3f)-(%.3f %.3f)  own pins %d  other pins %s" $kind \
         [[$shape getTechLayer] getName] $length [$net getName] [expr {[$shape xMin] / double($dbu)}] \
         [expr {[$shape yMin] / double($dbu)}] [expr {[$shape xMax] / double($dbu)}] \
@@ -98,3 +102,5 @@ foreach net $tree {
 close $out
 puts [format "clock_layers_trace: %d segments (%.1f um) within their own net's pin windows only, %d (%.1f um) through\
   another tree net's" [dict get $kinds own] [dict get $lengths own] [dict get $kinds other] [dict get $lengths other]]
+puts [format "clock_layers_trace: %d segments (%.1f um) reach the windows of two or more pins of their net, %d (%.1f um)\
+  of one at most" [dict get $kinds link] [dict get $lengths link] [dict get $kinds single] [dict get $lengths single]]
