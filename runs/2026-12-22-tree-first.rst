@@ -69,6 +69,49 @@ on M2 and end-of-line keep-out 3 on M2. The fifth layout's routing was at 425
 after round 3 and at 0 after round 7. The run was stopped in round 8 at
 19:58; it wrote no database and no violation report.
 
+Where the routing of the rest stalls
+------------------------------------
+
+The same routing was run again on the tree stage's database from 20:09 with a
+violation report after each round and an end after round 5 (a probe script
+outside the repository that calls ``detailed_route`` as ``flow/route.tcl``
+does, with ``-drc_report_iter_step 1 -droute_end_iter 6``; ``.ci/run`` ran
+beside it for 18 minutes). Its counts by round match the stopped run's
+(54,144, 7,150 and 5,052 after rounds 0 to 2). ``python3
+scripts/route_drc_split.py`` on the report after round 1, with the tree net
+names that ``make clock-layers-trace`` writes:
+
+.. code-block:: text
+
+   route_drc_split: 7150 violations
+      6505  no tree net
+       289  tree net against supply        M2   Metal Spacing
+       114  tree net against tree net      M1   Metal Spacing
+       113  tree net against supply        M1   Metal Spacing
+        30  tree net against cell          M1   Metal Spacing
+        19  tree net against signal net    M2   Metal Spacing
+        17  tree net against signal net    M3   Metal Spacing
+        17  tree net against signal net    M2   Short
+        15  tree net against signal net    M3   Short
+         9  tree net against signal net    M4   Metal Spacing
+         9  tree net against signal net    M4   Short
+         6  tree net against signal net    M5   Short
+         3  tree net against cell          M2   Metal Spacing
+         3  tree net against signal net    M4   Lef58EolKeepOut
+         1  tree net against signal net    M4   Lef58SpacingEndOfLine
+
+645 violations touch a tree net, most of them at the tree nets' pins:
+402 against the M1 and M2 supply rails, 33 against the cells' own shapes and
+114 on M1 between tree net shapes. For example ``u_regs/statistics_clk`` leaves
+the GCLK pin of ``u_regs/u_statistics_gate/u_icg`` (ICGx4) through a VIA12
+at the pin's lower end, 22 nm above the M2 VDD rail, and the report marks
+M2 spacing to VDD there and M1 spacing to the gate's own shapes. The tree
+stage ended with no violation on the same wires, so the routing of the rest
+judges them differently from the run that laid them; why was not found in
+this session. The stall after round 4 (257 on M1 and 294 on M2 left, of the
+same kinds) fits violations that only moving a tree wire can clear, which the
+routing of the rest does not do for a net without guides.
+
 Outcome
 -------
 

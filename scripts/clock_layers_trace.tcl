@@ -2,7 +2,8 @@
 # check counts (not wholly within 0.5 um of one pin of its net) and says whose pin windows of the tree routing stage
 # (flow/route_tree.tcl, 0.45 um round each pin of a tree net) it runs through: only its own net's (own), or another
 # tree net's too (other); and whether it reaches the windows of two or more pins of its own net (a link between
-# pins of the net that lie close together) or of one at most. It reads CHECK_DB and writes the list to TRACE_OUT.
+# pins of the net that lie close together) or of one at most. It reads CHECK_DB and writes the list to TRACE_OUT
+# and the tree nets' names to TRACE_OUT.nets.
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
@@ -39,6 +40,12 @@ set dbu [$block getDbUnitsPerMicron]
 set reach [expr {round(0.5 * $dbu)}]
 set window [expr {round($window_um * $dbu)}]
 set tree [tree_route_nets $block]
+# The tree nets' names, one a line, for scripts/route_drc_split.py.
+set names [open $::env(TRACE_OUT).nets w]
+foreach net $tree {
+  puts $names [$net getName]
+}
+close $names
 set pins {}
 foreach net $tree {
   foreach iterm [$net getITerms] {

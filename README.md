@@ -40,7 +40,7 @@ from the release run (`runs/2026-12-21-release-1.0.rst`, commit 955244e's flow),
 (`runs/2026-12-21-second-signoff.rst`), *first* from the first routed database (`runs/2026-12-20-full-signoff.rst`).
 The *tree stage probe* figure comes from a build of commit 0bd08c8 with the tree stage of commit 2b04dd2
 (`runs/2026-12-22-tree-first.rst`).
-`.ci/run` passed with an empty HOME in 13 min 10 s on a clean clone of commit b84eb9f on 2026-12-22.
+`.ci/run` passed with an empty HOME in 18 min 21 s on a clean clone of commit 578487d on 2026-12-22.
 
 | target | specification | measured | from |
 |---|---|---|---|
