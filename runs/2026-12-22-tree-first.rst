@@ -73,13 +73,13 @@ Where the routing of the rest stalls
 ------------------------------------
 
 The same routing was run again on the tree stage's database from 20:09 with a
-violation report after each round and an end after round 5 (a probe script
-outside the repository that calls ``detailed_route`` as ``flow/route.tcl``
-does, with ``-drc_report_iter_step 1 -droute_end_iter 6``; ``.ci/run`` ran
-beside it for 18 minutes). Its counts by round match the stopped run's
-(54,144, 7,150 and 5,052 after rounds 0 to 2). ``python3
-scripts/route_drc_split.py`` on the report after round 1, with the tree net
-names that ``make clock-layers-trace`` writes:
+violation report after each round (a probe script outside the repository
+that calls ``detailed_route`` as ``flow/route.tcl`` does, with
+``-drc_report_iter_step 1 -droute_end_iter 6``; ``.ci/run`` ran beside it for
+18 minutes). It ended after round 6 at 21:57 (1 h 48 min, 49.0 GB resident)
+with the stopped run's counts: 54,144, 7,150, 5,052, 895, 613, 561 and 556.
+``python3 scripts/route_drc_split.py`` on the report after round 1, with the
+tree net names that ``make clock-layers-trace`` writes:
 
 .. code-block:: text
 
@@ -108,9 +108,29 @@ at the pin's lower end, 22 nm above the M2 VDD rail, and the report marks
 M2 spacing to VDD there and M1 spacing to the gate's own shapes. The tree
 stage ended with no violation on the same wires, so the routing of the rest
 judges them differently from the run that laid them; why was not found in
-this session. The stall after round 4 (257 on M1 and 294 on M2 left, of the
-same kinds) fits violations that only moving a tree wire can clear, which the
-routing of the rest does not do for a net without guides.
+this session.
+
+On the report at the end, the same script:
+
+.. code-block:: text
+
+   route_drc_split: 556 violations
+       289  tree net against supply        M2   Metal Spacing
+       114  tree net against tree net      M1   Metal Spacing
+       113  tree net against supply        M1   Metal Spacing
+        30  tree net against cell          M1   Metal Spacing
+         5  no tree net
+         3  tree net against cell          M2   Metal Spacing
+         2  tree net against signal net    M2   Metal Spacing
+
+551 of the 556 are the round-1 violations at the tree nets' pins, in the same
+numbers: the router cannot clear them, since it holds a net without guides
+as it is. ``make check-clock-layers`` on this run's database reads the tree
+stage's figures to the tenth (71.5 um in 89 nets, the same by layer), so the
+tree wires were kept. The cure lies in the tree stage (pin landings that the
+routing of the rest accepts, for example with every other net present rather
+than marked special) or in letting the routing of the rest take up a tree net
+that has such a violation; neither was tried in this session.
 
 Outcome
 -------

@@ -109,7 +109,8 @@ Open (each in `signoff/pending` with its figure, or listed here):
   5.2 um on M4 to a leaf buffer under an M6 strap pair. Routing the tree nets first and alone in detail, with M2
   to M4 closed outside 0.45 um of their pins (`make route_tree`, a probe outside the stage chain), left 71.5 um
   in 89 nets on that stage's database, but detailed routing of the other nets round those wires stalled at 555
-  M1 and M2 spacing violations, so the flow does not use it (`runs/2026-12-22-tree-first.rst`);
+  M1 and M2 spacing violations, 551 of them at the tree nets' own pin landings (against the supply rails and the
+  cells), which the tree stage had ended without, so the flow does not use it (`runs/2026-12-22-tree-first.rst`);
 - hold at FF on the fifth layout is met by 1.2 ps only (bank 7's write mask into its macro; +5.9 ps on the fourth);
 - the routed ECO (resize, buffer, reroute) stopped on DRT-1231 on the second layout, so the ECO changes only
   threshold flavours; detailed routing takes 1 h 10 min (fifth layout) to 1 h 47 min (release) on 12 threads
