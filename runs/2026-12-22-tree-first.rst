@@ -9,8 +9,8 @@ leaf buffers in detail first and alone, with M2 to M4 closed except within
 net round their wires. It was built from a fresh clone of commit 0bd08c8 into
 an empty build folder under ``/var/cache`` on 2026-12-22 from 16:44, on a new
 machine (15 cores, 47 GB, no swap until ``make route_tree`` added its 32 GB
-file), with commit 2b04dd2 pulled in before the routing stages. Nothing was
-done by hand.
+file). The tree stage was written in that clone and committed as 2b04dd2
+right after it ran, unchanged. Nothing was done by hand.
 
 Stages up to global route
 -------------------------
@@ -51,9 +51,9 @@ window of another tree net's pin. 96 of the 108 touch another tree net's
 window; counted on the list, 61 of those 96 (43.8 um) are on the unit
 buffers' entry clocks or touch their clock gates (``g_entry[..].u_gate``),
 where the windows of the gates' CLK and GCLK pins and of the entry buffers
-overlap. A blockage closes a layer
-to every net, so a window is open to every tree net that passes, and the
-check counts a link between two close pins of a net as wire off M5 and M6.
+overlap. A blockage closes a layer to every net, so a window is open to
+every tree net that passes, and the check counts a link between two close
+pins of a net as wire off M5 and M6.
 
 Detailed routing of the rest
 ----------------------------
@@ -83,7 +83,7 @@ tree net names that ``make clock-layers-trace`` writes:
 
 .. code-block:: text
 
-   route_drc_split: 7150 violations
+   route_drc_split: 7150 violations in pass2_drc.rpt-1.rpt
       6505  no tree net
        289  tree net against supply        M2   Metal Spacing
        114  tree net against tree net      M1   Metal Spacing
@@ -104,7 +104,9 @@ tree net names that ``make clock-layers-trace`` writes:
 402 against the M1 and M2 supply rails, 33 against the cells' own shapes and
 114 on M1 between tree net shapes. For example ``u_regs/statistics_clk`` leaves
 the GCLK pin of ``u_regs/u_statistics_gate/u_icg`` (ICGx4) through a VIA12
-at the pin's lower end, 22 nm above the M2 VDD rail, and the report marks
+and a VIA23 at the pin's lower end, whose boxes begin 25 and 22 nm above the
+top of the VDD rail (y = 39.699 um) on the tree stage's database, and the
+report marks
 M2 spacing to VDD there and M1 spacing to the gate's own shapes. The tree
 stage ended with no violation on the same wires, so the routing of the rest
 judges them differently from the run that laid them; why was not found in
@@ -114,7 +116,7 @@ On the report at the end, the same script:
 
 .. code-block:: text
 
-   route_drc_split: 556 violations
+   route_drc_split: 556 violations in pass2_drc.rpt
        289  tree net against supply        M2   Metal Spacing
        114  tree net against tree net      M1   Metal Spacing
        113  tree net against supply        M1   Metal Spacing
@@ -125,7 +127,8 @@ On the report at the end, the same script:
 
 551 of the 556 are the round-1 violations at the tree nets' pins, in the same
 numbers: the router cannot clear them, since it holds a net without guides
-as it is. ``make check-clock-layers`` on this run's database reads the tree
+as it is. ``scripts/check_clock_layers.tcl``, run as ``make
+check-clock-layers`` runs it, on this run's database reads the tree
 stage's figures to the tenth (71.5 um in 89 nets, the same by layer), so the
 tree wires were kept. The cure lies in the tree stage (pin landings that the
 routing of the rest accepts, for example with every other net present rather
