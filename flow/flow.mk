@@ -115,17 +115,16 @@ $(CDEC_BUILD)/stamps/global_route: flow/global_route.tcl flow/cdec.sdc flow/grad
 $(CDEC_BUILD)/9_global_route.odb: $(CDEC_BUILD)/stamps/global_route
 	$(call run_stage,global_route,global_route_fast,CDEC_CORNER=fast)
 
-# TREE NETS FIRST (a probe, not in the chain)
+# TREE NETS FIRST
 # flow/route_tree.tcl routes the tree nets above the leaf buffers in detail alone, with M2 to M4 closed outside
-# windows round their pins, and writes 10_route_tree.odb, which make clock-layers-trace TRACE_DB=... reads. Detailed
-# routing of the rest round those wires (route.tcl reading that database) stalled at 555 violations, M1 and M2
-# spacing, from its sixth round on (runs/2026-12-22-tree-first.rst), so the routing stage reads the global route.
+# windows round their pins, and writes 10_route_tree.odb; the routing stage routes every other net round those
+# wires, which it holds as fixed shapes (route.tcl).
 $(CDEC_BUILD)/stamps/route_tree: flow/route_tree.tcl $(STAGE_COMMON) $(CDEC_BUILD)/9_global_route.odb FORCE
 	$(content_stamp)
 $(CDEC_BUILD)/10_route_tree.odb: $(CDEC_BUILD)/stamps/route_tree | route-swap
 	$(call run_stage,route_tree,route_tree,CDEC_ROUTE_THREADS=$(CDEC_ROUTE_THREADS))
 
-$(CDEC_BUILD)/stamps/route: flow/route.tcl $(STAGE_COMMON) $(CDEC_BUILD)/9_global_route.odb FORCE
+$(CDEC_BUILD)/stamps/route: flow/route.tcl $(STAGE_COMMON) $(CDEC_BUILD)/10_route_tree.odb FORCE
 	$(content_stamp)
 # Detailed routing runs on a fixed thread count of its own, since its result depends on it. Its memory grows with
 # the area that the first round has covered, not with the threads: 17.5 GB at a tenth of that round on six threads

@@ -10,10 +10,9 @@ read_db $build/9_global_route.odb
 # outside the net's M4 guides), so neither congestion nor the guides are the cause. Here M2 to M4 are blocked for
 # the run outside a window round each pin of these nets, so each pin climbs to M5 within its window and the net
 # runs on M5 and M6 only. The blockages and the marks are taken off afterwards, and the routed tree nets lose their
-# guides, so that a routing of the rest keeps their wires as they are (as the ECO's route does with every net
-# that it leaves alone). This is a probe outside the stage chain: on its database the tree had 71.5 um off M5 and
-# M6 (make check-clock-layers), but detailed routing of the rest round these wires stalled at 555 M1 and M2 spacing
-# violations, so the routing stage reads the global route (runs/2026-12-22-tree-first.rst).
+# guides. The routing stage (route.tcl) reads this database and holds these wires as fixed shapes while it routes
+# the rest. Read back as plain nets without guides, the router judged them anew and stalled at 555 M1 and M2
+# spacing violations at their pin landings (runs/2026-12-22-tree-first.rst).
 
 # The window reaches 0.45 um beyond the pin's box on each side: within the 0.5 um that the clock layers check
 # allows a landing jog, and wide enough that an M5 track clear of an M5 strap pair (0.312 um) lies in it.
