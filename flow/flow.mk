@@ -168,6 +168,17 @@ route-heap-profile: $(CDEC_BUILD)/9_global_route.odb
 	  python3 scripts/route_heap.py --top 10 $$last | tee $(ROUTE_PROBE)/owners.txt
 	grep -E "Completing|elapsed time" $(ROUTE_PROBE)/route_probe.log | tail -2
 
+# TREE WIRES READ BACK (a probe)
+# The router's first round on the tree stage's database with nothing else to route: what it finds on the tree nets'
+# wires when it reads them back as plain nets (flow/route_reread_probe.tcl).
+REREAD_REPORT ?= $(CDEC_BUILD)/reports/route_reread_drc.rpt
+.PHONY: route-reread-probe
+route-reread-probe: $(CDEC_BUILD)/10_route_tree.odb
+	@mkdir -p $(dir $(REREAD_REPORT))
+	env REREAD_REPORT=$(abspath $(REREAD_REPORT)) CDEC_ROUTE_THREADS=$(CDEC_ROUTE_THREADS) \
+	  $(OPENROAD_RUN) flow/route_reread_probe.tcl > $(CDEC_BUILD)/logs/route_reread_probe.log 2>&1
+	grep -A3 "DRT-0199" $(CDEC_BUILD)/logs/route_reread_probe.log
+
 # ECO ON THE ROUTED DATABASE
 # Slew and hold are repaired on the extracted wires, at each corner in a session of its own, and the changed nets are
 # routed again; fill and the final outputs read the ECO's routed database.
