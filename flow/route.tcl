@@ -6,12 +6,15 @@ set block [ord::get_db_block]
 
 # THE TREE'S WIRES, HELD
 # The tree stage routed the clock nets above the leaf buffers and took their guides off. Read back as plain nets
-# without guides, the router keeps their wires but judges them anew, and on that database it finds 549 M1 and M2
-# spacing markers at their pin landings, all on wires it had ended the tree stage without (runs/2026-12-22-tree-first.rst
-# and the record of this run); it cannot route a net without guides, so they stay, and each round walks the die
-# round them. Here each such net is marked special for the run with a copy of its wire as special boxes, which the
-# router reads as fixed shapes that every other net keeps clear of, as it does with the supply rails. The copies go
-# and the mark comes off after the run; the nets' own wires are the tree stage's, counted before and after.
+# without guides, the router keeps their wires but judges them anew: with nothing else to route it finds 549 M1 and
+# M2 spacing markers at their pin landings (make route-reread-probe), on wires it had ended the tree stage without,
+# and since it cannot route a net without guides, the routing of the rest stalled at 555 violations round them
+# (runs/2026-12-22-tree-first.rst). Here each tree net is held for the run as the supply nets are: marked special,
+# with a copy of its wire as special boxes, which the router reads as fixed shapes that every other net keeps clear
+# of. The net's own wire is detached for the run, so that the router's writer leaves it alone, and the access points
+# that the tree stage stored on the pins are cleared, since with them the writer stopped on a segmentation fault in
+# dbITerm::setAccessPoint at the end of the run (runs/2026-12-23-tree-held.rst). After the run the copies go, the
+# marks come off and each wire is attached again; its wires and vias are counted before and after.
 proc route_wire_shapes {net} {
   set shapes {}
   set path [odb::dbWirePath]
@@ -58,18 +61,31 @@ proc route_hold_tree {block} {
       }
     }
     incr shapes [llength $net_shapes]
+    set wire [$net getWire]
+    $wire detach
     $net setSpecial
-    lappend held [list $net $copy [llength $net_shapes]]
+    lappend held [list $net $copy [llength $net_shapes] $wire]
   }
-  puts "route: [llength $held] tree nets held as fixed shapes for the run ($shapes wires and vias); $rerouted routed again"
+  set cleared 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[llength [$iterm getPrefAccessPoints]]} {
+        $iterm clearPrefAccessPoints
+        incr cleared
+      }
+    }
+  }
+  puts "route: [llength $held] tree nets held as fixed shapes for the run ($shapes wires and vias); $rerouted routed again;\
+    access points of the tree stage cleared on $cleared pins"
   return $held
 }
 
 proc route_release_tree {held} {
   foreach entry $held {
-    lassign $entry net copy count
+    lassign $entry net copy count wire
     odb::dbSWire_destroy $copy
     $net clearSpecial
+    $wire attach $net
     if {[$net getWire] eq "NULL" || [llength [route_wire_shapes $net]] != $count} {
       error "route: the wire of [$net getName] changed in the run"
     }
