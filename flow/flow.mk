@@ -30,7 +30,7 @@ define run_stage
 	@echo "$(or $(2),$(1)): $$(cat $(CDEC_BUILD)/logs/$(or $(2),$(1)).time)"
 endef
 
-.PHONY: FORCE picture bumps ir-points synth scan floorplan pdn global_place place cts stitch repair global_route route_tree route eco final constraints check-floorplan check-floorplan-fails early flow-ci
+.PHONY: FORCE picture bumps ir-points synth scan floorplan pdn global_place place cts stitch repair global_route route_tree route_held route eco final constraints check-floorplan check-floorplan-fails early flow-ci
 FORCE:
 
 # SYNTHESIS
@@ -115,16 +115,25 @@ $(CDEC_BUILD)/stamps/global_route: flow/global_route.tcl flow/cdec.sdc flow/grad
 $(CDEC_BUILD)/9_global_route.odb: $(CDEC_BUILD)/stamps/global_route
 	$(call run_stage,global_route,global_route_fast,CDEC_CORNER=fast)
 
-# TREE NETS FIRST
+# TREE NETS FIRST (probes, not in the chain)
 # flow/route_tree.tcl routes the tree nets above the leaf buffers in detail alone, with M2 to M4 closed outside
-# windows round their pins, and writes 10_route_tree.odb; the routing stage routes every other net round those
-# wires, which it holds as fixed shapes (route.tcl).
+# windows round their pins, and writes 10_route_tree.odb, which make clock-layers-trace TRACE_DB=... reads. Detailed
+# routing of the rest round those wires read back as plain nets stalled at 555 violations, M1 and M2 spacing
+# (runs/2026-12-22-tree-first.rst). flow/route_held.tcl routes the rest round them held as fixed shapes and writes
+# 10_route_held.odb: no violation in the router's view, but sign-off's routing and drc fail on 281 violations and
+# 35 markers between tree nets and other nets (runs/2026-12-23-tree-held.rst). So the routing stage reads the
+# global route.
 $(CDEC_BUILD)/stamps/route_tree: flow/route_tree.tcl $(STAGE_COMMON) $(CDEC_BUILD)/9_global_route.odb FORCE
 	$(content_stamp)
 $(CDEC_BUILD)/10_route_tree.odb: $(CDEC_BUILD)/stamps/route_tree | route-swap
 	$(call run_stage,route_tree,route_tree,CDEC_ROUTE_THREADS=$(CDEC_ROUTE_THREADS))
 
-$(CDEC_BUILD)/stamps/route: flow/route.tcl $(STAGE_COMMON) $(CDEC_BUILD)/10_route_tree.odb FORCE
+$(CDEC_BUILD)/stamps/route_held: flow/route_held.tcl $(STAGE_COMMON) $(CDEC_BUILD)/10_route_tree.odb FORCE
+	$(content_stamp)
+$(CDEC_BUILD)/10_route_held.odb: $(CDEC_BUILD)/stamps/route_held | route-swap
+	$(call run_stage,route_held,route_held,CDEC_ROUTE_THREADS=$(CDEC_ROUTE_THREADS))
+
+$(CDEC_BUILD)/stamps/route: flow/route.tcl $(STAGE_COMMON) $(CDEC_BUILD)/9_global_route.odb FORCE
 	$(content_stamp)
 # Detailed routing runs on a fixed thread count of its own, since its result depends on it. Its memory grows with
 # the area that the first round has covered, not with the threads: 17.5 GB at a tenth of that round on six threads
@@ -243,6 +252,7 @@ stitch: $(CDEC_BUILD)/7_stitch.odb
 repair: $(CDEC_BUILD)/8_cts.odb
 global_route: $(CDEC_BUILD)/9_global_route.odb
 route_tree: $(CDEC_BUILD)/10_route_tree.odb
+route_held: $(CDEC_BUILD)/10_route_held.odb
 route: $(CDEC_BUILD)/10_route.odb
 eco: $(CDEC_BUILD)/10_eco.odb
 final: $(CDEC_BUILD)/11_final.odb $(CDEC_BUILD)/11_final.gds

@@ -3,8 +3,8 @@ source flow/common.tcl
 # net without wires is marked special with its guides taken off, as in the tree stage, but for one two-pin net that
 # keeps its guides (the router stops on a design without guides). The tree nets, without guides, are read as plain
 # routed nets. The router's rounds (two, at -droute_end_iter 1) then only judge their wires; the violations left go
-# to REREAD_REPORT. Its routes are not kept. On the database of runs/2026-12-22-tree-first.rst it found 549 M1 and M2 spacing markers,
-# where the tree stage had ended with none.
+# to REREAD_REPORT. Its routes are not kept. On the tree stage's database its first round found 549 M1 and M2
+# spacing markers, where the tree stage had ended with none (runs/2026-12-23-tree-held.rst).
 read_db $build/10_route_tree.odb
 set block [ord::get_db_block]
 set routed 0

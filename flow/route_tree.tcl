@@ -10,9 +10,12 @@ read_db $build/9_global_route.odb
 # outside the net's M4 guides), so neither congestion nor the guides are the cause. Here M2 to M4 are blocked for
 # the run outside a window round each pin of these nets, so each pin climbs to M5 within its window and the net
 # runs on M5 and M6 only. The blockages and the marks are taken off afterwards, and the routed tree nets lose their
-# guides. The routing stage (route.tcl) reads this database and holds these wires as fixed shapes while it routes
-# the rest. Read back as plain nets without guides, the router judged them anew and stalled at 555 M1 and M2
-# spacing violations at their pin landings (runs/2026-12-22-tree-first.rst).
+# guides. This is a probe outside the stage chain: on its database the tree had 71.5 um off M5 and M6 (make
+# check-clock-layers). Read back as plain nets without guides, the router judged these wires anew and the routing
+# of the rest stalled at 555 M1 and M2 spacing violations at their pin landings (runs/2026-12-22-tree-first.rst);
+# held as fixed shapes (flow/route_held.tcl), the rest was routed without a violation in the router's view, but
+# sign-off's routing and drc checks failed between tree nets and other nets (runs/2026-12-23-tree-held.rst). So the
+# routing stage reads the global route.
 
 # The window reaches 0.45 um beyond the pin's box on each side: within the 0.5 um that the clock layers check
 # allows a landing jog, and wide enough that an M5 track clear of an M5 strap pair (0.312 um) lies in it.

@@ -313,6 +313,16 @@ that changed.
      - 0
      - 555 after round 7 (M1 and M2 spacing), stalled; tree stage 0
      - not measured
+   * - sixth layout: the rest routed round the tree stage's wires held as fixed shapes (same clone, 22:38 on 2026-12-22)
+     - 3319350
+     - final database and full sign-off (SIGNOFF FAIL, 24 passed; routing and drc fail, rtl open)
+     - 164,550 placed
+     - +20.3 (sign-off, SS)
+     - 0
+     - +18.1 SS, +0.61 FF (sign-off)
+     - 0
+     - 0 in the router; sign-off routing 281 and drc 35 markers, all at tree nets: FAIL
+     - 21,549
 
 Records:
 
@@ -373,3 +383,7 @@ Records:
   M2 to M4 closed outside their pins' windows, the wire left off M5 and M6
   on that database, and the routing of the other nets round them that
   stalled.
+- ``2026-12-23-tree-held.rst``: the sixth layout, the rest routed round the
+  tree wires held as fixed shapes; the router's markers on the tree wires
+  shown to come from reading them back; the writer's stop; and the sign-off that failed
+  routing and drc between tree nets and other nets.

@@ -28,6 +28,12 @@ standing in). Setup and hold are met at SS and FF in both modes (+14.8 ps setup 
 IR drop is 1.10% on each rail, and the own checks pass but for 147.6 um of tree wire off M5 and M6. Every miss
 stands in `signoff/pending`.
 
+**Sixth layout, not taken (commit 3319350's flow, `runs/2026-12-23-tree-held.rst`).** The tree nets routed first and
+alone in detail, then every other net routed round their wires held as fixed shapes: 71.5 um of tree wire off M5
+and M6 (half the fifth's), setup +20.3 ps at SS and hold +0.61 ps at FF, IR 1.10% a rail, but SIGNOFF FAIL on
+routing (281 violations) and drc (35 markers), every one between a tree net and another net. The flow builds the
+fifth layout again; the two routing steps stay as probes (`make route_tree`, `make route_held`).
+
 ## Targets and measured results
 
 Figures marked *fifth* come from the fifth layout (`runs/2026-12-22-clock-routes.rst`): its final database, the full
@@ -39,7 +45,9 @@ full `signoff run --record` of 02:14 on 2026-12-22 on it, the own checks beside 
 from the release run (`runs/2026-12-21-release-1.0.rst`, commit 955244e's flow), *second* from the second layout
 (`runs/2026-12-21-second-signoff.rst`), *first* from the first routed database (`runs/2026-12-20-full-signoff.rst`).
 The *tree stage probe* figure comes from a build of commit 0bd08c8 with the tree stage of commit 2b04dd2
-(`runs/2026-12-22-tree-first.rst`).
+(`runs/2026-12-22-tree-first.rst`); *sixth* figures come from the sixth layout, the same build carried on with the
+flow of commit 3319350, its final database and the full `signoff run --record` of 01:18 on 2026-12-23 on it
+(`runs/2026-12-23-tree-held.rst`; a layout that is not taken).
 `.ci/run` passed with an empty HOME in 18 min 21 s on a clean clone of commit 578487d on 2026-12-22.
 
 | target | specification | measured | from |
@@ -56,7 +64,7 @@ The *tree stage probe* figure comes from a build of commit 0bd08c8 with the tree
 | clock transitions | 80 ps (specification); sign-off also bars 60 ps at registers' clock pins at TT | fifth, sign-off `clocks`: 16 of 16 items pass, the TT bar included; own check: worst clock pin 66.4 ps at SS, 37.6 ps at FF, none over; fourth, sign-off `clocks` fails: 17 of 19,640 register clock pins over 60 ps at TT (143.96 ps at `g_bank[4].u_bank/write_data[53]`); own check: 26 pins over 80 ps at SS (151.9 ps) and 14 at FF, all behind tree nets led round the bank columns; release, sign-off: `clocks` meets every item, the TT bar included; own check at SS: 1 pin at 89.2 ps (`wire7729/A`, a wire buffer on macro 10's clock branch), 66.0 ps at FF | sign-off `clocks`, `make check-transitions` |
 | static IR drop | within 2% per rail | fifth, sign-off: 1.10% (7.7 mV) on VDD at (56.8, 88.3) um and 1.10% (7.7 mV) on VSS at (57.1, 56.7) um; fourth, sign-off: 1.10% (7.71 mV) on VDD at (57.2, 88.3) um and 1.10% (7.73 mV) on VSS at (57.1, 56.7) um; release, sign-off: 1.10% (7.70 mV) on VDD at (57.7, 88.8) um and 1.15% (8.07 mV) on VSS at (57.9, 55.6) um; first: 3.14% and 3.02% at bank 2 | sign-off `ir`, `runs/2026-12-22-clock-routes-ir-v*.png`, `runs/2026-12-22-fourth-ir-v*.png`, `runs/2026-12-21-release-ir-v*.png` |
 | transition violations at 80/160 ps | zero | fifth, sign-off `electrical`: none, 13 of 13 items; own check: none at either corner (worst data pin 150.9 ps at SS); fourth, sign-off `electrical`: none, 13 of 13 items; own check: no data pin over 160 ps (149.6 ps at SS), the clock pins above; release, sign-off `electrical`: none (worst data pin 142.7 ps at SS); own check: the one clock pin above; second: 3 data pins | sign-off `electrical`, `make check-transitions` |
-| non-leaf clock wire on M5 and M6 | all | tree stage probe (database with the tree nets only, not routed to the end; `runs/2026-12-22-tree-first.rst`): 71.5 um off M5 and M6 in 89 nets; fifth: 147.6 um off M5 and M6 in 154 of 398 nets, longest 6.1 um; fourth: 156.9 um off M5 and M6 in 164 of 398 nets, longest 6.0 um, 143.6 um of it within 1 um of a pin; release: 239.3 um of 11,881 um off M5 and M6 in 174 of 412 nets, longest 10.4 um; second: 290.4 um; first: 380.6 um | `make check-clock-layers` |
+| non-leaf clock wire on M5 and M6 | all | sixth (not taken: sign-off routing and drc fail): 71.5 um off M5 and M6 in 89 nets on its final database; tree stage probe (`runs/2026-12-22-tree-first.rst`): the same 71.5 um on that stage's database; fifth: 147.6 um off M5 and M6 in 154 of 398 nets, longest 6.1 um; fourth: 156.9 um off M5 and M6 in 164 of 398 nets, longest 6.0 um, 143.6 um of it within 1 um of a pin; release: 239.3 um of 11,881 um off M5 and M6 in 174 of 412 nets, longest 10.4 um; second: 290.4 um; first: 380.6 um | `make check-clock-layers` |
 | clock-domain crossings | every crossing listed with its scheme | fourth and release: 7 of 7 items pass | sign-off `crossings` |
 | gate-level simulation | every run passes | fourth and release: 22 of 22 runs on both netlists, random and all-ones starts | sign-off `gatesim` |
 | bench | every run passes | 11 of 11 runs pass | `make test`, sign-off `bench` |
@@ -108,9 +116,13 @@ Open (each in `signoff/pending` with its figure, or listed here):
   239.3 um in release 1.0); on the fourth, 143.6 of its 156.9 um lay within 1 um of a pin of its net, the longest
   5.2 um on M4 to a leaf buffer under an M6 strap pair. Routing the tree nets first and alone in detail, with M2
   to M4 closed outside 0.45 um of their pins (`make route_tree`, a probe outside the stage chain), left 71.5 um
-  in 89 nets on that stage's database, but detailed routing of the other nets round those wires stalled at 555
-  M1 and M2 spacing violations, 551 of them at the tree nets' own pin landings (against the supply rails and the
-  cells), which the tree stage had ended without, so the flow does not use it (`runs/2026-12-22-tree-first.rst`);
+  in 89 nets, but detailed routing of the other nets round those wires read back as plain nets stalled at 555
+  M1 and M2 spacing violations, 551 of them at the tree nets' own pin landings, which the router finds when it
+  reads those wires back, with nothing else to route (549; `make route-reread-probe`), and which sign-off's
+  checks do not list (`runs/2026-12-22-tree-first.rst`). Held as fixed shapes instead (`make route_held`), the
+  rest routed cleanly in the router's view and the sixth layout kept the 71.5 um, but failed sign-off's routing
+  and drc in corner-spacing and end-of-line rules between tree nets and other nets, which the router does not
+  apply against special shapes (`runs/2026-12-23-tree-held.rst`); so the flow does not use either;
 - hold at FF on the fifth layout is met by 1.2 ps only (bank 7's write mask into its macro; +5.9 ps on the fourth);
 - the routed ECO (resize, buffer, reroute) stopped on DRT-1231 on the second layout, so the ECO changes only
   threshold flavours; detailed routing takes 1 h 10 min (fifth layout) to 1 h 47 min (release) on 12 threads
@@ -134,6 +146,7 @@ sign-off and is used as installed.
 | `make repair`, `make global_route`, `make route`, `make final` | clock tree, scan stitching and repair at both corners; global routing and its repair at both corners; detailed routing (12 threads, 1 h 47 min and 49.0 GB resident in the release run; the stage adds a 32 GB swap file under `/var/cache` when memory and swap are under 64 GB); fill, netlist, DEF and GDS |
 | `make eco` | the ECO stage on the routed database: extraction, then at SS each driver of a data pin over 152 ps or of a register clock pin over 64 ps, and each data cell of a setup path under 10 ps whose hold paths keep 30 ps, gets the next faster threshold flavour (same shapes, no new wire), and hold is read at FF (`10_eco.odb`, which fill reads); resizing, buffering and rerouting stay behind `eco_reroute` in `flow/eco_settings.tcl` |
 | `make route_tree` | a probe outside the stage chain: the tree nets above the leaf buffers routed in detail alone, M2 to M4 closed outside 0.45 um of their pins (`10_route_tree.odb`; `make clock-layers-trace TRACE_DB=...` lists the wire that the clock layers check counts on it) |
+| `make route_held`, `make route-reread-probe` | probes outside the stage chain on the tree stage's database: every other net routed round the tree wires held as fixed special shapes (`10_route_held.odb`, 55 min and 48.9 GB on 12 threads); the router's first rounds with nothing else to route, which list what it finds on the tree wires read back as plain nets |
 | `make picture` | the layout picture of a database (`PICTURE_DB`, default the final one) |
 | `make own-checks` | the project's own checks on the final database (scan shift, four-state reset check, hold share, transitions, clock layers, update_insert against the RTL, floorplan, cell count, scan coverage, scan capture, clock-gating share, idle check) |
 | `make ir-signoff-map` | maps of sign-off's own IR drop from its last full run's voltages |
