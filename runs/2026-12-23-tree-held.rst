@@ -107,6 +107,29 @@ cell added, no net changed.
 Sign-off
 --------
 
-SIGNOAt FF: no slew or capacitance violation; setup +266.2 ps and hold +0.61 ps
-on the extraction (hold is reported only, since the ECO changes no wire); no
-cell added, no net changed.
+``make signoff`` went on to the full ``signoff run signoff/cdec.toml
+--record`` on the final database from 01:18 on 2026-12-23 (4,385 s), with
+``make own-checks`` beside it: SIGNOFF FAIL with 24 checks passed.
+
+- routing: FAIL, 281 violations, each between a tree net and another net:
+  corner spacing on M2 to M5, end-of-line keep-out on M2, M4 and M5,
+  end-of-line spacing on M4 and M5, and metal spacing on M4 and M5.
+- drc: FAIL, 35 markers, each within 60 nm of a tree net's shape: M2.S.6 2,
+  M3.S.6 7, M4.S.2 24, M5.S.2 2.
+- rtl: open on the same 2 registers as on the fifth layout (its pending row
+  is a tool: row).
+- setup +20.3 ps at SS in ``func``; hold +18.1 ps at SS and +0.61 ps at FF;
+  static IR drop 1.10% on each rail; the other checks passed.
+- Neither the routing check nor drc lists a violation at the 549 places
+  where the router marked the tree wires when it read them back.
+
+The own checks beside it failed on clock layers only: 71.5 um of non-leaf
+clock wire off M5 and M6 in 89 nets.
+
+So the router keeps other nets at the plain spacing from the held copies,
+but not at the corner-spacing and end-of-line distances that the routing
+check and the deck apply between two nets' wires; the layout is not taken,
+and ``runs/signoff.csv`` keeps the fifth layout's figures. The run's reports
+stayed on the build machine, which has since been replaced; the figures above
+are those that the README, the runs table and the pending list took from
+them when the run ended.
