@@ -188,6 +188,16 @@ route-reread-probe: $(CDEC_BUILD)/10_route_tree.odb
 	  $(OPENROAD_RUN) flow/route_reread_probe.tcl > $(CDEC_BUILD)/logs/route_reread_probe.log 2>&1
 	grep -A3 "DRT-0199" $(CDEC_BUILD)/logs/route_reread_probe.log
 
+# TREE WIRES READ BACK WITH GUIDES (a probe)
+# flow/route_guided.tcl with the other nets marked special: the tree nets' wires read back as plain nets with guides
+# over their own wires and pins, and CDEC_GUIDED_ITER rounds of the router on them alone. Its database goes to make
+# clock-layers-trace TRACE_DB=...; the rounds' violations are in the log.
+CDEC_GUIDED_ITER ?= 6
+.PHONY: route-guided-probe
+route-guided-probe: $(CDEC_BUILD)/10_route_tree.odb | route-swap
+	$(call run_stage,route_guided,route_guided_probe,CDEC_ROUTE_THREADS=$(CDEC_ROUTE_THREADS) CDEC_GUIDED_PROBE=1 CDEC_GUIDED_ITER=$(CDEC_GUIDED_ITER))
+	grep -E "^route:|Number of violations" $(CDEC_BUILD)/logs/route_guided_probe.log
+
 # ECO ON THE ROUTED DATABASE
 # Slew and hold are repaired on the extracted wires, at each corner in a session of its own, and the changed nets are
 # routed again; fill and the final outputs read the ECO's routed database.
