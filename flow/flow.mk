@@ -121,8 +121,9 @@ $(CDEC_BUILD)/9_global_route.odb: $(CDEC_BUILD)/stamps/global_route
 # routing of the rest round those wires read back as plain nets stalled at 555 violations, M1 and M2 spacing
 # (runs/2026-12-22-tree-first.rst). flow/route_held.tcl routes the rest round them held as fixed shapes and writes
 # 10_route_held.odb: no violation in the router's view, but sign-off's routing and drc fail on 281 violations and
-# 35 markers between tree nets and other nets (runs/2026-12-23-tree-held.rst). So the routing stage reads the
-# global route.
+# 35 markers between tree nets and other nets (runs/2026-12-23-tree-held.rst); read back with guides over their
+# own wires (make route-guided-probe), the router kept the wires and their markers (runs/2026-12-23-tree-guided.rst).
+# So the routing stage reads the global route.
 $(CDEC_BUILD)/stamps/route_tree: flow/route_tree.tcl $(STAGE_COMMON) $(CDEC_BUILD)/9_global_route.odb FORCE
 	$(content_stamp)
 $(CDEC_BUILD)/10_route_tree.odb: $(CDEC_BUILD)/stamps/route_tree | route-swap
@@ -191,7 +192,8 @@ route-reread-probe: $(CDEC_BUILD)/10_route_tree.odb
 # TREE WIRES READ BACK WITH GUIDES (a probe)
 # flow/route_guided.tcl with the other nets marked special: the tree nets' wires read back as plain nets with guides
 # over their own wires and pins, and CDEC_GUIDED_ITER rounds of the router on them alone. Its database goes to make
-# clock-layers-trace TRACE_DB=...; the rounds' violations are in the log.
+# clock-layers-trace TRACE_DB=...; the rounds' violations are in the log. It found the same 549 markers in each of
+# two rounds and took no tree wire up (runs/2026-12-23-tree-guided.rst).
 CDEC_GUIDED_ITER ?= 6
 .PHONY: route-guided-probe
 route-guided-probe: $(CDEC_BUILD)/10_route_tree.odb | route-swap

@@ -8,7 +8,9 @@ source flow/common.tcl
 # uses, and on M2 to M4 in the gcells round each of its pins, so that the router checks it in full and takes up
 # only what it must, within those guides. With CDEC_GUIDED_PROBE=1 every other net is marked special without its
 # guides, as in the tree stage, so that a short run shows what the router does with the tree nets alone; that
-# database is a probe and is not carried on.
+# database is a probe and is not carried on. So probed, the router found the same 549 markers at the landings in
+# two rounds and kept every tree wire as it was read, guides or not (runs/2026-12-23-tree-guided.rst), so the
+# routing stage does not use this script.
 read_db $build/10_route_tree.odb
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]

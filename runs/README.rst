@@ -323,6 +323,16 @@ that changed.
      - 0
      - 0 in the router; sign-off routing 281 and drc 35 markers, all at tree nets: FAIL
      - 21,549
+   * - tree wires read back with guides over their own wires, probe with nothing else to route (fresh clone of 6d52cfd, ``/var/cache``, 02:42 on 2026-12-23, a slower machine)
+     - 1c457cb
+     - two rounds of detailed routing on the tree stage's database, stopped in round 2
+     - not counted
+     - +0.60 (global route estimate, SS)
+     - 0
+     - +25.3 SS (estimate)
+     - 0
+     - 549 after rounds 0 and 1 (M1 and M2 spacing), no wire changed; tree stage 0
+     - not measured
 
 Records:
 
@@ -387,3 +397,7 @@ Records:
   tree wires held as fixed shapes; the router's markers on the tree wires
   shown to come from reading them back; the writer's stop; and the sign-off that failed
   routing and drc between tree nets and other nets.
+- ``2026-12-23-tree-guided.rst``: a new build to global route on a slower
+  machine (the fifth layout's figures), the rtl check run again, and the tree
+  wires read back with guides over their own wires: the router's markers and
+  the wires unchanged through two rounds.

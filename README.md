@@ -32,7 +32,9 @@ stands in `signoff/pending`.
 alone in detail, then every other net routed round their wires held as fixed shapes: 71.5 um of tree wire off M5
 and M6 (half the fifth's), setup +20.3 ps at SS and hold +0.61 ps at FF, IR 1.10% a rail, but SIGNOFF FAIL on
 routing (281 violations) and drc (35 markers), every one between a tree net and another net. The flow builds the
-fifth layout again; the two routing steps stay as probes (`make route_tree`, `make route_held`).
+fifth layout again; the two routing steps stay as probes (`make route_tree`, `make route_held`). A third way, the
+tree wires read back as plain nets with guides over their own wires (`make route-guided-probe`,
+`runs/2026-12-23-tree-guided.rst`), left the router's 549 markers at their landings unchanged through two rounds.
 
 ## Targets and measured results
 
@@ -64,7 +66,7 @@ flow of commit 3319350, its final database and the full `signoff run --record` o
 | clock transitions | 80 ps (specification); sign-off also bars 60 ps at registers' clock pins at TT | fifth, sign-off `clocks`: 16 of 16 items pass, the TT bar included; own check: worst clock pin 66.4 ps at SS, 37.6 ps at FF, none over; fourth, sign-off `clocks` fails: 17 of 19,640 register clock pins over 60 ps at TT (143.96 ps at `g_bank[4].u_bank/write_data[53]`); own check: 26 pins over 80 ps at SS (151.9 ps) and 14 at FF, all behind tree nets led round the bank columns; release, sign-off: `clocks` meets every item, the TT bar included; own check at SS: 1 pin at 89.2 ps (`wire7729/A`, a wire buffer on macro 10's clock branch), 66.0 ps at FF | sign-off `clocks`, `make check-transitions` |
 | static IR drop | within 2% per rail | fifth, sign-off: 1.10% (7.7 mV) on VDD at (56.8, 88.3) um and 1.10% (7.7 mV) on VSS at (57.1, 56.7) um; fourth, sign-off: 1.10% (7.71 mV) on VDD at (57.2, 88.3) um and 1.10% (7.73 mV) on VSS at (57.1, 56.7) um; release, sign-off: 1.10% (7.70 mV) on VDD at (57.7, 88.8) um and 1.15% (8.07 mV) on VSS at (57.9, 55.6) um; first: 3.14% and 3.02% at bank 2 | sign-off `ir`, `runs/2026-12-22-clock-routes-ir-v*.png`, `runs/2026-12-22-fourth-ir-v*.png`, `runs/2026-12-21-release-ir-v*.png` |
 | transition violations at 80/160 ps | zero | fifth, sign-off `electrical`: none, 13 of 13 items; own check: none at either corner (worst data pin 150.9 ps at SS); fourth, sign-off `electrical`: none, 13 of 13 items; own check: no data pin over 160 ps (149.6 ps at SS), the clock pins above; release, sign-off `electrical`: none (worst data pin 142.7 ps at SS); own check: the one clock pin above; second: 3 data pins | sign-off `electrical`, `make check-transitions` |
-| non-leaf clock wire on M5 and M6 | all | sixth (not taken: sign-off routing and drc fail): 71.5 um off M5 and M6 in 89 nets on its final database; tree stage probe (`runs/2026-12-22-tree-first.rst`): the same 71.5 um on that stage's database; fifth: 147.6 um off M5 and M6 in 154 of 398 nets, longest 6.1 um; fourth: 156.9 um off M5 and M6 in 164 of 398 nets, longest 6.0 um, 143.6 um of it within 1 um of a pin; release: 239.3 um of 11,881 um off M5 and M6 in 174 of 412 nets, longest 10.4 um; second: 290.4 um; first: 380.6 um | `make check-clock-layers` |
+| non-leaf clock wire on M5 and M6 | all | sixth (not taken: sign-off routing and drc fail): 71.5 um off M5 and M6 in 89 nets on its final database; tree stage on the build of 2026-12-23 (`runs/2026-12-23-tree-guided.rst`): 71.5 um again; tree stage probe (`runs/2026-12-22-tree-first.rst`): the same 71.5 um on that stage's database; fifth: 147.6 um off M5 and M6 in 154 of 398 nets, longest 6.1 um; fourth: 156.9 um off M5 and M6 in 164 of 398 nets, longest 6.0 um, 143.6 um of it within 1 um of a pin; release: 239.3 um of 11,881 um off M5 and M6 in 174 of 412 nets, longest 10.4 um; second: 290.4 um; first: 380.6 um | `make check-clock-layers` |
 | clock-domain crossings | every crossing listed with its scheme | fourth and release: 7 of 7 items pass | sign-off `crossings` |
 | gate-level simulation | every run passes | fourth and release: 22 of 22 runs on both netlists, random and all-ones starts | sign-off `gatesim` |
 | bench | every run passes | 11 of 11 runs pass | `make test`, sign-off `bench` |
@@ -87,9 +89,9 @@ Closed:
   with a power grid over every macro, slew repair at a 40% margin from placement on, repair on the route estimate at
   both corners, detailed routing with no violation, and an ECO by threshold flavour (slew, register clock pins and
   setup) that reroutes nothing;
-- `make signoff` from a clean checkout within a session: 3 h 21 min to the verdict on this machine for the fourth
-  layout (`runs/2026-12-22-fourth-layout.rst`), 4 h 13 min for release 1.0, the router's memory traced to the workers' DRC-engine set-up that it keeps
-  per batch (`runs/2026-12-21-router-heap.rst`, `make route-heap-profile`);
+- `make signoff` from a clean checkout within a session: 3 h 21 min to the verdict for the fourth layout
+  (`runs/2026-12-22-fourth-layout.rst`), 4 h 13 min for release 1.0; the router's memory traced to the workers'
+  DRC-engine set-up that it keeps per batch (`runs/2026-12-21-router-heap.rst`, `make route-heap-profile`);
 - of the release run's sign-off: size, design, bench, coverage, mutants, structure, equiv, gatesim, crossings,
   grid, placement, lvs, drc (138 of 690 windows), macros, power, ir, parasitics, corners, slack, exceptions,
   constrained, sdc, routing and goals pass, and every item of electrical and clocks is met; lock passes in the
@@ -111,7 +113,8 @@ Open (each in `signoff/pending` with its figure, or listed here):
 - rtl: 2 of 19,545 registers, `update_insert` of the check lanes in each unit, reported as differing from the RTL.
   The netlist keeps the register under its RTL name, and `make check-update-insert` finds every one of its 18
   flip-flops equal to the RTL's rule for every value of its sources, so the row is a `tool:` row with that check
-  standing in;
+  standing in; run again with signoff 1.6d on 2026-12-23 on a new build's stitched database, it reports the
+  same 2 registers (`runs/2026-12-23-tree-guided.rst`);
 - non-leaf clock wire off M5 and M6: 147.6 um in 154 of 398 nets on the fifth layout (156.9 um on the fourth,
   239.3 um in release 1.0); on the fourth, 143.6 of its 156.9 um lay within 1 um of a pin of its net, the longest
   5.2 um on M4 to a leaf buffer under an M6 strap pair. Routing the tree nets first and alone in detail, with M2
@@ -122,11 +125,16 @@ Open (each in `signoff/pending` with its figure, or listed here):
   checks do not list (`runs/2026-12-22-tree-first.rst`). Held as fixed shapes instead (`make route_held`), the
   rest routed cleanly in the router's view and the sixth layout kept the 71.5 um, but failed sign-off's routing
   and drc in corner-spacing and end-of-line rules between tree nets and other nets, which the router does not
-  apply against special shapes (`runs/2026-12-23-tree-held.rst`); so the flow does not use either;
+  apply against special shapes (`runs/2026-12-23-tree-held.rst`); read back with guides over their own wires and
+  round their pins (`make route-guided-probe`), the tree wires kept the same 549 markers through two rounds, and
+  the router took none of them up (`runs/2026-12-23-tree-guided.rst`); so the flow uses none of these three;
 - hold at FF on the fifth layout is met by 1.2 ps only (bank 7's write mask into its macro; +5.9 ps on the fourth);
 - the routed ECO (resize, buffer, reroute) stopped on DRT-1231 on the second layout, so the ECO changes only
   threshold flavours; detailed routing takes 1 h 10 min (fifth layout) to 1 h 47 min (release) on 12 threads
   and holds 49.0 GB, so `make route` adds a 32 GB swap file under `/var/cache` when memory and swap together are under 64 GB;
+- on the slower machine of 2026-12-23 (2.0 GHz Xeon) the stages up to global route took 1 h 25 min (51 min for
+  the fourth layout) and the tree stage 3.4 times as long as on 2026-12-22 (`runs/2026-12-23-tree-guided.rst`);
+  a whole `make signoff` was not run there, and at those ratios it would not end within a session;
 - the cell count is three times the requirements' estimate of 50,000 (the specification now plans 150,000);
 - two control mutants that change nothing at the ports survive every test (100 and 105), and two more (96 and
   102) are caught only by `make idle-check` (`doc/verification.rst`).
@@ -147,6 +155,7 @@ sign-off and is used as installed.
 | `make eco` | the ECO stage on the routed database: extraction, then at SS each driver of a data pin over 152 ps or of a register clock pin over 64 ps, and each data cell of a setup path under 10 ps whose hold paths keep 30 ps, gets the next faster threshold flavour (same shapes, no new wire), and hold is read at FF (`10_eco.odb`, which fill reads); resizing, buffering and rerouting stay behind `eco_reroute` in `flow/eco_settings.tcl` |
 | `make route_tree` | a probe outside the stage chain: the tree nets above the leaf buffers routed in detail alone, M2 to M4 closed outside 0.45 um of their pins (`10_route_tree.odb`; `make clock-layers-trace TRACE_DB=...` lists the wire that the clock layers check counts on it) |
 | `make route_held`, `make route-reread-probe` | probes outside the stage chain on the tree stage's database: every other net routed round the tree wires held as fixed special shapes (`10_route_held.odb`, 55 min and 48.9 GB on 12 threads); the router's first rounds with nothing else to route, which list what it finds on the tree wires read back as plain nets |
+| `make route-guided-probe` | a probe outside the stage chain on the tree stage's database: the tree wires read back as plain nets with guides over their own wires and pins, and `CDEC_GUIDED_ITER` rounds of the router on them alone (`flow/route_guided.tcl`, `10_route_guided_probe.odb`) |
 | `make picture` | the layout picture of a database (`PICTURE_DB`, default the final one) |
 | `make own-checks` | the project's own checks on the final database (scan shift, four-state reset check, hold share, transitions, clock layers, update_insert against the RTL, floorplan, cell count, scan coverage, scan capture, clock-gating share, idle check) |
 | `make ir-signoff-map` | maps of sign-off's own IR drop from its last full run's voltages |
