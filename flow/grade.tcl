@@ -32,10 +32,13 @@ if {$grade_corner eq "fast"} {
 }
 
 # MEMORIES
-# The macros have a typical view only, so they carry 10% each way, and the aging term on top at the slow corner.
+# The macros have a typical view only, so they carry 10% each way, with the grade's terms on top: aging late at the
+# slow corner (1.10 + 0.07) and the fast corner's early data term (0.90 - 0.04) on their arcs, which start data
+# paths. A derate set on a library cell takes precedence over the design-wide one, so both terms are set here too.
 set grade_memories [get_lib_cells -quiet -filter "is_memory==1" */*]
 if {[llength $grade_memories]} {
-  set_timing_derate -early -cell_delay 0.90 $grade_memories
+  set_timing_derate -early -cell_delay -clock 0.90 $grade_memories
+  set_timing_derate -early -cell_delay -data [expr {$grade_corner eq "fast" ? 0.86 : 0.90}] $grade_memories
   set_timing_derate -late -cell_delay [expr {$grade_corner eq "slow" ? 1.17 : 1.10}] $grade_memories
 }
 

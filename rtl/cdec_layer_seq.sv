@@ -126,7 +126,7 @@ module cdec_layer_seq
           4'd0:  return {7'd39, 7'd31, 7'd22, 7'd43,  NONE, 7'd40,  7'd4,  NONE, 7'd11,  NONE,  NONE, 7'd50,  NONE,  NONE,  NONE,  7'd6,  7'd1,  7'd0,  NONE,  NONE,  NONE,  NONE,  NONE,  NONE};
           4'd1:  return {7'd25, 7'd52, 7'd41,  7'd2,  7'd6,  NONE, 7'd14,  NONE, 7'd34,  NONE,  NONE,  NONE, 7'd24,  NONE, 7'd37,  NONE,  NONE,  7'd0,  7'd0,  NONE,  NONE,  NONE,  NONE,  NONE};
           4'd2:  return {7'd43, 7'd31, 7'd29,  7'd0, 7'd21,  NONE, 7'd28,  NONE,  NONE,  7'd2,  NONE,  NONE,  7'd7,  NONE, 7'd17,  NONE,  NONE,  NONE,  7'd0,  7'd0,  NONE,  NONE,  NONE,  NONE};
-          4'd3:  return {7'd20, 7'd33, 7'd48,  NONE,  7'd4, 7'd13,  NONE, 7'd26,  NONE,  NONE, 7'd23,  NONE,  NONE, 7'd46, 7'd42,  NONE,  NONE,  NONE,  NONE,  7'd0,  7'd0,  NONE,  NONE,  NONE};
+          4'd3:  return {7'd20, 7'd33, 7'd48,  NONE,  7'd4, 7'd13,  NONE, 7'd26,  NONE,  NONE, 7'd22,  NONE,  NONE, 7'd46, 7'd42,  NONE,  NONE,  NONE,  NONE,  7'd0,  7'd0,  NONE,  NONE,  NONE};
           4'd4:  return {7'd45,  7'd7, 7'd18, 7'd51, 7'd12, 7'd25,  NONE,  NONE,  NONE, 7'd50,  NONE,  NONE,  7'd5,  NONE,  NONE,  NONE,  7'd0,  NONE,  NONE,  NONE,  7'd0,  7'd0,  NONE,  NONE};
           4'd5:  return {7'd35, 7'd40, 7'd32, 7'd16,  7'd5,  NONE,  NONE, 7'd18,  NONE,  NONE, 7'd43, 7'd51,  NONE, 7'd32,  NONE,  NONE,  NONE,  NONE,  NONE,  NONE,  NONE,  7'd0,  7'd0,  NONE};
           4'd6:  return { 7'd9, 7'd24, 7'd13, 7'd22, 7'd28,  NONE,  NONE, 7'd37,  NONE,  NONE, 7'd25,  NONE,  NONE, 7'd52,  NONE, 7'd13,  NONE,  NONE,  NONE,  NONE,  NONE,  NONE,  7'd0,  7'd0};
