@@ -16,6 +16,28 @@ ci: test place check-floorplan check-cells early
 cases:
 	$(PYTHON) model/gen_cases.py --out tests/cases
 
+# LDPC BASE MATRICES AGAINST IEEE STD 802.11-2012, ANNEX F
+# Every entry of the RTL's and the model's twelve matrices against the standard's, typed in tests/annex_f.
+ANNEX_F_BAD = build/annex_f
+.PHONY: check-annex-f check-annex-f-fails
+check-annex-f:
+	$(PYTHON) scripts/check_annex_f.py --table tests/annex_f/base_matrices.txt --rtl rtl/cdec_layer_seq.sv \
+	  --model model/ldpc.py
+
+# The RTL and then the model with N = 1296 rate 2/3, layer 3, column block 10 at 23 in place of 22 must each fail.
+check-annex-f-fails:
+	@mkdir -p $(ANNEX_F_BAD)
+	sed "s/7'd26,  NONE,  NONE, 7'd22,  NONE,  NONE, 7'd46/7'd26,  NONE,  NONE, 7'd23,  NONE,  NONE, 7'd46/" \
+	  rtl/cdec_layer_seq.sv > $(ANNEX_F_BAD)/cdec_layer_seq.sv
+	sed "s/(20, 33, 48,  _,  4, 13,  _, 26,  _,  _, 22,/(20, 33, 48,  _,  4, 13,  _, 26,  _,  _, 23,/" \
+	  model/ldpc.py > $(ANNEX_F_BAD)/ldpc.py
+	! cmp -s rtl/cdec_layer_seq.sv $(ANNEX_F_BAD)/cdec_layer_seq.sv
+	! cmp -s model/ldpc.py $(ANNEX_F_BAD)/ldpc.py
+	if $(PYTHON) scripts/check_annex_f.py --rtl $(ANNEX_F_BAD)/cdec_layer_seq.sv; \
+	  then echo "check_annex_f passed an RTL table with a wrong entry"; exit 1; fi
+	if $(PYTHON) scripts/check_annex_f.py --model $(ANNEX_F_BAD)/ldpc.py; \
+	  then echo "check_annex_f passed a model table with a wrong entry"; exit 1; fi
+
 # PHYSICAL FLOW
 -include flow/flow.mk
 -include flow/power.mk

@@ -47,7 +47,8 @@ def rejected(mode, iterations=2, k=0, f1=0, f2=0, n_field=0, rate=0, beats=None)
 DESCRIPTIONS = {
     "turbo_small": "turbo K = 40, 88, 160 and 512, 1 to 6 iterations",
     "turbo_6144": "turbo K = 6144, 6 iterations",
-    "ldpc_all": "LDPC, every code length and rate, 2 to 8 iterations",
+    "ldpc_all": "LDPC, every code length and rate, 2 to 8 iterations, then N = 1296 rate 2/3 noiseless at 1 "
+                "iteration and at 5 dB at 3 and 15 iterations",
     "mixed": "turbo and LDPC back to back in both orders",
     "malformed": "one rejected descriptor for each rule, a wrong beat count included, each followed by a good block",
     "workload": "LDPC N = 1944 rate 1/2 at 8 iterations twice, turbo K = 6144 at 6 iterations twice, "
@@ -72,6 +73,11 @@ def case_list():
     cases["ldpc_all"] = [
         ldpc_block(n, rate, 2 + number % 7)
         for number, (n, rate) in enumerate((n, rate) for n in ldpc.CODE_LENGTHS for rate in ldpc.RATES)
+    ] + [
+        # N = 1296 rate 2/3 again: a noiseless codeword at one iteration, then two at 5 dB at 3 and 15 iterations
+        ldpc_block(1296, "2/3", 1, ebn0=None),
+        ldpc_block(1296, "2/3", 3),
+        ldpc_block(1296, "2/3", 15),
     ]
     cases["mixed"] = [
         turbo_block(512, 2, 3.0),
