@@ -314,8 +314,11 @@ itself, and the tree above the leaf buffers is routed on M5 and M6.
 
 ``rst_n`` and ``reg_rst_n`` are active low and may change at any time. Each
 is synchronized in its own domain at assertion and at release, and each must
-stay low for at least two cycles of its clock. Counting edges of the
-domain's clock from the first edge that sees the reset at its new level:
+stay low for at least two cycles of its clock. At power-up both resets are
+low, and ``rst_n`` stays low for at least five ``reg_clk`` cycles, so that
+the register domain is reset before the decoder domain leaves reset.
+Counting edges of the domain's clock from the first edge that sees the reset
+at its new level:
 
 .. list-table::
    :header-rows: 1

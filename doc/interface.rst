@@ -122,8 +122,9 @@ A block is one descriptor followed by its LLR beats, as many as the
 descriptor's beat count gives. ``llr_ready`` stays low until a descriptor has
 been taken, so an LLR beat that arrives first waits.
 ``desc_ready`` rises again after the last LLR beat of the block has been
-taken, never at that same edge, so the next descriptor may be taken while the
-block decodes. No output beat of a block transfers before its last LLR beat.
+taken, so the next descriptor may be taken while the block decodes;
+``desc_ready`` is still low at the edge after the block's last LLR beat. No
+output beat of a block transfers before its last LLR beat.
 
 Descriptor
 ~~~~~~~~~~
@@ -251,8 +252,8 @@ Register port
 -------------
 
 An access starts at a rising edge of ``reg_clk`` where ``reg_req`` is high
-and ``reg_ack`` is low. The host holds ``reg_we``, ``reg_addr`` and
-``reg_wdata`` from then until the access completes. The block raises
+and ``reg_ack`` is low. The host holds ``reg_req``, ``reg_we``, ``reg_addr``
+and ``reg_wdata`` from then until the access completes. The block raises
 ``reg_ack`` for exactly one cycle, with ``reg_rdata`` valid in that cycle.
 The access completes at the edge where ``reg_req`` and ``reg_ack`` are both
 high. The host may keep ``reg_req`` high after that edge to start the next
@@ -261,8 +262,11 @@ access, since ``reg_ack`` is low in the following cycle.
 Registers at 0x0000 to 0x00FF are in the ``reg_clk`` domain and answer
 within two cycles. Registers at 0x0100 to 0x01FF are in the ``clk`` domain
 and are reached through a four-phase level handshake, so they answer within
-16 ``reg_clk`` cycles while neither domain is in reset. Reads of unmapped addresses return zero, writes to them and
-to read-only registers are dropped, and every access is acknowledged. Counters
+16 ``reg_clk`` cycles while neither domain is in reset. Both bounds are
+counted from the edge where the access starts to the edge where it
+completes. Addresses from 0x0200 up are unmapped and answer within two
+cycles. Reads of unmapped addresses return zero, writes to them and to
+read-only registers are dropped, and every access is acknowledged. Counters
 are 32 bits and wrap.
 
 .. list-table::
@@ -344,6 +348,12 @@ its own clock. A reset must stay low for at least two cycles of its clock:
 missed, and if it is seen it acts as a full reset of its domain. While
 ``test_mode`` is high, both synchronizers are bypassed.
 
+At power-up both resets are low, and ``rst_n`` stays low for at least five
+``reg_clk`` cycles, so that the register domain is reset before the decoder
+domain leaves reset. The decoder side acts on the level of the register
+side's request, whose flip-flops hold their power-up values until the
+register domain's own reset clears them.
+
 Edges are counted on the domain's own clock from the first edge at which the
 reset input is at its new level. Where the input changes within one
 flip-flop setup or hold time of an edge, every event below may come one edge
@@ -366,7 +376,7 @@ later.
      - edge 6 (a request is taken at edge 4)
 
 The handshake outputs are ``desc_ready``, ``llr_ready`` and ``hd_valid``, and
-``reg_ack`` in the register domain. From edge 2 after the fall to edge 3
+``reg_ack`` in the register domain. From edge 3 after the fall to edge 3
 after the rise the block also ignores ``desc_valid``, ``llr_valid`` and
 ``hd_ready`` (``reg_req``), so no port accepts a transfer while the logic
 behind it is in reset.
@@ -394,7 +404,9 @@ access in progress is abandoned: a decoder-side write is then performed once
 or not at all, depending on how far it had crossed, and is never repeated.
 The decoder domain and its registers keep running. A request that is high
 while the register domain is in reset is taken at edge 4 after
-``reg_rst_n`` rises.
+``reg_rst_n`` rises. A request still high then is a new access, so a
+decoder-side write that the host holds through the reset can be performed
+twice.
 
 Scan
 ----

@@ -455,8 +455,10 @@ Throughput
      - about 4,000
      - 4,500
 
-With two units a pass holds nine rows, and the figures come to about 19,600
-and 7,900 cycles against targets scaled to 22,000 and 9,000. The turbo
+Cycles a block are counted between the last output beats of consecutive
+blocks of a back-to-back stream. With two units a pass holds nine rows, and
+the figures come to about 19,600 and 7,900 cycles against targets scaled to
+22,000 and 9,000. The turbo
 figures include the read holds of the extrinsic banks, 48 cycles a block with
 four units and none with two. The design runs
 with two units (see the floorplan and size sections).
