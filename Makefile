@@ -17,11 +17,11 @@ cases:
 	$(PYTHON) model/gen_cases.py --out tests/cases
 
 # LDPC BASE MATRICES AGAINST IEEE STD 802.11-2012, ANNEX F
-# Every entry of the RTL's and the model's twelve matrices against the standard's, typed in tests/annex_f.
+# Every entry of the RTL's and the model's twelve matrices against the standard's, typed in tests/fixtures.
 ANNEX_F_BAD = build/annex_f
 .PHONY: check-annex-f check-annex-f-fails
 check-annex-f:
-	$(PYTHON) scripts/check_annex_f.py --table tests/annex_f/base_matrices.txt --rtl rtl/cdec_layer_seq.sv \
+	$(PYTHON) scripts/check_annex_f.py --table tests/fixtures/annex_f_base_matrices.txt --rtl rtl/cdec_layer_seq.sv \
 	  --model model/ldpc.py
 
 # The RTL and then the model with N = 1296 rate 2/3, layer 3, column block 10 at 23 in place of 22 must each fail.

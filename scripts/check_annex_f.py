@@ -1,7 +1,7 @@
 """Compare the LDPC base matrices of the RTL and of the reference model with IEEE Std 802.11-2012, Annex F.
 
-The standard's twelve matrices are typed in tests/annex_f/base_matrices.txt. The RTL's are read from the case
-statements of base_row() in cdec_layer_seq.sv, the model's from BASE_MATRICES in model/ldpc.py. Every entry of every
+The standard's twelve matrices are typed in tests/fixtures/annex_f_base_matrices.txt. The RTL's are read from the
+case statements of base_row() in cdec_layer_seq.sv, the model's from BASE_MATRICES in model/ldpc.py. Every entry of every
 layer of every code is compared; a code, layer or line that cannot be read is a failure, never a skip.
 
     python3 scripts/check_annex_f.py [--table FILE] [--rtl FILE] [--model FILE]
@@ -135,7 +135,7 @@ def compare(name, standard, other):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--table", default="tests/annex_f/base_matrices.txt")
+    parser.add_argument("--table", default="tests/fixtures/annex_f_base_matrices.txt")
     parser.add_argument("--rtl", default="rtl/cdec_layer_seq.sv")
     parser.add_argument("--model", default="model/ldpc.py")
     arguments = parser.parse_args()
