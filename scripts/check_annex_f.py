@@ -1,13 +1,4 @@
-"""Compare the LDPC base matrices of the RTL and of the reference model with IEEE Std 802.11-2012, Annex F.
-
-The standard's twelve matrices are typed in tests/fixtures/annex_f_base_matrices.txt. The RTL's are read from the
-case statements of base_row() in cdec_layer_seq.sv, the model's from BASE_MATRICES in model/ldpc.py. Every entry of every
-layer of every code is compared; a code, layer or line that cannot be read is a failure, never a skip.
-
-    python3 scripts/check_annex_f.py [--table FILE] [--rtl FILE] [--model FILE]
-
-Prints one line a code and every differing entry, then ANNEX-F PASS or ANNEX-F FAIL; exits 1 on a failure.
-"""
+"""Every entry of the RTL's and the model's LDPC base matrices against IEEE Std 802.11-2012, Annex F."""
 
 import argparse
 import importlib.util

@@ -285,6 +285,17 @@ macro-report: final-spef
 	  > $(OWN_BUILD)/macro_report.log 2>&1 || (tail -20 $(OWN_BUILD)/macro_report.log; exit 1)
 	grep '^macro_report' $(OWN_BUILD)/macro_report.log
 
+# A diagnostic, not a check: each macro's clock lead over the registers that launch its worst input hold paths,
+# at SS and at FF (scripts/macro_lead.tcl), for the clock tree's plan in the specification.
+.PHONY: macro-lead
+macro-lead: final-spef
+	for corner in slow fast; do \
+	  env CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(OWN_BUILD)/final.spef CHECK_CORNER=$$corner $(OWN_OPENROAD) \
+	    scripts/macro_lead.tcl > $(OWN_BUILD)/macro_lead_$$corner.log 2>&1 || \
+	    { tail -20 $(OWN_BUILD)/macro_lead_$$corner.log; exit 1; }; \
+	  grep '^macro_lead' $(OWN_BUILD)/macro_lead_$$corner.log; \
+	done
+
 # A diagnostic, not a check: the tree wire below M5 that check-clock-layers counts, by whose pin windows of the tree
 # routing stage it runs through (scripts/clock_layers_trace.tcl). TRACE_DB defaults to the final database.
 TRACE_DB ?= $(FINAL_DB)
