@@ -9,12 +9,16 @@ read_kit $corner
 read_db $::env(CHECK_DB)
 set ::clock_tree_built 1
 read_constraints func
-if {![info exists ::env(CHECK_SPEF)] || ![file exists $::env(CHECK_SPEF)]} {
-  error "macro_lead: no parasitics file (CHECK_SPEF)"
+# Without a parasitics file the wires are estimated from placement, and every line says so.
+if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+  read_spef $::env(CHECK_SPEF)
+  set parasitics extracted
+} else {
+  estimate_parasitics -placement
+  set parasitics estimated
 }
-read_spef $::env(CHECK_SPEF)
 set block [ord::get_db_block]
-set corner_name [dict get {slow SS fast FF} $corner]
+set corner_name "[dict get {slow SS fast FF} $corner] $parasitics"
 
 set macros 0
 set least_lead ""
