@@ -148,7 +148,10 @@ stood, and the row says whether it failed there.
      - The memories had no early derate and nets none at all.
      - minor
      - The grade script sets 5% on cells and nets and 10% on the memories,
-       early and late, at every corner, plus the aging and fast-corner terms.
+       early and late, at every corner, plus the aging and fast-corner terms,
+       on the memories too (1.17 late at SS, 0.86 early on their data arcs at
+       FF), because a derate set on a library cell takes precedence over the
+       design-wide one.
      - ``signoff run --early`` in CI: the sdc check passes at every corner in
        both modes (``runs/2026-12-20-first-placement.rst``); on the released
        design's final database sign-off's sdc (23 of 23) and corners (11 of

@@ -14,6 +14,21 @@ only in a later layout.
 The design is not signed off: the sign-off command's verdict on the release
 database is SIGNOFF FAIL, and one check stays open.
 
+Known faults
+------------
+
+- The layer sequencer's table and the reference model hold shift 23 in
+  layer 3, column block 10 of the N = 1296, rate 2/3 code, where IEEE Std
+  802.11-2012, Annex F gives 22, so standard codewords of that code decode
+  wrongly. Release 1.0's netlists, GDS and hand-off views carry the wrong
+  entry. The other eleven codes match the standard.
+- The grade script of this release gives the memories 0.90 early at FF,
+  without the fast corner's 4% early data term, and the FF constraints and
+  timing models of its hand-off carry the same 0.90.
+
+Both are mended in the RTL and the grade script after this release and take
+effect in a later layout.
+
 What is signed off
 ------------------
 

@@ -183,7 +183,8 @@ proc swap_for_setup {margin hold_guard} {
       if {[llength [get_property $pin clocks]]} continue
       set inst [get_cells -of_objects $pin]
       set inst_name [get_full_name $inst]
-      set master [[$block findInst $inst_name] getMaster]
+      # The database keeps bus brackets escaped, so the instance is looked up from the timer's own object.
+      set master [[sta::sta_to_db_inst $inst] getMaster]
       if {[$master isSequential] || [$master isBlock]} continue
       set hold [get_property $pin slack_min]
       if {$hold ne "" && [string is double $hold] && $hold < $hold_guard} {
@@ -208,14 +209,124 @@ proc swap_for_setup {margin hold_guard} {
   return $swapped
 }
 
+# SETUP SLACK BY CELL
+# Written by the slow session for the fast one, which may slow a cell down only where its setup at SS has room.
+proc write_setup_slack {path} {
+  set names {}
+  set pins [get_pins -of_objects [get_cells *] -filter "direction==output"]
+  foreach pin $pins {
+    lappend names [get_full_name [get_cells -of_objects $pin]]
+  }
+  set handle [open $path w]
+  foreach pin $pins name $names {
+    set slack [get_property $pin slack_max]
+    if {$slack eq "" || ![string is double $slack]} {
+      set slack 1e6
+    }
+    puts $handle "$name $slack"
+  }
+  close $handle
+  puts "eco: setup slack of [llength $pins] output pins written to $path"
+}
+
+# HOLD BY THRESHOLD FLAVOUR
+# A hold path under the margin at FF gets a slower flavour (SL to L to R) on one of its cells, the one with the most
+# setup slack at SS, and only where that is at least the setup guard. A swap changes no shape, so no wire moves. Each
+# swap takes the guard's worth of setup from that cell's record, so that no cell is slowed twice on the same room.
+proc slower_flavour {cell} {
+  if {![regexp {^(.+)_ASAP7_75t_([A-Z]+)$} $cell -> base flavour]} {
+    return ""
+  }
+  set next [dict get {SL L L R R {}} $flavour]
+  if {$next eq ""} {
+    return ""
+  }
+  return [get_name [get_lib_cells -quiet ${base}_ASAP7_75t_$next]]
+}
+
+proc swap_for_hold {margin setup_path setup_guard} {
+  set setup [dict create]
+  set handle [open $setup_path]
+  while {[gets $handle line] >= 0} {
+    lassign $line name slack
+    if {![dict exists $setup $name] || $slack < [dict get $setup $name]} {
+      dict set setup $name $slack
+    }
+  }
+  close $handle
+  if {![dict size $setup]} {
+    error "eco fast: no setup slack in $setup_path"
+  }
+
+  set swapped 0
+  for {set round 1} {$round <= 4} {incr round} {
+    set ends [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin]
+    if {![llength $ends]} {
+      puts "eco: hold round $round, no path under $margin ps"
+      break
+    }
+    set count [llength $ends]
+    set worst [get_property [lindex $ends 0] slack]
+    set paths {}
+    foreach end $ends {
+      set names {}
+      foreach point [get_property $end points] {
+        lappend names [get_full_name [get_property $point pin]]
+      }
+      lappend paths $names
+    }
+
+    set cells [dict create]
+    set stuck 0
+    foreach names $paths {
+      set best ""
+      set best_slack 0.0
+      foreach name $names {
+        set pin [get_pins $name]
+        if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
+        if {[llength [get_property $pin clocks]]} continue
+        set inst_name [get_full_name [get_cells -of_objects $pin]]
+        if {![dict exists $setup $inst_name]} continue
+        set slack [dict get $setup $inst_name]
+        if {$slack < $setup_guard || $slack <= $best_slack} continue
+        if {[slower_flavour [get_property [get_cells $inst_name] ref_name]] eq ""} continue
+        set best $inst_name
+        set best_slack $slack
+      }
+      if {$best eq ""} {
+        incr stuck
+      } else {
+        dict set cells $best 1
+      }
+    }
+    set resized 0
+    foreach name [dict keys $cells] {
+      set inst [get_cells $name]
+      set cell [get_property $inst ref_name]
+      set slower [slower_flavour $cell]
+      replace_cell $inst [get_lib_cells $slower]
+      dict set setup $name [expr {[dict get $setup $name] - $setup_guard}]
+      puts "eco: hold $name from $cell to $slower"
+      incr resized
+    }
+    puts [format "eco: hold round %d, %d paths under %.1f ps (worst %.2f ps), %d swapped, %d without a cell to slow" \
+      $round $count $margin $worst $resized $stuck]
+    incr swapped $resized
+    if {$resized == 0} break
+  }
+  return $swapped
+}
+
 if {!$eco_reroute} {
   if {$corner eq "slow"} {
     swap_flavours
     # Setup is held to 10 ps at SS and hold to 30 ps at SS on the cells swapped for it.
     swap_for_setup 10.0 30.0
+    write_setup_slack $build/10_eco_slow_setup.txt
   } else {
-    # Hold is judged here and not repaired: a hold buffer would need the router.
-    puts "eco fast: hold is reported only, since the ECO changes no wire"
+    # A hold buffer would need the router, so hold is mended by flavour alone, to 3 ps at FF, on cells with 40 ps
+    # of setup at SS. The ECO's FF hold came within 0.05 ps of sign-off's on the fourth and fifth layouts.
+    swap_for_hold 3.0 $build/10_eco_slow_setup.txt 40.0
   }
 } elseif {$corner eq "slow"} {
 
