@@ -10,7 +10,7 @@ all: test
 test:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants
 
-ci: test place check-floorplan check-cells early
+ci: test check-annex-f check-annex-f-fails place check-floorplan check-cells early
 
 # TEST CASES FROM THE REFERENCE MODEL
 cases:

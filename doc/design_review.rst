@@ -58,7 +58,7 @@ stood, and the row says whether it failed there.
        the layer barrier.
      - bench run ``workload``: ``FIGURE ldpc_cycles`` 7,954 against 9,000
        at two units; bench run ``ldpc_all`` (shifts not multiples of 9 in
-       every code): passes, 12 codewords
+       every code): passes, 15 codewords of the twelve codes
    * - DR-4
      - The 12-cycle write-back chain came to about 17 cycles once the bus
        registers and a stack round trip were counted.
@@ -155,7 +155,10 @@ stood, and the row says whether it failed there.
      - ``signoff run --early`` in CI: the sdc check passes at every corner in
        both modes (``runs/2026-12-20-first-placement.rst``); on the released
        design's final database sign-off's sdc (23 of 23) and corners (11 of
-       11) pass (release run of 2026-12-21)
+       11) pass (release run of 2026-12-21); the memories' FF term is in
+       the seventh layout, whose sign-off passes sdc, corners and slack (36
+       of 36 items, hold +3.1 ps at FF) and whose FF hand-off constraints
+       carry 0.86 on the memories (``runs/2026-12-23-seventh-layout.rst``)
    * - DR-14
      - Zero iterations, an invalid K or an even f1 decode garbage or hang.
      - minor
@@ -165,8 +168,10 @@ stood, and the row says whether it failed there.
      - The storage alone is 15,000 flops, and 50 ps of macro clock skew at SS
        is only 29 ps at FF.
      - minor
-     - Outline fixed at RTL freeze; each macro clocked 120 ps ahead of its
-       registers at SS (about 70 ps at FF) through a BUFx12 of its own.
+     - Outline fixed at RTL freeze; each macro joins the tree through a
+       BUFx12 of its own at the net nearest a lead of 120 ps at SS. The
+       lead is not held after the join, so macro inputs meet their hold by
+       lead and data delay together.
      - closed: cell count table in ``runs/2026-12-20-synthesis-count.rst``;
        on the released design's final database sign-off's hold is met at FF
        in both modes (+6.1 ps, every macro input included) and ``macros``
@@ -175,7 +180,11 @@ stood, and the row says whether it failed there.
        same database reads every macro's input hold met at FF, the least by
        7.9 ps at bank 2, with 5,759 hold cells in the whole design (1.98% of
        cell area); with a lead of 100 ps (commit 9cb27d6) banks 0, 1, 4 and
-       5 and unit 0's stack had missed it by 2.2 to 12.5 ps
+       5 and unit 0's stack had missed it by 2.2 to 12.5 ps; on the seventh
+       layout (``runs/2026-12-23-seventh-layout.rst``) sign-off's hold is
+       met at FF by +3.1 ps (bank 6), ``make macro-lead`` reads leads of
+       -35.8 to +91.9 ps at SS and -17.3 to +59.2 ps at FF, and ``make
+       macro-report`` every macro input met at FF by 3.1 ps or more
    * - R2-1 reset during register access
      - A decoder-side access has raised the crossing request, and ``rst_n``
        falls before the acknowledge reaches the register side. If the reset

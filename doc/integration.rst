@@ -8,11 +8,14 @@ there.
 These notes give what the top needs to place, feed, clock and time a slice.
 
 Every figure in the tables below names the run that made it. The figures
-marked *release run* come from the clean ``make signoff`` run of 2026-12-21
-from 18:28 on commit 955244e (``runs/2026-12-21-release-1.0.rst``): its
-final database, ``make handoff`` and ``make check-models`` on that database
-from 21:19, and the sign-off run beside them. Figures of an earlier database
-say so.
+marked *seventh layout* come from the build of 2026-12-23 from 22:23 with the
+flow of commit 760f912 (``runs/2026-12-23-seventh-layout.rst``): its final
+database, ``make handoff`` and ``make check-models`` on that database from
+00:46 on 2026-12-24, and the sign-off run beside them. The views in
+``handoff/`` are that layout's. Release 1.0 (``doc/release-1.0.rst``) was
+handed off from the third layout, whose netlist, GDS and views carry a wrong
+entry in the N = 1296 rate 2/3 base matrix and lack the fast corner's term on
+the memories. Figures of another database say so.
 
 Hand-off views
 --------------
@@ -136,8 +139,8 @@ wire can reach it from outside the block.
      - M4
      - y 126.528 to 219.600
 
-Pin origins are those of the abstract of the release run, the same as on the
-run of 2026-12-20. The interface groups and edges are fixed, and the
+Pin origins are those of the abstract of the seventh layout, the same as in
+release 1.0 and on the run of 2026-12-20. The interface groups and edges are fixed, and the
 coordinates follow the frozen floorplan.
 
 Interface timing
@@ -192,7 +195,7 @@ Outputs are timed into 5 fF and inputs from a BUFx4. The crossings between
 ``clk`` and ``reg_clk`` are bounded inside the block, and the top must treat
 the two clocks as asynchronous.
 
-.. list-table:: Clock latency from the clock port, ideal drive, with the grade (``make handoff``, release run)
+.. list-table:: Clock latency from the clock port, ideal drive, with the grade (``make handoff``, seventh layout)
    :header-rows: 1
 
    * - clock
@@ -202,28 +205,28 @@ the two clocks as asynchronous.
      - latest (ps)
    * - ``clk``
      - SS
-     - 289.1
-     - 444.3
-     - 610.0
+     - 283.4
+     - 462.5
+     - 611.5
    * - ``clk``
      - FF
-     - 177.4
-     - 262.6
-     - 342.2
+     - 173.0
+     - 273.3
+     - 351.5
    * - ``reg_clk``
      - SS
-     - 120.2
-     - 139.7
-     - 164.2
+     - 122.0
+     - 148.7
+     - 193.8
    * - ``reg_clk``
      - FF
-     - 72.9
-     - 82.2
-     - 93.7
+     - 75.3
+     - 88.9
+     - 110.9
 
 The figures are those of ``func``. In ``shift`` OpenSTA passes no clock
 through a clock gate whose test enable is held at 1, so the shift files list
-only the registers outside the gates (``clk`` mean 430.0 ps at SS).
+only the registers outside the gates (``clk`` mean 441.7 ps at SS).
 
 Timing models
 ~~~~~~~~~~~~~
@@ -262,8 +265,9 @@ in ``_min``. The grade is in the arcs, so the top must not derate the
 - Ports without a path have no arc. ``desc_data[63:56]`` and
   ``reg_addr[1:0]`` are not read, ``scan_en`` and ``test_mode`` are constant
   in each mode, and the resets are constant in ``shift``. In ``shift`` the
-  ports whose chain ends sit behind clock gates (``scan_in`` 3 and 11 to 16,
-  ``scan_out`` 11 to 15 in the release run's models) have no arc either, for
+  ports whose chain ends sit behind clock gates (``scan_in`` 3 and 12 to 16,
+  ``scan_out`` 2 and 10 to 15 in the seventh layout's models) have no arc
+  either, for
   the reason given under the latency table. The SDC's 4 ns budgets hold for
   them.
 
@@ -276,7 +280,7 @@ models are fitted to flat STA at exactly these conditions, so the arcs agree
 to rounding, and 5 ps stays under the 8 ps of hold uncertainty that the top
 adds to the same arcs.
 
-.. list-table:: Model check against flat STA (``make check-models``, release run)
+.. list-table:: Model check against flat STA (``make check-models``, seventh layout)
    :header-rows: 1
 
    * - model
@@ -288,21 +292,21 @@ adds to the same arcs.
      - 0
      - 0.002
    * - ``cdec_SS_shift``
-     - 1,752
+     - 1,748
      - 0
-     - 0.005
+     - 0.010
    * - ``cdec_FF_func``
      - 1,804
      - 0
      - 0.002
    * - ``cdec_FF_shift``
-     - 1,752
+     - 1,748
      - 0
-     - 0.005
+     - 0.009
 
 The same check fails on the SS ``func`` pair with the first output's late
-clock-to-output scaled by 1.1 (``make check-models-fails``, release run:
-``desc_ready`` 100.4 ps over, 1,103.96 ps in the model against 1,003.60 ps
+clock-to-output scaled by 1.1 (``make check-models-fails``, seventh layout:
+``desc_ready`` 102.7 ps over, 1,129.95 ps in the model against 1,027.23 ps
 flat).
 
 Clocks and resets
@@ -368,7 +372,7 @@ its ``scan_in`` after as many shift cycles as the chain is long, inverted
 when the chain is. ``cdec_scan.txt`` lists the order of every chain from
 ``scan_in`` on.
 
-.. list-table:: Scan chains (``make handoff``, release run)
+.. list-table:: Scan chains (``make handoff``, seventh layout)
    :header-rows: 1
 
    * - chains
@@ -377,11 +381,11 @@ when the chain is. ``cdec_scan.txt`` lists the order of every chain from
      - inverting
    * - 0 to 15
      - ``clk``
-     - 1,202 to 1,240 each, 19,534 in all
-     - 1, 3, 8, 15
+     - 1,203 to 1,235 each, 19,523 in all
+     - 3, 4, 8, 13, 14
    * - 16
      - ``reg_clk``
-     - 114
+     - 112
      - no
 
 Only the first stages of the synchronizers are on no chain.
@@ -419,19 +423,20 @@ The static drop limit of 2% of the supply is the block's own share, from the
 bump pads down to the cells. The top's share, from the package to the pads,
 comes on top and is the top's budget.
 
-.. list-table:: Power and IR drop of one slice (release run)
+.. list-table:: Power and IR drop of one slice (seventh layout)
    :header-rows: 1
 
    * - figure
      - value
    * - power of the bench workload
-     - 127.9 mW (macros 84.8 mW, clock 10.1 mW, leakage 2.1 mW)
+     - 127.9 mW (macros 84.8 mW, clock 10.0 mW, leakage 2.1 mW)
    * - four slices, four times one
      - 511.7 mW
    * - static IR drop, VDD
-     - 1.10% (7.70 mV), at (57.7, 88.8) um beside ``macro_clock_buffer_0``
+     - 1.04% (7.29 mV), at (71.1, 44.2) um at bank 3
    * - static IR drop, VSS
-     - 1.15% (8.07 mV), at (57.9, 55.6) um in bank 0's hold buffers
+     - 1.67% (11.71 mV), at (147.9, 133.9) um on the cell row under CH0's
+       lower edge
 
 Sign-off's power run read the typical libraries and the activity of the
 bench workload. Its IR-drop check took the macros at their stated power (8 mW
@@ -456,31 +461,28 @@ Keep-outs
 Known limits and open items
 ---------------------------
 
-The block is not signed off (release run: SIGNOFF FAIL with 24 checks
-passed, ``doc/release-1.0.rst``). The items below are those of release 1.0,
-whose views are handed off; ``signoff/pending`` carries them with the figures
-of the latest layout, which is not released.
+The block is not signed off. The seventh layout, whose views are in
+``handoff/``, reads SIGNOFF OPEN with 26 checks passed and only ``rtl``
+open; release 1.0 read SIGNOFF FAIL with 24 passed
+(``doc/release-1.0.rst``). ``signoff/pending`` carries each open item.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - figure
+     - figure (seventh layout)
      - what it means for the top
    * - rtl comparison
-     - 3 of 19,537 registers not shown equal with the RTL's
+     - 2 of 19,546 registers not shown equal with the RTL's
+       (``update_insert``); the project's own check finds them equal
      - none at the ports, since equivalence with the synthesized netlist
        passes and every bench and gate-level run passes
-   * - clock slew on the own extraction
-     - 1 clock pin at 89.2 ps at SS against 80 ps, on macro 10's branch;
-       sign-off finds none over
-     - inside the block only
    * - clock wire off M5 and M6
-     - 239.3 um in 174 of 412 non-leaf clock nets
+     - 139.4 um in 154 of 399 non-leaf clock nets
      - inside the block only
 
-Hold is met at both corners in both modes (+6.1 ps at FF), and every macro
-input is met at FF by 7.9 ps or more (``make macro-report``, release run).
-The throughput of two
+Hold is met at both corners in both modes (+19.0 ps at SS, +3.1 ps at FF,
+the latter into bank 6's macro), and every macro input is met at FF by 3.1
+ps or more (``make macro-report``, seventh layout). The throughput of two
 SISO units meets the requirements' targets scaled to two units, not the
 four-unit figures.

@@ -27,7 +27,9 @@ Known faults
   timing models of its hand-off carry the same 0.90.
 
 Both are mended in the RTL and the grade script after this release and take
-effect in a later layout.
+effect in the seventh layout (``runs/2026-12-23-seventh-layout.rst``), whose
+views have replaced release 1.0's in ``handoff/``; release 1.0's text views
+are those of commit a8a1507.
 
 What is signed off
 ------------------

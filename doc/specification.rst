@@ -690,8 +690,14 @@ buffer of its own beside its pins, on the tree net whose arrival at SS comes
 nearest to a lead of 120 ps over the earliest register that drives its
 inputs; lateness counts double, since it returns as hold delay on every
 macro input. The memory views ask for 50 ps of input hold at every corner,
-and the lead, about 70 ps at FF, gives it from the clock instead of from delay
-cells. The macro's own buffer is a BUFx12, since a BUFx8 there reached 89.8 ps
+and a lead gives part of it from the clock instead of from delay cells. No
+later stage holds the lead: the clock-net repair and the hold buffers change
+it, and each macro input meets its hold from lead and data delay together.
+On the seventh layout's final database (``make macro-lead``) the least lead
+of each macro over the registers that launch its worst input hold paths is
+-35.8 to +91.9 ps at SS and -17.3 to +59.2 ps at FF. CH0 and unit 0's window
+stack are clocked after such a register at both corners, and their inputs
+meet hold by data delay alone. The macro's own buffer is a BUFx12, since a BUFx8 there reached 89.8 ps
 at SS on the first routed database. The tree above the leaf buffers is routed
 on M5 and M6 only; the global router's runs of several gcells on M2 to M4 for
 those nets move to M5 and M6 before detailed routing.

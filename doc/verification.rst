@@ -8,6 +8,12 @@ writes the bench cases into ``tests/cases/``. Every good block of every case
 is checked by the generator to decode to the transmitted bits, so a case that
 the model decodes wrongly cannot be written.
 
+Since the model also encodes the cases, a base matrix that the RTL and the
+model share cannot be checked by the bench. ``make check-annex-f`` (in CI)
+compares every entry of both copies of the twelve LDPC matrices with IEEE Std
+802.11-2012, Annex F, typed in ``tests/fixtures/``, and
+``make check-annex-f-fails`` sees it fail on each copy with one wrong entry.
+
 Top-level bench
 ---------------
 
@@ -32,7 +38,9 @@ case files, and runs protocol checks on every handshake
      - legal QPP pairs outside the LTE table, including ones whose h(0)
        reaches K, with both values of f1 mod 4
    * - ``ldpc_all``
-     - all twelve codes, 2 to 8 iterations; the run requires every code
+     - all twelve codes, 2 to 8 iterations, then N = 1296 rate 2/3 again as a
+       noiseless codeword at one iteration and at 5 dB at 3 and 15
+       iterations; the run requires every code
    * - ``mixed``
      - both modes back to back in both orders, bubbles, back-pressure, and
        ``hd_ready`` low for 1,000 cycles

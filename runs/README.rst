@@ -333,6 +333,16 @@ that changed.
      - 0
      - 549 after rounds 0 and 1 (M1 and M2 spacing), no wire changed; tree stage 0
      - not measured
+   * - seventh layout: the N = 1296 rate 2/3 table entry and the memories' FF term, from synthesis (fresh clone of 6f2435d, ``/var/cache``, 22:23 on 2026-12-23, a new machine)
+     - RTL 6f2435d, flow 760f912
+     - final database and full sign-off (SIGNOFF OPEN, 26 passed; rtl open)
+     - 162,707
+     - +29.4 (sign-off, SS)
+     - 0
+     - +19.0 SS, +3.1 FF (sign-off)
+     - 0
+     - 0 routing (1 h 20 min, 48.9 GB); sign-off drc passes
+     - 21,416
 
 Records:
 
@@ -401,3 +411,8 @@ Records:
   machine (the fifth layout's figures), the rtl check run again, and the tree
   wires read back with guides over their own wires: the router's markers and
   the wires unchanged through two rounds.
+- ``2026-12-23-seventh-layout.rst``: the seventh layout, with shift 22 in the
+  N = 1296 rate 2/3 table and the memories' fast-corner term, the tests that
+  fail without the fix, the ECO's hold step by flavour, its sign-off, own
+  checks, macro clock lead and hand-off views, with its worst paths
+  (``2026-12-23-seventh-paths.txt``), layout picture and IR-drop maps.
