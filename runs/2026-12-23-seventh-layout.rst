@@ -220,3 +220,6 @@ Not run or not checked
   project's checkout passed on the commit that carries this record.
 - drc covered 138 of the die's 690 windows, as the command draws them.
 - The VSS drop's peak under CH0 was not traced.
+- No copy of IEEE Std 802.11-2012 is on this machine. The fixture was typed
+  from the standard's Tables F-1 to F-3 as known, not read from a copy here;
+  it agrees with the RTL and the model in every entry but the one mended.
