@@ -52,8 +52,9 @@ The *tree stage probe* figure comes from a build of commit 0bd08c8 with the tree
 (`runs/2026-12-22-tree-first.rst`); *sixth* figures come from the sixth layout, the same build carried on with the
 flow of commit 3319350, its final database and the full `signoff run --record` of 01:18 on 2026-12-23 on it
 (`runs/2026-12-23-tree-held.rst`; a layout that is not taken).
-`.ci/run` passed with an empty HOME in 33 min 40 s on a clean clone of commit 79a6ade on 2026-12-23, on the slower
-machine of that day (18 min 21 s on commit 578487d on 2026-12-22).
+`.ci/run` passed with an empty HOME in 15 min 1 s on a clean clone of commit 47613e4 on 2026-12-24 (the commits
+after it change only the seventh layout's record and this line); 33 min 40 s on commit 79a6ade on the slower
+machine of 2026-12-23.
 
 | target | specification | measured | from |
 |---|---|---|---|
